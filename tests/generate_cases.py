@@ -1,0 +1,626 @@
+#!/usr/bin/env python3
+# =============================================================================
+# generate_cases.py : writes the bench cases from the reference model
+# =============================================================================
+
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from sgw_model import (  # noqa: E402
+    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, MODE_NEVER,
+    CHUNK_BEATS, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
+
+CASE_DIRECTORY = ROOT / "tests" / "cases"
+
+# Small timeout of the timeout case, and the one used to close every lane at
+# the end of a case once the pipeline has drained
+SHORT_TIMEOUT = 2500
+CLOSING_TIMEOUT = 64
+RACE_MARGIN = 64
+
+
+# -----------------------------------------------------------------------------
+# Extent traffic
+# -----------------------------------------------------------------------------
+class Pending:
+
+    def __init__(self, stream, payload, mark_last=True):
+        self.stream = stream
+        self.payload = payload
+        self.sent = 0
+        self.mark_last = mark_last
+
+    @property
+    def done(self):
+        return self.sent >= len(self.payload)
+
+    @property
+    def beats_left(self):
+        return -(-(len(self.payload) - self.sent) // PORT_BYTES)
+
+
+class Writer:
+
+    def __init__(self, model, rng):
+        self.model = model
+        self.rng = rng
+
+    def open(self, stream, size, stated=None, lba=None, mark_last=True):
+        rng = self.rng
+        stated = size if stated is None else stated
+        lba = rng.getrandbits(32) if lba is None else lba
+        self.model.descriptor(stream, stated, lba=lba, checksum=rng.getrandbits(32),
+                              original_blocks=rng.randint(1, 16), filler=rng.getrandbits(424))
+        return Pending(stream, rng.randbytes(size), mark_last)
+
+    def send(self, pending, beats=None):
+        count = pending.beats_left if beats is None else min(beats, pending.beats_left)
+        for _ in range(count):
+            piece = pending.payload[pending.sent:pending.sent + PORT_BYTES]
+            pending.sent += len(piece)
+            last = pending.done and pending.mark_last
+            self.model.data(pending.stream, piece, last, filler=self.rng.randbytes(PORT_BYTES))
+
+    def extent(self, stream, size, **options):
+        pending = self.open(stream, size, **options)
+        self.send(pending)
+        return pending
+
+    def stray(self, stream, size=PORT_BYTES, last=False):
+        self.model.data(stream, self.rng.randbytes(size), last, filler=self.rng.randbytes(PORT_BYTES))
+
+    def interleave(self, extents, stop_after=None, slots=None):
+        # Up to four extents open at once, beats sent in random bursts
+        queue = list(extents)
+        slots = [] if slots is None else slots
+        beats = 0
+        while queue or slots:
+            while queue and len(slots) < 4:
+                slots.append(self.open(*queue.pop(0)))
+            slot = self.rng.choice(slots)
+            burst = self.rng.randint(1, 6)
+            self.send(slot, burst)
+            beats += burst
+            if slot.done:
+                slots.remove(slot)
+            if stop_after is not None and beats >= stop_after:
+                break
+        return slots
+
+
+def expect_lane(model, stream, lane):
+    actual = model.open_streams.get(stream)
+    assert actual == lane, f"stream {stream} open on lane {actual}, planned {lane}"
+
+
+def start(model):
+    model.set_credit_mode(0)
+    model.set_status_mode(0)
+
+
+def finish(model):
+    # Once nothing is in flight, a short timeout closes every idle lane
+    if model.credit_mode != 0:
+        model.set_credit_mode(0)
+    if model.status_mode != 0:
+        model.set_status_mode(0)
+    model.drain(300)
+    model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
+    model.idle(CLOSING_TIMEOUT + 2100)
+    model.drain(500)
+    model.end()
+
+
+def same_outcome(model, cycles, action):
+    # Runs the op after an idle near the timeout both ways and keeps the
+    # result only if the timeout makes no difference.
+    other = model.snapshot()
+    model.idle(cycles, timeout_fires=False)
+    action(model)
+    other.idle(cycles, timeout_fires=True)
+    action(other)
+    assert model.fabric == other.fabric, "race outcome depends on the timeout (beats)"
+    assert model.status == other.status, "race outcome depends on the timeout (records)"
+    assert model.errors == other.errors
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+def workload_traffic(model, rng, window):
+    # Extent sizes: 512 B 40 %, 1024 B 30 %, 2048 B 20 %, 4096 B 10 %
+    # (mean 1331 B). 160 extents on 64 streams, four open at a time, beats
+    # in random bursts of 1 to 6.
+    sizes = [512] * 4 + [1024] * 3 + [2048] * 2 + [4096]
+    extent_count = 160
+    writer = Writer(model, rng)
+    start(model)
+
+    streams = list(range(64))
+    rng.shuffle(streams)
+    slots = []
+    owed = []
+    while len(owed) < extent_count or slots:
+        while len(owed) < extent_count and len(slots) < 4:
+            if len(owed) == window[0]:
+                model.window_start()
+            if len(owed) == window[1]:
+                model.window_end()
+            owed.append(owed_output(model))
+            busy = {slot.stream for slot in slots}
+            stream = next(s for s in streams if s not in busy)
+            streams.remove(stream)
+            streams.append(stream)
+            slots.append(writer.open(stream, rng.choice(sizes)))
+        slot = rng.choice(slots)
+        writer.send(slot, rng.randint(1, 6))
+        if slot.done:
+            slots.remove(slot)
+
+    finish(model)
+    return owed
+
+
+def owed_output(model):
+    # Parity and summary beats still owed for the bytes taken so far
+    return sum((lane.position % STRIPE_BYTES) * 2 * CHUNK_BEATS / STRIPE_BYTES
+               + len(lane.headers) / 4 for lane in model.lanes)
+
+
+def case_workload(model, rng):
+    # The window opens at extent 20 and closes where the lanes owe about as
+    # much parity as at its start, so that it spans whole stripes and the
+    # figure does not depend on where the stripes end.
+    state = rng.getstate()
+    probe = random.Random()
+    probe.setstate(state)
+    owed = workload_traffic(SegmentWriterModel(), probe, (None, None))
+    first = 20
+    last = min(range(116, 148), key=lambda index: abs(owed[index] - owed[first]))
+    workload_traffic(model, rng, (first, last))
+
+
+def case_core_reset(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # A segment closed by an exactly full stripe, reset while its parity is
+    # still leaving: 512 data, 128 parity and 1 summary beat are expected, so
+    # at 600 beats the summary has not left.
+    model.configure(CFG_STREAM_SEQUENCE, 0x155, stream=5)
+    writer.extent(5, STRIPE_BYTES)
+    assert model.beats_expected == 641
+    model.wait_beats(600)
+    model.core_reset(10)
+
+    # Descriptor in the first cycle after the reset: lane 0, sequence 0
+    first = writer.open(5, 1000)
+    expect_lane(model, 5, 0)
+    writer.send(first)
+
+    # Reset in mid-traffic after configuration writes that it must undo
+    model.configure(CFG_SEGMENT_STRIPES, 2)
+    model.configure(CFG_STREAM_SEQUENCE, 0x2A0, stream=9)
+    traffic = [(9, 3000), (20, 2500), (21, 4000), (22, 1800), (23, 2200), (24, 1500)]
+    open_slots = writer.interleave(traffic, stop_after=90)
+    assert len(open_slots) == 4
+    model.core_reset(10)
+
+    # Lane 0 and sequence 0 again, the old extents are gone (code 4)
+    restart = writer.open(9, 2000)
+    expect_lane(model, 9, 0)
+    for slot in open_slots:
+        if slot.stream != 9:
+            writer.stray(slot.stream)
+    writer.send(restart, 16)
+
+    # Stripes are back to 1: a new descriptor on stream 9 truncates its
+    # extent (code 2), and its stated 32000 bytes do not fit after 1024, so
+    # lane 0 ends segment 0 (with 2 stripes it would fit). The new extent
+    # then stops after one beat (code 5).
+    short = writer.open(9, 64, stated=32000)
+    expect_lane(model, 9, 0)
+    assert model.lanes[0].segment == 1
+    writer.send(short)
+    writer.extent(10, 900)
+
+    finish(model)
+
+
+def case_fabric_reset(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # Fabric reset after a segment end, before its summary has left
+    writer.extent(5, STRIPE_BYTES)
+    assert model.beats_expected == 641
+    model.wait_beats(600)
+    model.fabric_reset(10)
+    writer.extent(6, 1500)
+    writer.extent(7, 2500)
+
+    # Fabric reset in mid-traffic; the core side carries on with the same extents
+    traffic = [(10, 3000), (11, 2600), (12, 4000), (13, 1800), (14, 2200), (15, 1500)]
+    open_slots = writer.interleave(traffic, stop_after=70)
+    model.fabric_reset(10)
+    writer.interleave([(16, 1200), (17, 2100)], slots=open_slots)
+
+    finish(model)
+
+
+def case_timeouts(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+    timeout = SHORT_TIMEOUT
+    model.configure(CFG_TIMEOUT, timeout)
+
+    # Lane 0 carries the timeout tests. Lanes 2 and 3 hold open extents and
+    # lane 1 pauses inside one, so new descriptors go to lane 0.
+    first = writer.open(10, 6000)
+    expect_lane(model, 10, 0)
+    writer.send(first, 20)
+    writer.extent(11, 300)
+    parked_2 = writer.open(12, 700)
+    parked_3 = writer.open(13, 900)
+    paused = writer.open(15, 3000)
+    expect_lane(model, 15, 1)
+    writer.send(paused, 16)
+    writer.send(first)
+
+    # Descriptor at about the timeout: 27000 bytes do not fit after 6000, so
+    # lane 0 ends segment 0 whether or not the timeout won, and the extent
+    # starts segment 1 at offset 0 either way.
+    lba, checksum, blocks, filler = (rng.getrandbits(32), rng.getrandbits(32),
+                                     rng.randint(1, 16), rng.getrandbits(424))
+    same_outcome(model, timeout - 1,
+                 lambda m: m.descriptor(16, 27000, lba, checksum, blocks, filler))
+    expect_lane(model, 16, 0)
+    writer.send(Pending(16, rng.randbytes(27000)))
+
+    # Descriptor presented 64 cycles after the timeout: segment 1 ends, and
+    # the extent starts segment 2 in the stripe buffer of segment 0.
+    model.idle(timeout + RACE_MARGIN, timeout_fires=True)
+    writer.extent(17, 100)
+    assert model.lanes[0].segment == 2
+
+    # Descriptor presented 64 cycles before the timeout: its extent joins
+    # segment 2 at offset 100.
+    model.idle(timeout - RACE_MARGIN - 1, timeout_fires=False)
+    writer.extent(18, 200)
+    assert model.lanes[0].position == 300
+
+    # Timeout inside chunk 0 of the reused buffer (10 words written, the rest
+    # of P and Q must be zero). Lane 1 stays open through it.
+    model.idle(timeout + 2000)
+    assert model.lanes[0].segment == 3 and model.lanes[1].headers
+
+    writer.send(paused)
+    writer.send(parked_2)
+    writer.send(parked_3)
+    finish(model)
+
+
+def case_protocol_errors(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+    writer.extent(0, 700)
+
+    # Code 7
+    model.reserved(5, rng.getrandbits(512))
+    writer.extent(5, 300)
+
+    # Code 4
+    writer.stray(6, 64, last=True)
+    writer.extent(6, 450)
+
+    # Code 3, then its data under code 4
+    model.descriptor(7, 0, lba=7)
+    writer.stray(7, 64, last=True)
+    writer.extent(7, 200)
+
+    # Code 6 at 40000 and at 32769 bytes
+    model.descriptor(8, 40000)
+    writer.stray(8)
+    model.descriptor(8, 32769)
+    writer.stray(8, 20, last=True)
+    writer.extent(8, 1000)
+
+    # Code 1: a fifth extent is dropped and its beats fall under code 4
+    opened = [writer.open(stream, size) for stream, size in
+              ((10, 900), (11, 1200), (12, 640), (13, 1000))]
+    for pending in opened:
+        writer.send(pending, 3)
+    writer.open(14, 500)
+    writer.stray(14)
+    writer.stray(14, 52, last=True)
+
+    # A descriptor on an open stream while four are open truncates it
+    # (code 2) and reuses its lane, with no code 1
+    lane = model.open_streams[11]
+    replaced = writer.open(11, 800)
+    expect_lane(model, 11, lane)
+    for pending in (opened[0], opened[2], opened[3], replaced):
+        writer.send(pending)
+    writer.extent(14, 500)
+
+    # Back-to-back descriptors on one stream, the first truncated empty
+    writer.open(20, 300)
+    truncating = writer.open(20, 500)
+    writer.send(truncating)
+
+    # Code 5: last before the stated length
+    writer.extent(22, 640, stated=2000)
+    writer.extent(22, 300)
+
+    # Code 5: the stated length is passed inside a beat without last (24
+    # bytes dropped) and then reached exactly without last; the beats after
+    # fall under code 4
+    writer.extent(23, 1024, stated=1000, mark_last=False)
+    writer.stray(23, 64, last=True)
+    writer.extent(24, 1024, mark_last=False)
+    writer.stray(24, 64, last=True)
+    writer.extent(23, 1100)
+    writer.extent(24, 1300)
+
+    # Byte count 0 stands for 64
+    pending = writer.open(25, 256)
+    for index in range(4):
+        piece = pending.payload[index * PORT_BYTES:(index + 1) * PORT_BYTES]
+        model.data(25, piece, index == 3, zero_means_full=True)
+
+    finish(model)
+
+
+def case_backpressure(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # Timeout off while the port may stall for long
+    model.configure(CFG_TIMEOUT, 0)
+    writer.interleave([(stream, rng.randint(800, 2500)) for stream in range(12)])
+
+    # Credit starvation: after a drain, 32 port beats fit in the FIFO alone
+    model.drain(200)
+    model.set_credit_mode(MODE_NEVER)
+    writer.interleave([(stream, 448) for stream in range(20, 24)])
+    model.idle(3000)
+    model.set_credit_mode(0)
+
+    # One credit every 5 cycles under traffic
+    model.set_credit_mode(5)
+    writer.interleave([(stream, rng.randint(1000, 2000)) for stream in range(30, 38)])
+    model.set_credit_mode(0)
+
+    # Status port held: protocol errors, then every lane closes its segment
+    # by the short timeout while no record can leave. No port beat follows
+    # until records can leave again, so a status path that stalls the merge
+    # cannot hang the run.
+    model.set_status_mode(MODE_NEVER)
+    writer.interleave([(50, 1500), (51, 900)])
+    writer.stray(40)
+    writer.stray(41, 10, last=True)
+    model.reserved(42)
+    model.drain(300)
+    model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
+    model.idle(CLOSING_TIMEOUT + 2100)
+    assert all(not lane.headers for lane in model.lanes)
+    model.drain(300)
+
+    # One ready cycle in 17, then release
+    model.set_status_mode(17)
+    model.idle(500)
+    model.set_status_mode(0)
+    model.drain(500)
+    model.end()
+
+
+def case_hazards(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # One LBA written three times on stream 7, lanes 0 to 2, sequence
+    # 0x3ffe, 0x3fff, 0x0000
+    model.configure(CFG_STREAM_SEQUENCE, 0x3FFE, stream=7)
+    for lane in range(3):
+        pending = writer.open(7, 64, lba=0x00012340)
+        expect_lane(model, 7, lane)
+        writer.send(pending)
+
+    # Back-to-back descriptors on stream 9, then on 30, 31, 30
+    writer.open(9, 300)
+    second = writer.open(9, 500)
+    writer.send(second)
+    first_30 = writer.open(30, 400)
+    first_31 = writer.open(31, 400)
+    second_30 = writer.open(30, 600)
+    writer.send(first_31)
+    writer.send(second_30)
+    assert first_30.sent == 0
+
+    # Sequence write right after a descriptor on that stream and right
+    # before one: 0, then 0x55, and 0x1234
+    pending = writer.open(20, 128)
+    model.configure(CFG_STREAM_SEQUENCE, 0x55, stream=20)
+    writer.send(pending)
+    writer.extent(20, 200)
+    model.configure(CFG_STREAM_SEQUENCE, 0x1234, stream=21)
+    writer.extent(21, 256)
+
+    # Timeout raised to 12000: an idle of 6200 closes nothing
+    model.configure(CFG_TIMEOUT, 12000)
+    writer.interleave([(40, 900), (41, 700), (42, 1100), (43, 500)])
+    model.idle(6200)
+    assert all(lane.headers for lane in model.lanes)
+    writer.interleave([(44, 800), (45, 600), (46, 1000), (47, 700)])
+    model.configure(CFG_TIMEOUT, 4096)
+
+    # Stripes set to 2 in mid-traffic with three lanes busy. The free lane's
+    # next descriptor states 32000 bytes, which do not fit its one-stripe
+    # segment, so the lane starts a segment that takes 2. Stripes then go
+    # back to 1, and the lane's next descriptor states 32768 bytes, which fit
+    # only because its segment kept 2. Both extents stop after one beat
+    # (code 5).
+    busy = [writer.open(stream, size) for stream, size in ((50, 1500), (51, 1800), (52, 1600))]
+    free = [lane.number for lane in model.lanes if lane.extent is None]
+    assert len(free) == 1
+    lane = model.lanes[free[0]]
+    segment = lane.segment
+    for pending in busy:
+        writer.send(pending, 4)
+    model.configure(CFG_SEGMENT_STRIPES, 2)
+    first = writer.open(53, 64, stated=32000)
+    assert lane.segment == segment + 1 and lane.stripes == 2
+    for pending in busy:
+        writer.send(pending, 3)
+    writer.send(first)
+    model.configure(CFG_SEGMENT_STRIPES, 1)
+    second = writer.open(57, 64, stated=32768)
+    expect_lane(model, 57, lane.number)
+    assert lane.segment == segment + 1
+    writer.send(second)
+    writer.interleave([], slots=busy)
+
+    finish(model)
+
+
+def case_header_region(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # Lanes 1 to 3 hold open extents, so every descriptor goes to lane 0
+    writer.extent(0, 128)
+    parked = [writer.open(stream, 600) for stream in (61, 62, 63)]
+
+    # Segment 0: its 64th extent of 128 bytes ends it at 8 KiB
+    for index in range(63):
+        writer.extent(index % 60, 128)
+    assert model.lanes[0].segment == 1
+
+    # Segment 1: 64 extents of 32 bytes, short enough to be filed while
+    # segment 0 still waits for its summary, which fills the lane's 128
+    # header entries
+    for index in range(64):
+        writer.extent((index + 3) % 60, 32)
+    assert model.lanes[0].segment == 2
+
+    # Held until segment 0's summary frees its entries
+    for index in range(6):
+        writer.extent((index + 7) % 60, 128)
+
+    for pending in parked:
+        writer.send(pending)
+    finish(model)
+
+
+def case_segments(model, rng):
+    # Lane 0 takes 8 stripes (value 12 is clamped), lane 2 takes 2 and lane 3
+    # takes 1 (value 0). Lane 1 holds an open extent, so after the first
+    # round descriptors go to lanes 2, 3 and 0 in turn. A drain ahead of each
+    # stripes write keeps it clear of earlier beats, and a long timeout keeps
+    # the drains from closing a lane.
+    writer = Writer(model, rng)
+    start(model)
+    model.configure(CFG_TIMEOUT, 20000)
+    model.configure(CFG_SEGMENT_STRIPES, 12)
+
+    # Lane 0: an extent of exactly 32768 bytes fills stripe 0, and the
+    # segment goes on
+    writer.extent(1, 32768)
+    assert model.lanes[0].position == STRIPE_BYTES and model.lanes[0].headers
+    parked = writer.open(61, 800)
+    model.drain(100)
+    model.configure(CFG_SEGMENT_STRIPES, 2)
+    writer.extent(2, 100)
+    model.drain(100)
+    model.configure(CFG_SEGMENT_STRIPES, 0)
+    writer.extent(3, 200)
+    writer.extent(4, 100)
+
+    # Stated lengths against the rest of each segment; every one of these
+    # extents stops after 100 bytes (code 5). Lane 2: 32768 bytes fit after
+    # 100 with 2 stripes (not with 1).
+    writer.extent(5, 100, stated=32768)
+    assert model.lanes[2].segment == 0 and model.lanes[2].position == 200
+
+    # Lane 3: 32700 bytes do not fit after 200, so segment 0 ends
+    writer.extent(6, 100, stated=32700)
+    assert model.lanes[3].segment == 1
+
+    # Lane 0: 32768 bytes fit after 32868 with 8 stripes (not with 2)
+    writer.extent(7, 100, stated=32768)
+    assert model.lanes[0].segment == 0 and model.lanes[0].position == 32968
+
+    writer.extent(8, 300)
+    writer.send(parked)
+    finish(model)
+
+
+CASES = [
+    ("workload", 0x5EED0001, case_workload),
+    ("core_reset", 0x5EED0002, case_core_reset),
+    ("fabric_reset", 0x5EED0003, case_fabric_reset),
+    ("timeouts", 0x5EED0004, case_timeouts),
+    ("protocol_errors", 0x5EED0005, case_protocol_errors),
+    ("backpressure", 0x5EED0006, case_backpressure),
+    ("hazards", 0x5EED0007, case_hazards),
+    ("header_region", 0x5EED0008, case_header_region),
+    ("segments", 0x5EED0009, case_segments),
+]
+
+
+# -----------------------------------------------------------------------------
+# Output
+# -----------------------------------------------------------------------------
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def build(name, seed, builder):
+    model = SegmentWriterModel()
+    builder(model, random.Random(seed))
+    write_lines(CASE_DIRECTORY / f"{name}.stim", model.stimulus_lines())
+    write_lines(CASE_DIRECTORY / f"{name}.fab", model.fabric_lines())
+    write_lines(CASE_DIRECTORY / f"{name}.sts", model.status_lines())
+    write_lines(CASE_DIRECTORY / f"{name}.err", model.error_lines())
+    return model
+
+
+def describe(name, model):
+    files = sum((CASE_DIRECTORY / f"{name}.{suffix}").stat().st_size
+                for suffix in ("stim", "fab", "sts", "err"))
+    beats = sum(item is not None for item in model.fabric)
+    records = sum(item is not None for item in model.status)
+    errors = " ".join(f"{count}" for count in model.errors[1:])
+    line = (f"{name:16s} ops {len(model.stimulus):6d}  port beats {model.port_beats:6d}"
+            f"  fabric beats {beats:6d}  records {records:3d}  errors {errors}"
+            f"  idle {model.idle_cycles:6d}  {files / 1e6:5.2f} MB")
+    if model.window_done:
+        # Port bound from the window, fabric bound from the segments that
+        # closed full (not by the closing timeout)
+        input_bound = model.window_bytes / model.window_port_beats
+        output_bound = model.window_bytes / model.window_fabric_beats
+        line += (f"\n{'':16s} window user bytes {model.window_bytes}, port beats "
+                 f"{model.window_port_beats}, fabric beats {model.window_fabric_beats}: "
+                 f"port bound {input_bound:.2f}, fabric bound {output_bound:.2f} bytes per cycle")
+    return line
+
+
+def main(names):
+    CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for name, seed, builder in CASES:
+        if names and name not in names:
+            continue
+        model = build(name, seed, builder)
+        print(describe(name, model))
+        total += sum((CASE_DIRECTORY / f"{name}.{suffix}").stat().st_size
+                     for suffix in ("stim", "fab", "sts", "err"))
+    print(f"total {total / 1e6:.2f} MB")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
