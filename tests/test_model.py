@@ -165,7 +165,8 @@ def test_own_stream_checked_before_four_open():
 def read_case(name, suffix):
     path = CASE_DIRECTORY / f"{name}.{suffix}"
     assert path.is_file(), f"{path} missing: run tests/generate_cases.py"
-    return path.read_text().split()
+    lines = path.read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.startswith("//")]
 
 
 def test_reused_buffer_parity_in_timeout_case():
