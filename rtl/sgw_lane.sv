@@ -59,6 +59,7 @@ module sgw_lane
   logic [5:0]           head_bytes;
   logic                 head_last;
   logic [1:0]           head_flags;
+  logic [3:0]           head_stripes;
   logic                 head_pop;
 
   sgw_lane_input #(
@@ -75,6 +76,7 @@ module sgw_lane
     .lin_last           (lin_last),
     .lin_flags          (lin_flags),
     .cfg_timeout_cycles (cfg_timeout_cycles),
+    .cfg_segment_stripes (cfg_segment_stripes),
     .head_valid         (head_valid),
     .head_timeout       (head_timeout),
     .head_kind          (head_kind),
@@ -82,6 +84,7 @@ module sgw_lane
     .head_bytes         (head_bytes),
     .head_last          (head_last),
     .head_flags         (head_flags),
+    .head_stripes       (head_stripes),
     .head_pop           (head_pop)
   );
 
@@ -105,7 +108,7 @@ module sgw_lane
     .clk                 (clk_core),
     .reset               (reset),
     .scan_en             (scan_en),
-    .cfg_segment_stripes (cfg_segment_stripes),
+    .head_stripes        (head_stripes),
     .head_valid          (head_valid),
     .head_timeout        (head_timeout),
     .head_kind           (head_kind),

@@ -19,6 +19,7 @@ module sgw_lane_input
   input  logic                 lin_last,
   input  logic [1:0]           lin_flags,
   input  logic [19:0]          cfg_timeout_cycles,
+  input  logic [3:0]           cfg_segment_stripes,
 
   output logic                 head_valid,
   output logic                 head_timeout,
@@ -27,6 +28,7 @@ module sgw_lane_input
   output logic [5:0]           head_bytes,
   output logic                 head_last,
   output logic [1:0]           head_flags,
+  output logic [3:0]           head_stripes,
   input  logic                 head_pop
 );
 
@@ -41,6 +43,7 @@ module sgw_lane_input
     logic [5:0]           bytes;
     logic                 last;
     logic [1:0]           flags;
+    logic [3:0]           stripes;
   } beat_t;
 
   beat_t [DEPTH-1:0] entry;
@@ -131,6 +134,7 @@ module sgw_lane_input
       stored.bytes <= lin_bytes;
       stored.last <= lin_last;
       stored.flags <= lin_flags;
+      stored.stripes <= cfg_segment_stripes;
     end
 
     assign entry[i] = stored;
@@ -167,5 +171,6 @@ module sgw_lane_input
   assign head_bytes = head.bytes;
   assign head_last = head.last;
   assign head_flags = head.flags;
+  assign head_stripes = head.stripes;
 
 endmodule

@@ -8,7 +8,7 @@ module sgw_lane_stripe
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic [3:0]   cfg_segment_stripes,
+  input  logic [3:0]   head_stripes,
 
   input  logic         head_valid,
   input  logic         head_timeout,
@@ -200,7 +200,7 @@ module sgw_lane_stripe
         position <= wrap_up ? 19'd0 : {position[18:5] + 14'd1, 5'd0};
       end
       if (take_descriptor && headers == 7'd0) begin
-        remaining <= {cfg_segment_stripes, 15'd0};
+        remaining <= {head_stripes, 15'd0};
       end
 
       // Stripe buffer in use
