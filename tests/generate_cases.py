@@ -133,10 +133,10 @@ def same_outcome(model, cycles, action):
 # -----------------------------------------------------------------------------
 def workload_traffic(model, rng, window):
     # Extent sizes: 512 B 40 %, 1024 B 30 %, 2048 B 20 %, 4096 B 10 %
-    # (mean 1331 B). 160 extents on 64 streams, four open at a time, beats
-    # in random bursts of 1 to 6.
+    # (mean 1331 B). 900 extents on 64 streams, four open at a time, beats
+    # in random bursts of one or two port beats (up to 128 bytes) to a lane.
     sizes = [512] * 4 + [1024] * 3 + [2048] * 2 + [4096]
-    extent_count = 160
+    extent_count = 900
     writer = Writer(model, rng)
     start(model)
 
@@ -157,7 +157,7 @@ def workload_traffic(model, rng, window):
             streams.append(stream)
             slots.append(writer.open(stream, rng.choice(sizes)))
         slot = rng.choice(slots)
-        writer.send(slot, rng.randint(1, 6))
+        writer.send(slot, rng.randint(1, 2))
         if slot.done:
             slots.remove(slot)
 
@@ -172,15 +172,15 @@ def owed_output(model):
 
 
 def case_workload(model, rng):
-    # The window opens at extent 20 and closes where the lanes owe about as
+    # The window opens at extent 40 and closes where the lanes owe about as
     # much parity as at its start, so that it spans whole stripes and the
     # figure does not depend on where the stripes end.
     state = rng.getstate()
     probe = random.Random()
     probe.setstate(state)
     owed = workload_traffic(SegmentWriterModel(), probe, (None, None))
-    first = 20
-    last = min(range(116, 148), key=lambda index: abs(owed[index] - owed[first]))
+    first = 40
+    last = min(range(820, 880), key=lambda index: abs(owed[index] - owed[first]))
     workload_traffic(model, rng, (first, last))
 
 
