@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
     CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, MODE_NEVER,
-    CHUNK_BEATS, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
+    CHUNK_BEATS, LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
 
@@ -556,6 +556,25 @@ def case_segments(model, rng):
 
     writer.extent(8, 300)
     writer.send(parked)
+
+    # Close every segment, then fill two-stripe segments with 1100-byte
+    # extents, so that in every lane a port beat crosses offset 32768
+    model.drain(300)
+    model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
+    model.idle(CLOSING_TIMEOUT + 2100)
+    model.configure(CFG_TIMEOUT, 0)
+    model.configure(CFG_SEGMENT_STRIPES, 2)
+    for index in range(128):
+        writer.extent(32 + index % 16, 1100)
+
+    # With the timeout off, an extent that fills its segment exactly must end
+    # it at once: the bench waits for every beat of those segments
+    order = [model.lanes[(model.pointer + step) % LANES] for step in range(LANES)]
+    for lane in order:
+        assert lane.stripes == 2 and lane.position == 35200
+        writer.extent(50 + lane.number, lane.stripes * STRIPE_BYTES - lane.position)
+        assert not lane.headers
+    model.wait_beats(model.beats_expected)
     finish(model)
 
 

@@ -1,0 +1,47 @@
+# ============================================================================
+# sgw_lane.toml : sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/sgw_lane.limits.toml"
+design  = "designs/sgw_lane.json"
+patience = 3
+
+[files]
+synth = "build/sgw_lane/1_synth.v"
+odb   = "build/sgw_lane/4_place.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgw_lane.sdc", "constraints/sgw_lane_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgw_lane.sdc", "constraints/sgw_lane_scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Macros of the top, simulated around the lane by the top's bench
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
