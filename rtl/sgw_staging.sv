@@ -104,7 +104,6 @@ module sgw_staging
     assign slot_sequence[s] = stored_sequence;
   end
 
-  assign room  = count != COUNT_BITS'(SLOTS);
   assign empty = (count == '0) & !lin_valid;
 
   // --------------------------------------------------------------------------
@@ -207,8 +206,9 @@ module sgw_staging
   logic                 first_last;
   logic [1:0]           first_flags;
 
-  // A descriptor waits for its sequence number, but the close beat ahead of it does not
-  assign idle        = (count == '0) & !lin_valid;
+  // A descriptor waits for its sequence number, but the close beat ahead of it does not.
+  // A lane beat register that the lane takes at this edge counts as free.
+  assign idle        = (count == '0) & (!lin_valid | lin_ready);
   assign bypass_kind = (entry_kind != LANE_DESCRIPTOR) | entry_close_first;
   assign bypass_load = entry_load & idle & bypass_kind;
   assign bypass      = entry_commit & idle & bypass_kind;
@@ -239,6 +239,9 @@ module sgw_staging
 
   assign advance = (count != '0) & (!lin_valid | lin_ready);
   assign pop     = advance & final_beat;
+
+  // The slot that pops at this edge can take the new beat at the same edge
+  assign room = (count != COUNT_BITS'(SLOTS)) | pop;
 
   sgw_clock_gate u_lin_gate (
     .clk        (clk),
