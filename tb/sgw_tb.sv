@@ -648,10 +648,11 @@ module sgw_tb;
       if ($isunknown(fab_online)) begin
         fail("unknown value on fab_online");
       end
-      if ($isunknown(fab_tag)) begin
+      // Payload is held to known values only while it is valid
+      if (fab_valid === 1'b1 && $isunknown(fab_tag)) begin
         fail($sformatf("unknown value on fab_tag (%016h)", fab_tag));
       end
-      if ($isunknown(fab_data)) begin
+      if (fab_valid === 1'b1 && $isunknown(fab_data)) begin
         fail("unknown value on fab_data");
       end
       if ($isunknown(scan_out)) begin
@@ -842,7 +843,7 @@ module sgw_tb;
       if ($isunknown(sts_valid)) begin
         fail("unknown value on sts_valid");
       end
-      if ($isunknown(sts_data)) begin
+      if (sts_valid === 1'b1 && $isunknown(sts_data)) begin
         fail($sformatf("unknown value on sts_data (%016h)", sts_data));
       end
     end
