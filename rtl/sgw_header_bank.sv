@@ -29,6 +29,15 @@ module sgw_header_bank
   output logic [1:0]        credit_return
 );
 
+  // Checks start once a reset has been seen, since registers power up at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int QUEUE_SLOTS = 2;
   localparam int BEAT_SLOTS  = PORT_BYTES / 16;
 
@@ -82,7 +91,7 @@ module sgw_header_bank
 
     // Events have no ready, and each lane closes at most one extent every two cycles
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         assert (!(event_valid[l] && queue_count[l] == 2'd2 && !queue_pop[l]));
       end
     end

@@ -30,6 +30,15 @@ module sgw_lane_bank
   output word_tag_t    queue_tag
 );
 
+  // Checks start once a reset has been seen, since registers power up at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Drain sequencer
   // --------------------------------------------------------------------------
@@ -274,7 +283,7 @@ module sgw_lane_bank
     // forwarding mux. A read in the cycle of a write to the same macro, at
     // any address, would be lost.
     always @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         assert (!(macro_read && macro_write));
       end
     end
@@ -294,7 +303,7 @@ module sgw_lane_bank
   // Buffer turnover checks
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(release_valid && drain_active));
       assert (!(word_grant && drain_active && word_buffer == drain_buffer));
     end

@@ -47,6 +47,15 @@ module sgw_merge
   output segment_record_t         record
 );
 
+  // Checks start once a reset has been seen, since registers power up at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int PAIR_SLOTS    = 2;
   localparam int SEGMENT_SLOTS = 2;
   localparam int BEAT_HEADERS  = PORT_BYTES / 16;
@@ -166,7 +175,7 @@ module sgw_merge
     assign even_tag = pair_tag[write_slot];
 
     always_ff @(posedge clk) begin
-      if (!reset && push) begin
+      if (checks_armed && !reset && push) begin
         assert (!tag.reserved);
         if (write_half) begin
           assert (tag.word == {even_tag.index, 1'b1}
@@ -228,7 +237,7 @@ module sgw_merge
 
     // A lane holds back its next segment end until this summary has gone
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         assert (!(lev_seg_valid[k] && segment_count == 2'(SEGMENT_SLOTS) && !segment_pop));
       end
     end

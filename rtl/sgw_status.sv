@@ -28,6 +28,15 @@ module sgw_status
   output logic [63:0]            sts_data
 );
 
+  // Checks start once a reset has been seen, since registers power up at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 4;
 
   localparam logic [1:0] SLOT_FREE    = 2'd0;
@@ -148,7 +157,7 @@ module sgw_status
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(record_valid && used == 3'(SLOTS)));
       assert (fifo_reset || ends_seen == ends_released
               || slot_state[release_pointer] == SLOT_WAITING);
