@@ -102,8 +102,8 @@ module sgw_fabric_tx
     end
   end
 
-  // The synchronizer asserts reset without a clock edge, so both outputs drop at once
-  assign fab_valid  = output_valid & !reset;
-  assign fab_online = online_register & !reset;
+  // Outputs come straight from their registers, which clear at the first edge of a reset
+  assign fab_valid  = output_valid;
+  assign fab_online = online_register;
 
 endmodule

@@ -116,8 +116,8 @@ module sgw_ingress
     end
   end
 
-  // The synchronizer asserts reset without a clock edge, so ready drops at once
-  assign ext_ready = ready_register & !reset;
+  // The port register clears at the first edge of a reset
+  assign ext_ready = ready_register;
 
   // --------------------------------------------------------------------------
   // Head of the two entries

@@ -264,7 +264,7 @@ module sgw_status
     end
   end
 
-  // The synchronizer asserts reset without a clock edge, so valid drops at once
-  assign sts_valid = valid_register & !reset;
+  // The port register clears at the first edge of a reset
+  assign sts_valid = valid_register;
 
 endmodule
