@@ -1,0 +1,102 @@
+# ============================================================================
+# Makefile : Twinflower-SGW implementation flow
+# ============================================================================
+#
+# A stage reruns when the content of its inputs changes. Each output depends
+# on a stamp (flow/stamp.py) that is rewritten only when the hash of the
+# inputs moves. Outputs go to build/<level>/ and logs to build/<level>/logs/.
+
+THREADS  ?= 4
+PYTHON   ?= python3
+BUILD    := build
+KIT      := $(BUILD)/kit
+LANE     := $(BUILD)/sgw_lane
+TOP      := $(BUILD)/sgw
+
+KIT_TCL  := $(abspath $(KIT)/kit.tcl)
+STAMP    := $(PYTHON) flow/stamp.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+RTL      := $(sort $(wildcard rtl/*.sv))
+
+export THREADS KIT_TCL
+export TMPDIR := /tmp
+
+.DELETE_ON_ERROR:
+.PHONY: kit lane-synth lane-floorplan lane-pdn lane-place top-synth FORCE
+
+# Run a stage with its log; on failure show the end of the log
+# $(1) log file, $(2) command
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(1:.log=)): $(2)"
+	@$(2) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+kit: $(KIT)/kit.tcl
+
+$(KIT)/kit.tcl: $(KIT)/kit.stamp
+	$(call run,$(KIT)/logs/kit.log,$(PYTHON) flow/kit.py --out $(KIT))
+
+$(KIT)/kit.stamp: flow/kit.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) FLOW_HOME=$(FLOW_HOME)
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.stamp
+	$(call run,$(LANE)/logs/1_synth.log,env DESIGN=sgw_lane RTL_DIR=rtl OUT_DIR=$(LANE) \
+	  BLACKBOXES= CLOCK_PS=1000 yosys -c flow/synth.tcl)
+	$(PYTHON) flow/cell_count.py $(LANE)/1_synth_stat.json sgw_lane | tee $(LANE)/1_synth_cells.txt
+
+$(LANE)/1_synth.stamp: $(RTL) flow/synth.tcl flow/cell_count.py $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/2_floorplan.log,env OUT_DIR=$(LANE) $(OPENROAD) flow/lane_floorplan.tcl)
+	@cat $(LANE)/2_floorplan.txt
+
+$(LANE)/2_floorplan.stamp: $(LANE)/1_synth.v flow/lane_floorplan.tcl flow/setup.tcl flow/scan.tcl \
+                           constraints/sgw_lane.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/3_pdn.odb: $(LANE)/3_pdn.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/3_pdn.log,env OUT_DIR=$(LANE) $(OPENROAD) flow/lane_pdn.tcl)
+
+$(LANE)/3_pdn.stamp: $(LANE)/2_floorplan.odb flow/lane_pdn.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/4_place.odb: $(LANE)/4_place.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/4_place.log,env OUT_DIR=$(LANE) $(OPENROAD) flow/lane_place.tcl)
+	@head -n 4 $(LANE)/4_place_timing.txt
+
+$(LANE)/4_place.stamp: $(LANE)/3_pdn.odb flow/lane_place.tcl flow/setup.tcl flow/scan.tcl \
+                       constraints/sgw_lane.sdc constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The lanes are black boxes here, and hardened blocks in the top's layout
+top-synth: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	$(call run,$(TOP)/logs/1_synth.log,env DESIGN=sgw RTL_DIR=rtl OUT_DIR=$(TOP) \
+	  BLACKBOXES=sgw_lane CLOCK_PS=1000 yosys -c flow/synth.tcl)
+	$(PYTHON) flow/cell_count.py $(TOP)/1_synth_stat.json sgw | tee $(TOP)/1_synth_cells.txt
+
+$(TOP)/1_synth.stamp: $(RTL) flow/synth.tcl flow/cell_count.py $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+FORCE:
+
+ifneq ($(wildcard flow/top.mk),)
+include flow/top.mk
+endif

@@ -1,0 +1,126 @@
+# ============================================================================
+# top_pdn.tcl : top power grid from M1 rails to M9 straps
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $::env(OUT_DIR)
+read_db $out_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps are single minimum-width wires on the two tracks between
+# reserved ones (VDD on the first, VSS on the second), so neither they nor
+# their V6 and V7 cuts ever touch a reserved track. Wider M7 would need
+# 72 nm spacing and cannot fit there. The pairs repeat every second period,
+# which leaves the top one period's two tracks for its own nets. Note that
+# pdngen takes the offset to the first strap's centre and silently drops a
+# strap that comes too close to a blockage.
+set m7        [[ord::get_db_tech] findLayer M7]
+set m7_pitch  [$m7 getPitchX]
+set m7_period [expr {3 * $m7_pitch}]
+set m7_first  [expr {[lindex [[$block findTrackGrid $m7] getGridX] 0] + $m7_pitch}]
+set m7_offset [expr {($m7_first - [[$block getCoreArea] xMin]) % $m7_period}]
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 0.384 -starts_with POWER \
+  -offset [expr {$m7_offset / double($dbu)}]
+
+# M8 and M9 carry power only, so they are dense: most of the lanes' current
+# crosses them sideways to the bumps.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+
+# Cut pitches keep V6 and V7 at their 45 nm spacing and V8 off the
+# platform's default arrays, which break the rule deck.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Lane and memory grids
+# ----------------------------------------------------------------------------
+# A lane's supply pins are its M6 straps. Over the lanes every free M7
+# track carries a strap, because the drop analysis draws each lane's current
+# on its centre line and the M7 between the M6 pins and the M8 straps is the
+# largest share of that drop.
+set lane_x      [[[$block findInst u_lane0] getBBox] xMin]
+set lane_offset [expr {($m7_first - $lane_x) % $m7_period}]
+define_pdn_grid -name lanes -macro -cells sgw_lane -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid lanes -layer M7 -width 0.032 -spacing 0.032 -pitch 0.192 -starts_with POWER \
+  -offset [expr {$lane_offset / double($dbu)}]
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
+
+# The memories' M4 supply bars get M5 straps every 1.08 um, since each
+# draws its whole current near its centre in the drop analysis.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# Bumps stand 50 um apart for each rail, in columns through the lane
+# centres, the rows of the two rails alternating 25 um apart and centred on
+# the die, so that both rails have a row near the north and south edges. The
+# drop analysis draws a lane's current at its centre line, so the columns sit
+# there. Each bump feeds every M9 strap of its rail under its 16 um pad, at
+# the pad's centre row.
+set die     [$block getDieArea]
+set lane    [[$block findInst u_lane0] getBBox]
+set column  [expr {fmod(([$lane xMin] + [$lane xMax]) / 2.0 / $dbu, 50.0)}]
+set row     [expr {fmod(([$die yMin] + [$die yMax]) / 2.0 / $dbu, 25.0)}]
+set sources [open $out_dir/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} first [list [expr {$row + 25.0}] $row] {
+  set points {}
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  for {set bx $column} {$bx * $dbu < [$die xMax]} {set bx [expr {$bx + 50.0}]} {
+    for {set by $first} {$by * $dbu < [$die yMax]} {set by [expr {$by + 50.0}]} {
+      foreach strap $straps {
+        lassign $strap x0 x1 y0 y1
+        set x [expr {($x0 + $x1) / 2}]
+        if {abs($x - $bx * $dbu) > 8.0 * $dbu || $by * $dbu < $y0 || $by * $dbu > $y1} continue
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] $by]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    utl::error FLW 120 "no M9 strap of $net lies under a bump"
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  utl::info FLW 121 "$net fed at [llength $points] points on M9"
+}
+close $sources
+
+write_db $out_dir/3_pdn.odb

@@ -1,0 +1,80 @@
+# ============================================================================
+# top_place.tcl : top scan, placement, chains and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set out_dir   $::env(OUT_DIR)
+set views_dir $::env(LANE_VIEWS)
+file mkdir $out_dir/reports
+
+# The lanes are timed as their Liberty views
+foreach corner $flow_corners {
+  read_liberty -corner $corner $views_dir/sgw_lane_$corner.lib
+}
+read_db $out_dir/3_pdn.odb
+set_dont_use $kit_dont_use
+source $kit_rc_tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+scan_swap scan_en
+
+source constraints/sgw.sdc
+source constraints/sgw_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# Routability mode stays off: the lanes close M1 to M6 over three quarters of
+# the die, and the overflow it sees there does not yield to cell inflation.
+# The target density is 0.75, since at 0.60 the narrow west strip is overfull
+# and the placer diverges near 20% overflow.
+global_placement -timing_driven -density 0.75
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Ten core chains and two fabric chains, stitched by location. Lane chains
+# 0 to 23 pass through the lanes and are wired in the RTL.
+set core_chains {}
+for {set k 24} {$k <= 33} {incr k} {
+  lappend core_chains [list "scan_in\[$k\]" "scan_out\[$k\]"]
+}
+scan_stitch clk_core $core_chains
+scan_stitch clk_fabric {{scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}}
+scan_report $out_dir/reports/4_scan_chains.txt
+write_db $out_dir/4_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+sta::redirect_file_begin $out_dir/reports/4_place.txt
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1
+report_checks -path_delay min -fields {slew cap input_pins} -digits 1
+sta::redirect_file_end
+report_design_area
+report_wns
+report_tns
+
+write_db $out_dir/4_place.odb
