@@ -95,6 +95,43 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 $(TOP)/1_synth.stamp: $(RTL) flow/synth.tcl flow/cell_count.py $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# ci is the landing test: model tests, the four-state reset runs, the sign-off
+# function checks at both levels, the lane through placement with the early
+# sign-off checks, and the floorplan check. Function checks and the flow run
+# side by side.
+SIGNOFF   ?= signoff
+SIGNOFF_J ?= 5
+CI        := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-flow latency four-state
+
+ci:
+	$(MAKE) -j 4 ci-model ci-lane-function ci-top-function ci-flow
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) tests/four_state.py
+
+ci-lane-function:
+	$(SIGNOFF) run signoff/sgw_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI)/sgw_lane
+
+ci-top-function:
+	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI)/sgw
+
+ci-flow: lane-place top-synth
+	$(SIGNOFF) run signoff/sgw_lane.toml --early $(LANE)/4_place.odb -j $(THREADS) --out $(CI)/sgw_lane_early
+	$(SIGNOFF) run signoff/sgw.toml --early $(TOP)/1_synth.v -j $(THREADS) --out $(CI)/sgw_early
+	$(MAKE) check-floorplan check-floorplan-bad
+
+four-state:
+	$(PYTHON) tests/four_state.py
+
+latency:
+	$(PYTHON) tests/steering_latency.py
+
 FORCE:
 
 ifneq ($(wildcard flow/top.mk),)

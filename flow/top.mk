@@ -62,12 +62,12 @@ $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_place
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-check-floorplan: $(TOP)/4_place.odb $(LANE)/4_place.odb
+check-floorplan: $(TOP)/4_place.odb $(LANE)/4_place.odb $(LANE)/2_floorplan.odb
 	$(CHECK) --top $(TOP)/4_place.odb $(LANE_INPUTS)
 
 # A copy with a lane moved by 0.1 um and one with an extent pin on the east
 # edge must each fail on that item
-check-floorplan-bad: $(TOP)/4_place.odb $(LANE)/4_place.odb
+check-floorplan-bad: $(TOP)/4_place.odb $(LANE)/4_place.odb $(LANE)/2_floorplan.odb
 	@mkdir -p $(TOP)/check
 	$(call run,$(TOP)/logs/bad_lane.log,env OUT_DIR=$(TOP) DEFECT=lane $(OPENROAD) flow/top_defect.tcl)
 	$(call run,$(TOP)/logs/bad_pin.log,env OUT_DIR=$(TOP) DEFECT=pin $(OPENROAD) flow/top_defect.tcl)

@@ -210,8 +210,11 @@ module sgw_merge
         .gated_clock(segment_clock)
       );
 
+      // A segment holds at most 64 extents and 8 x 32 KiB, so the lane ties the
+      // upper count bits low and its timing views give them no arc
       always_ff @(posedge segment_clock) begin
-        stored <= {lev_seg_number[k], lev_seg_extents[k], lev_seg_stripes[k], lev_seg_bytes[k]};
+        stored <= {lev_seg_number[k], 1'b0, lev_seg_extents[k][6:0], lev_seg_stripes[k],
+                   5'd0, lev_seg_bytes[k][18:0]};
       end
 
       assign segment_queue[s] = stored;
