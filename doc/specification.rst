@@ -36,17 +36,26 @@ Twinflower-SGW Interface.
 ----------
 
 The block has two levels, a top and one hardened lane partition used four
-times. The cell counts below are the plan's estimates of placed standard
-cells per instance, without fill, decap and taps, with the clock tree and hold
-buffers included.
+times. The table gives the placed standard cells per instance, without fill,
+decap and taps. The plan expected 17,000 at the top and 24,000 in each lane,
+113,000 in all. The first full-size synthesis and placement measured the
+figures below, and they replace the plan's. Clock tree and hold buffers are
+not yet included.
 
-============  ============  ============================  ==========  ===============================
-Level         Module        Instances                     Cells       Macros
-============  ============  ============================  ==========  ===============================
-Top           ``sgw``       1                             17,000      1 context, 2 header, 9 FIFO
-Lane          ``sgw_lane``  ``u_lane0`` to ``u_lane3``    24,000      8 parity banks each
-Total                                                     113,000     44
-============  ============  ============================  ==========  ===============================
+============  ============  ============================  ==================  ===============  ===============================
+Level         Module        Instances                     Cells, synthesis    Cells, placed    Macros
+============  ============  ============================  ==================  ===============  ===============================
+Top           ``sgw``       1                             43,125              47,935           1 context, 2 header, 9 FIFO
+Lane          ``sgw_lane``  ``u_lane0`` to ``u_lane3``    30,684              33,490           8 parity banks each
+Total                                                     165,861             181,895          44
+============  ============  ============================  ==================  ===============  ===============================
+
+The lane is larger than planned mainly in its parity banks (10,112 cells) and
+GF(2^8) multipliers (6,996). At the top, the two staging beats per lane and
+the merge's pair and summary buffers hold most of the 15,924 flip-flops.
+``COLUMNS`` stays at 32. At 24 the lane shrinks by about 5%, still far above
+the planned size, while the workload's throughput falls from 45.88 to 40.06
+user bytes per cycle.
 
 1.3 Top units
 -------------
@@ -399,10 +408,9 @@ User bytes per cycle                   48.99
 
 The expected figure depends on the segment length, because at four or more
 stripes the header region rule ends most segments part way into a stripe. For
-the workload mix, 64 headers hold 122,880 user bytes on average, which is
-less than four stripes. The figures below are the plan's estimates, from the
-calculation above at one stripe and from packing one million extents drawn
-at random at the other lengths.
+extents of 512, 1024, 2048 and 4096 bytes in equal shares, the plan's
+estimates are below, from the calculation above at one stripe and from
+packing one million extents drawn at random at the other lengths.
 
 ===================  ================  ==================
 ``segment_stripes``  Padding share     User bytes/cycle
@@ -414,11 +422,14 @@ at random at the other lengths.
 8                    10.9%             45.4
 ===================  ================  ==================
 
-The workload runs at one stripe per segment, where the expected figure is
-49.0, 2% above the specification's limit. Segments of four or more stripes do
-not meet the limit with this mix. An all-512-byte stream fills one stripe with
-exactly 64 headers at any segment length and gives 49.95. A measured figure
-rests on the fake SRAM models and is an estimate.
+The workload run uses the reset value of one stripe per segment and 900
+extents of 512, 1024, 2048 and 4096 bytes in shares of 40, 30, 20 and 10%,
+four open at a time on 64 streams. Beats go to the lanes in bursts of one or
+two port beats (up to 128 bytes) in random order. For its measurement window
+the reference model gives an output-port bound of 49.26 user bytes per cycle,
+2.6% above the specification's limit. An all-512-byte stream fills one stripe
+with exactly 64 headers at any segment length and gives 49.95. A measured
+figure rests on the fake SRAM models and is an estimate.
 
 5.4 Header store and merge rates
 --------------------------------
@@ -452,7 +463,10 @@ own lane beat follows one cycle later. Cycles in which the descriptor waits,
 for ``ext_ready``, for a header credit, behind a configuration beat or behind
 a beat for another lane, count toward the figure, and the remaining cycles
 are kept for such waits. The testbench prints the largest value it observed
-as ``steering_latency_cycles``.
+as ``steering_latency_cycles`` when its lane probe is attached. The workload
+measures 9 cycles, so the limit is not met: a descriptor can wait behind up to
+eight lane beats of the previous extent in the lane it is given, or behind a
+beat for another lane whose staging is full.
 
 6. Floorplan
 ============
@@ -470,24 +484,30 @@ register files with their pins facing east. The fabric domain lies east of that
 column and the core domain west of it, so the crossing is short. Status pins
 are north of the FIFO column.
 
-The sizes below are the plan's estimates and will be replaced by measured
-figures from the floorplan run. The floorplan script also puts the margins on
-the 0.192 um grid and the die height on a 5 nm step, so that 1.6 times the
-height is exact, which moves the outline by a few nanometres.
+The table gives the plan's estimates beside the figures of the first
+full-size floorplan. The lane came out wider because it holds more cells than
+planned, and 0.384 um taller because its core starts one row above the die
+edge, where the boundary rails keep their vias. The channels stay at
+9.852 um, and the lane pitch of 83.136 um (433 steps of 0.192 um) keeps every
+lane pin on the top's tracks. Margins are snapped to the 0.192 um grid.
 
-=================================  ===================================  ==============
-Quantity                           Derivation                           Value
-=================================  ===================================  ==============
-Lane height                        270 rows of 0.27 um                  72.9 um
-Lane width                         area at 53% utilization              about 418 um
-Channel between lanes              on the 0.192 um grid                 9.852 um
-Lane pitch                         72.9 + 9.852 = 431 x 0.192           82.752 um
-Lane stack                         4 x 72.9 + 3 x 9.852                 321.156 um
-Die height                         stack + 2 x 5 um margin              331.156 um
-Die width                          1.6 x die height                     529.850 um
-West strip                         ingress, steering, context           about 45 um
-East strip                         width - 45 - 418                     about 67 um
-=================================  ===================================  ==============
+=================================  ===================================  ==============  ==============
+Quantity                           Derivation                           Plan            Floorplan
+=================================  ===================================  ==============  ==============
+Lane height                        270 rows of 0.27 um, inset           72.9 um         73.284 um
+Lane width                         area at 53% utilization              about 418 um    438.912 um
+Channel between lanes              on the 0.192 um grid                 9.852 um        9.852 um
+Lane pitch                         lane height + channel                82.752 um       83.136 um
+Lane stack                         4 lanes + 3 channels                 321.156 um      322.692 um
+Die height                         stack + margins of about 5 um        331.156 um      332.680 um
+Die width                          1.6 x die height                     529.850 um      532.288 um
+West strip                         ingress, steering, context           about 45 um     25.9 um
+East strip                         merge, header store, FIFO column     about 67 um     67.5 um
+=================================  ===================================  ==============  ==============
+
+The die is 177,082 um2. Because the outline ratio and the lane stack fix the
+die, the wider lane leaves a west strip of only 25.9 um, and the steering
+logic spreads into the west ends of the channels.
 
 The grid of 0.192 um is the common multiple of the M4 (0.048 um) and M6
 (0.064 um) track pitches. With a lane pitch of 431 grid steps, every lane's
