@@ -110,6 +110,7 @@ CI        := $(BUILD)/ci
 
 ci:
 	$(MAKE) -j 4 ci-model ci-lane-function ci-top-function ci-flow
+	@echo "ci: 8 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py

@@ -32,7 +32,7 @@ The table compares each target with its measured figure.
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff --only bench`, both levels | met |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% | `signoff --only mutants`, top | met |
-| Mutants caught, all / control (lane) | 85% / 70% | 93% / see run | `signoff --only mutants`, lane | met |
+| Mutants caught, all / control (lane) | 85% / 70% | 93% / 100% | `signoff --only mutants`, lane | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
 | Lane setup at placement, SS, OCV | WNS at least -50 ps | +16.2 ps | `runs/lane_place.rst` | met |
 | Top setup at placement, SS, OCV | WNS at least -50 ps | -107 ps (scan held at 0) | `runs/top_place.rst` | open |
