@@ -37,6 +37,11 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_case_analysis $test_value [get_ports scan_en]
   # Scan test bypasses the reset synchronizers
   set_case_analysis $test_value [get_ports test_mode]
+  # Shift runs with both resets released, so the bypass carries no reset edge
+  # in that mode; func times the resets through their synchronizers
+  if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]
+  }
 }
 
 # ----------------------------------------------------------------------------

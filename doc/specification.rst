@@ -177,8 +177,9 @@ flip-flops, stays in one clock domain and never ends on the first stage of a
 synchronizer. The lane chains are stitched inside the lane and reach top
 ports. In the RTL ``scan_out`` is tied to zero, and the flow stitches the
 chains after placement. With ``test_mode`` = 1 the reset synchronizers pass
-their raw input through, so the reset is controlled from its port. The chains
-are allocated as follows.
+their raw input through, so the reset is controlled from its port. Both reset
+inputs must be held high (released) while chains shift, and the ``shift``
+mode is timed that way. The chains are allocated as follows.
 
 ==========================  ======  ======================================
 Chains                      Domain  Flip-flops

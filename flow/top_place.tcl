@@ -56,6 +56,20 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair runs on legal positions. Ahead of legalization its few sizing
+# moves on the steering paths were undone by the cells moving afterwards.
+# Scan enable and test mode are held at 0 meanwhile, as the shift paths
+# through them are timed at 100 MHz.
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
+unset_case_analysis $test_ports
+
+# Slew left by legalization and setup repair
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

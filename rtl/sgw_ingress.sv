@@ -124,14 +124,27 @@ module sgw_ingress
   // --------------------------------------------------------------------------
   // The steering decision starts from its own copy of the head's control
   // fields, and the wide data multiplexer from duplicated selects.
+  // The pop arrives last, so it picks between two heads prepared without it.
   logic [SELECT_COPIES-1:0] data_from_skid;
+  control_t                 fresh_control;
+  control_t                 head_if_pop;
+  control_t                 head_if_hold;
+
+  assign fresh_control = ready_register ? port_control : pin_control;
+  assign head_if_pop   = (pin_valid & skid_valid) ? pin_control : fresh_control;
+
+  always_comb begin
+    if (skid_valid) begin
+      head_if_hold = skid_control;
+    end else if (pin_valid) begin
+      head_if_hold = pin_control;
+    end else begin
+      head_if_hold = fresh_control;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (skid_valid_next) begin
-      head_control <= skid_load ? pin_control : skid_control;
-    end else begin
-      head_control <= ready_register ? port_control : pin_control;
-    end
+    head_control   <= head_pop ? head_if_pop : head_if_hold;
     data_from_skid <= {SELECT_COPIES{skid_valid_next}};
   end
 

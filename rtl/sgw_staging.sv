@@ -16,6 +16,7 @@ module sgw_staging
   // Port beat from the decision
   input  logic                 entry_load,
   input  logic                 entry_commit,
+  input  logic                 entry_data_beat,
   input  logic [1:0]           entry_kind,
   input  logic                 entry_close_first,
   input  logic [6:0]           entry_bytes,
@@ -208,8 +209,10 @@ module sgw_staging
 
   // A descriptor waits for its sequence number, but the close beat ahead of it does not.
   // A lane beat register that the lane takes at this edge counts as free.
+  // Every beat that reaches a lane through a stream match is a data or close
+  // beat first, so the match flag alone decides the bypass.
   assign idle        = (count == '0) & (!lin_valid | lin_ready);
-  assign bypass_kind = (entry_kind != LANE_DESCRIPTOR) | entry_close_first;
+  assign bypass_kind = entry_close_first;
   assign bypass_load = entry_load & idle & bypass_kind;
   assign bypass      = entry_commit & idle & bypass_kind;
   assign bypass_stays = bypass & (entry_final != 2'd0);
@@ -221,7 +224,7 @@ module sgw_staging
     first_bytes = '0;
     first_last  = 1'b0;
     first_flags = entry_flags;
-    if (entry_kind == LANE_DATA) begin
+    if (entry_data_beat) begin
       first_kind  = LANE_DATA;
       first_data  = entry_data[LANE_BITS-1:0];
       first_bytes = (entry_bytes > 7'(COLUMNS)) ? 6'(COLUMNS) : entry_bytes[5:0];

@@ -85,6 +85,18 @@ module sgw_steer
   logic [6:0]       lane_bytes       [LANES];
   logic [1:0]       lane_final       [LANES];
 
+  // Last lane beat index
+  function automatic logic [1:0] final_index(input logic [6:0] bytes);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int j = 1; j < BEATS; j++) begin
+      if (bytes > 7'(j * COLUMNS)) begin
+        index = 2'(j);
+      end
+    end
+    return index;
+  endfunction
+
   for (genvar k = 0; k < LANES; k++) begin : gen_extent
     assign stream_match[k]    = extent_open[k] & (extent_stream[k] == head_stream);
     assign reaches_end[k]     = 16'(head_bytes) >= extent_remaining[k];
@@ -93,15 +105,8 @@ module sgw_steer
     assign mismatch[k]        = head_last ? (16'(head_bytes) != extent_remaining[k]) : reaches_end[k];
     assign lane_bytes[k]      = reaches_end[k] ? extent_remaining[k][6:0] : head_bytes;
 
-    // Last lane beat index
-    always_comb begin
-      lane_final[k] = 2'd0;
-      for (int j = 1; j < BEATS; j++) begin
-        if (lane_bytes[k] > 7'(j * COLUMNS)) begin
-          lane_final[k] = 2'(j);
-        end
-      end
-    end
+    // Both candidates are indexed before the end compare picks one
+    assign lane_final[k] = reaches_end[k] ? final_index(extent_remaining[k][6:0]) : final_index(head_bytes);
   end
 
   // --------------------------------------------------------------------------
@@ -136,9 +141,12 @@ module sgw_steer
   logic                 hit;
   logic                 open_new;
   logic                 opens_extent;
+  logic                 takes_credit;
   logic [LANES-1:0]     target;
   logic [1:0]           target_index;
   logic [LANES-1:0]     room;
+  logic [LANES-1:0]     lane_blocked;
+  logic [LANES-1:0]     lane_go;
   logic [LANES-1:0]     staging_empty;
   logic [SLOT_BITS-1:0] write_slot [LANES];
   logic [LANES-1:0]     credit_available;
@@ -149,15 +157,11 @@ module sgw_steer
   assign hit          = |stream_match;
   assign open_new     = is_descriptor & !hit & length_valid & any_free;
   assign opens_extent = is_descriptor & length_valid & (hit | any_free);
+  assign takes_credit = is_descriptor & length_valid;
 
-  always_comb begin
-    target = '0;
-    if ((is_data | is_descriptor) & hit) begin
-      target = stream_match;
-    end else if (open_new) begin
-      target = choice;
-    end
-  end
+  // A choice exists only while a lane is free, and an open stream matches one lane at most
+  assign target = ({LANES{is_data | is_descriptor}} & stream_match)
+                | ({LANES{takes_credit & !hit}} & choice);
 
   always_comb begin
     target_index = 2'd0;
@@ -171,8 +175,11 @@ module sgw_steer
   // Lane configuration changes only once every earlier beat has entered its lane
   assign quiet = &staging_empty;
 
-  assign stall = ((|target) & !(|(target & room)))
-               | (opens_extent & !(|(target & credit_available)))
+  // Blocking is judged per lane ahead of the target, and each lane commits on its own target bit
+  assign lane_blocked = ~room | ({LANES{takes_credit}} & ~credit_available);
+  assign lane_go      = {LANES{head_valid}} & target & ~lane_blocked;
+
+  assign stall = (|(target & lane_blocked))
                | (is_config & !quiet);
 
   assign go       = head_valid & !stall;
@@ -185,9 +192,9 @@ module sgw_steer
     if (reset) begin
       extent_open  <= '0;
       lane_pointer <= 2'd0;
-    end else if (go) begin
+    end else begin
       for (int k = 0; k < LANES; k++) begin
-        if (target[k]) begin
+        if (lane_go[k]) begin
           if (is_data) begin
             extent_open[k] <= !extent_ends[k];
           end else begin
@@ -195,7 +202,7 @@ module sgw_steer
           end
         end
       end
-      if (open_new) begin
+      if (go && open_new) begin
         lane_pointer <= choice_index + 2'd1;
       end
     end
@@ -203,7 +210,7 @@ module sgw_steer
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (go && target[k]) begin
+      if (lane_go[k]) begin
         if (is_data) begin
           extent_remaining[k] <= remaining_after[k];
         end else begin
@@ -224,7 +231,7 @@ module sgw_steer
     logic [7:0] credit_kept;
     logic [7:0] credit_taken;
 
-    assign take         = go & opens_extent & target[k];
+    assign take         = lane_go[k] & takes_credit;
     assign credit_kept  = credit_count[k] + 8'(credit_return[k]);
     assign credit_taken = credit_kept - 8'd1;
 
@@ -265,7 +272,7 @@ module sgw_steer
     logic [1:0] entry_final;
     logic [1:0] entry_flags;
 
-    assign entry_final = is_data ? lane_final[k] : {1'b0, hit & length_valid};
+    assign entry_final = is_data ? lane_final[k] : {1'b0, stream_match[k] & length_valid};
     assign entry_flags = is_data ? {mismatch[k], 1'b0} : FLAG_TRUNCATED;
 
     sgw_staging #(
@@ -276,9 +283,10 @@ module sgw_steer
       .reset            (reset),
       .test_enable      (test_enable),
       .entry_load       (head_valid & target[k] & room[k]),
-      .entry_commit     (go & target[k]),
+      .entry_commit     (lane_go[k]),
+      .entry_data_beat  (is_data),
       .entry_kind       (entry_kind),
-      .entry_close_first(hit),
+      .entry_close_first(stream_match[k]),
       .entry_bytes      (lane_bytes[k]),
       .entry_last       (extent_ends[k]),
       .entry_flags      (entry_flags),
