@@ -45,9 +45,9 @@ not yet included.
 ============  ============  ============================  ==================  ===============  ===============================
 Level         Module        Instances                     Cells, synthesis    Cells, placed    Macros
 ============  ============  ============================  ==================  ===============  ===============================
-Top           ``sgw``       1                             43,125              47,935           1 context, 2 header, 9 FIFO
+Top           ``sgw``       1                             43,479              47,941           1 context, 2 header, 9 FIFO
 Lane          ``sgw_lane``  ``u_lane0`` to ``u_lane3``    30,684              33,490           8 parity banks each
-Total                                                     165,861             181,895          44
+Total                                                     166,215             181,901          44
 ============  ============  ============================  ==================  ===============  ===============================
 
 The lane is larger than planned mainly in its parity banks (10,112 cells) and

@@ -22,4 +22,6 @@ sgw_lane    repair after global    placement       +16.2      0            +26.4
 sgw         first placement        placement       -374.9     -31,943.6    +18.0                       n/r          top_place.rst
 sgw         ports from registers   placement       -352.8     -22,381.7    +18.3                       8,853        top_place.rst
 sgw         same, scan held at 0   placement       -107.3     -18,949      +18.3                       8,853        top_place.rst
+sgw         repair on legal cells  placement       -95.8      -10,080      +18.3                       8,817        top_place.rst
+sgw         same, scan held at 0   placement       +20.4      0            +18.3                       8,817        top_place.rst
 ==========  =====================  ==============  =========  ===========  =========  ========  =====  ===========  ==================

@@ -72,16 +72,50 @@ Ports from registers, flow case              -352.8     -22,381.7
 Ports from registers, scan held at 0         -107.3     -18,949
 ===========================================  =========  ===========
 
-In the sign-off case the worst path runs from ``u_ingress/head_control[8]``
+In the sign-off case the worst path then ran from ``u_ingress/head_control[8]``
 through the steering decision to ``lin_bytes[0]`` of the lane 3 staging unit
 (-107.3 ps), followed by ``lin_data`` bits of the lane 0 staging unit
-(about -103 ps) and the status unit's slot state (-94 ps). clk_fabric meets
-setup (+14.5 ps), and hold is met at SS (+18.3 ps, ideal clocks).
+(about -103 ps); 329 endpoints failed. Two things made these paths long. Each
+staging unit chose its first beat by decoding the beat kind, which steering
+builds from the descriptor's 16-bit length checks, so the selects of 256 data
+muxes waited for those compares. And every staging commit waited for the
+global ``go``, which ORs the blocking of all four lanes before it fans back
+out. The flow also ran no setup repair at the top.
+
+The fixes were a data-beat flag that drives the first-beat select, a commit
+per lane from its own blocking, a head register that picks between two
+prepared next values once the pop is known, and ``repair_timing -setup`` on
+legal positions after detailed placement. A repair before legalization lost
+its gain to the moves that followed (+23 ps inside the repair, -66 ps after
+detailed placement). The RTL changes alone cut TNS about five times and leave
+repair a few dozen endpoints instead of 329.
+
+=============================================  =========  ===========
+Run, sign-off case (scan held at 0)            WNS (ps)   TNS (ps)
+=============================================  =========  ===========
+Ports from registers                           -107.3     -18,949
+Same RTL at a later commit, original flow      -95.1      -3,850
+New RTL, original flow                         -144.5     -2,790
+New RTL, repair before legalization            -66.4      -540
+New RTL, repair on legal positions             +20.4      0
+=============================================  =========  ===========
+
+The worst path now runs from ``u_ingress/head_control[20]`` to ``lin_flags[0]``
+of the lane 1 staging unit (+20.4 ps), then ``extent_open[1]`` (+25.7 ps)
+and ``extent_remaining[0]`` (+29 ps). clk_fabric meets setup with +32.6 ps,
+and hold is met at SS (+18.3 ps, ideal clocks). One slew miss remains
+(325 ps against 320 ps on a staging net).
+
+In the flow's own case, with ``test_mode`` free, the raw reset reaches every
+synchronous reset through the synchronizers' test bypass under the 1 ns reset
+bound, at -95.8 ps. Scan shift runs with both resets released, so the
+``shift`` mode now holds them high and times no reset edge through the
+bypass, and ``func`` holds ``test_mode`` low.
 
 3. Size
 =======
 
-The top holds 43,125 cells at synthesis (15,924 flip-flops) and 47,935 after
+The top holds 43,479 cells at synthesis (15,924 flip-flops) and 47,941 after
 placement, with 9,500 taps. Half of the synthesized cells are in the staging
 units (15,800) and the merge (12,300). The plan expected 17,000.
 

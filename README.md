@@ -35,13 +35,13 @@ The table compares each target with its measured figure.
 | Mutants caught, all / control (lane) | 85% / 70% | 93% / 100% | `signoff --only mutants`, lane | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
 | Lane setup at placement, SS, OCV | WNS at least -50 ps | +16.2 ps | `runs/lane_place.rst` | met |
-| Top setup at placement, SS, OCV | WNS at least -50 ps | -107 ps (scan held at 0) | `runs/top_place.rst` | open |
+| Top setup at placement, SS, OCV | WNS at least -50 ps | +20.4 ps (scan held at 0) | `runs/top_place.rst` | met |
 | Lane starting utilization | 53% | 52.8% | `make check-floorplan` | met |
 | Channels between lanes | at most 10 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1, long side east-west | 532.288 x 332.680 um | `make check-floorplan` | met |
 | Scan chains | at most about 1,500 flops | lane 726, top 1,535 | `make check-floorplan` | met |
 | Cells at synthesis, lane | planned 24,000 placed | 30,684 synthesized, 33,490 placed | `make lane-place` | planned size corrected |
-| Cells at synthesis, top | planned 17,000 placed | 43,125 synthesized | `make top-synth` | planned size corrected |
+| Cells at synthesis, top | planned 17,000 placed | 43,479 synthesized, 47,941 placed | `make top-place` | planned size corrected |
 | Setup and hold in every mode, both corners, routed | no violation | not run | `signoff run` | open |
 | Static IR drop | 1.5% top, 0.5% lane | estimates only | `runs/top_place.rst` | open |
 | SLVT share | at most 32% | lane 0.04%, top 0% | `make lane-synth top-synth` | met at synthesis |
