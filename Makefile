@@ -18,7 +18,10 @@ STAMP    := $(PYTHON) flow/stamp.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL      := $(sort $(wildcard rtl/*.sv))
 
-export THREADS KIT_TCL
+# The platform's place on this machine, where the environment does not say
+FLOW_HOME ?= /opt/orfs/flow
+
+export THREADS KIT_TCL FLOW_HOME
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
@@ -81,6 +84,27 @@ $(LANE)/4_place.stamp: $(LANE)/3_pdn.odb flow/lane_place.tcl flow/setup.tcl flow
                        constraints/sgw_lane.sdc constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# Tree and routing read SS and FF, setup is repaired at SS and hold at FF
+.PHONY: lane-cts lane-groute
+lane-cts: $(LANE)/5_cts.odb
+lane-groute: $(LANE)/6_groute.odb
+
+$(LANE)/5_cts.odb: $(LANE)/5_cts.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/5_cts.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_cts.tcl)
+	@head -n 9 $(LANE)/5_cts_timing.txt
+
+$(LANE)/5_cts.stamp: $(LANE)/4_place.odb flow/lane_cts.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                     constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/6_groute.odb: $(LANE)/6_groute.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/6_groute.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_route.tcl)
+	@head -n 6 $(LANE)/6_groute_timing.txt
+
+$(LANE)/6_groute.stamp: $(LANE)/5_cts.odb flow/lane_route.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                        constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
@@ -117,10 +141,10 @@ ci-model:
 	$(PYTHON) tests/four_state.py
 
 ci-lane-function:
-	$(SIGNOFF) run signoff/sgw_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI)/sgw_lane
+	$(SIGNOFF) run signoff/sgw_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI)/sgw_lane
 
 ci-top-function:
-	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CI)/sgw
+	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI)/sgw
 
 ci-flow: lane-place top-synth
 	$(SIGNOFF) run signoff/sgw_lane.toml --early $(LANE)/4_place.odb -j $(THREADS) --out $(CI)/sgw_lane_early

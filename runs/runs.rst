@@ -19,6 +19,8 @@ Level       Run                    Stage reached   WNS (ps)   TNS (ps)     Hold 
 ==========  =====================  ==============  =========  ===========  =========  ========  =====  ===========  ==================
 sgw_lane    first placement        placement       -122.0     -3,986.5     +24.1                       4,612        lane_place.rst
 sgw_lane    repair after global    placement       +16.2      0            +26.4                       4,618        lane_place.rst
+sgw_lane    clock tree             clock tree      -104.7     -477.2       +0.2 FF                     n/r          lane_cts.rst
+sgw_lane    global route           global route    -413.4     -205,827     -76.1 FF   9,937                n/r          lane_cts.rst
 sgw         first placement        placement       -374.9     -31,943.6    +18.0                       n/r          top_place.rst
 sgw         ports from registers   placement       -352.8     -22,381.7    +18.3                       8,853        top_place.rst
 sgw         same, scan held at 0   placement       -107.3     -18,949      +18.3                       8,853        top_place.rst

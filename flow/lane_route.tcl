@@ -1,0 +1,87 @@
+# ============================================================================
+# lane_route.tcl : lane global routing on M2 to M6
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/5_cts.odb
+set_dont_use $kit_dont_use
+source $kit_rc_tcl
+set ::clock_tree_built 1
+read_sdc constraints/sgw_lane.sdc
+read_sdc constraints/sgw_lane_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Lanes keep M7 free for the top, and M1 holds only pins and rails. The run
+# goes on through overflow, so that the congestion report is written and
+# judged below.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# Under overflow the router drops the tree's spacing rules one net at a time,
+# each after a full round of iterations, which takes over half an hour on this
+# lane. The rules are taken off before routing instead.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set congestion_report $out_dir/6_groute_congestion.rpt
+file delete -force $congestion_report
+tee -variable route_log [list global_route -congestion_iterations 5 \
+  -congestion_report_file $congestion_report -allow_congestion -verbose]
+write_db $out_dir/6_groute.odb
+
+# Nothing above M6
+set high_wires 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 6} {
+      incr high_wires
+    }
+  }
+}
+if {$high_wires} {
+  error "lane_route: $high_wires route guides above M6"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+set overflow 0
+if {[regexp -line {^Total\M.*/\s*(\d+)\s*$} $route_log -> count]} {
+  set overflow $count
+} else {
+  error "lane_route: no overflow total in the router's log"
+}
+set setup_wns [expr {[sta::worst_slack_scene SS max] * 1e12}]
+set verdict "detailed routing may follow"
+if {$overflow > 0} {
+  set verdict "stop: $overflow overflow"
+} elseif {$setup_wns < -30.0} {
+  set verdict "stop: setup WNS under -30 ps"
+}
+
+set timing_report $out_dir/6_groute_timing.txt
+set report [open $timing_report w]
+puts $report [format "overflow               %7d" $overflow]
+puts $report [format "setup WNS SS           %7.1f ps" $setup_wns]
+puts $report [format "setup TNS SS           %7.1f ps" [expr {[sta::total_negative_slack_scene_cmd SS max] * 1e12}]]
+puts $report [format "hold WNS FF            %7.1f ps" [expr {[sta::worst_slack_scene FF min] * 1e12}]]
+puts $report [format "hold TNS FF            %7.1f ps" [expr {[sta::total_negative_slack_scene_cmd FF min] * 1e12}]]
+puts $report [format "verdict                %s" $verdict]
+close $report
+
+tee -quiet -append -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -append -file $timing_report {report_checks -path_delay max -scenes SS -group_path_count 10 \
+  -endpoint_path_count 1 -format end -digits 1}
+tee -quiet -append -file $timing_report {report_checks -path_delay max -scenes SS -group_path_count 3 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+tee -quiet -append -file $timing_report {report_checks -path_delay min -scenes FF -group_path_count 3 \
+  -format full_clock_expanded -digits 1}

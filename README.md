@@ -20,9 +20,14 @@ in the east strip. `runs/pictures/sgw_lane_place.png` shows a placed lane.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan; clock trees, routing, GDS and the whole
-sign-off run are not done yet. The figures below come from commit `FIGURES_COMMIT`
-and the runs named in the table, which are recorded in `runs/`.
+placed on the designed floorplan, and both meet setup at placement. The lane's
+clock tree is built but misses setup on five clock-gate enables, and its global
+routing overflows in the gaps of the Q macro pairs (`runs/lane_cts.rst`).
+The top's tree, detailed routing, GDS and the whole sign-off run are not done
+yet. The figures below come from the RTL, constraints and placement flow of commit
+`fa7af47`; later commits add records, the lane's clock-tree and routing
+stages and CI settings, and change no RTL. Each figure names the run that made
+it, and the runs are recorded in `runs/`.
 
 The table compares each target with its measured figure.
 
@@ -42,7 +47,10 @@ The table compares each target with its measured figure.
 | Scan chains | at most about 1,500 flops | lane 726, top 1,535 | `make check-floorplan` | met |
 | Cells at synthesis, lane | planned 24,000 placed | 30,684 synthesized, 33,490 placed | `make lane-place` | planned size corrected |
 | Cells at synthesis, top | planned 17,000 placed | 43,479 synthesized, 47,941 placed | `make top-place` | planned size corrected |
+| Lane setup / hold after clock tree | no violation | -104.7 ps (SS) / +0.2 ps (FF) | `runs/lane_cts.rst` | open |
+| Lane global routing | no overflow | 9,937 | `runs/lane_cts.rst` | open |
 | Setup and hold in every mode, both corners, routed | no violation | not run | `signoff run` | open |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.9%, lane 100% / 98.6% | `signoff --only coverage` | met |
 | Static IR drop | 1.5% top, 0.5% lane | estimates only | `runs/top_place.rst` | open |
 | SLVT share | at most 32% | lane 0.04%, top 0% | `make lane-synth top-synth` | met at synthesis |
 | DRC, LVS, antennas | clean | not run | `signoff run` | open |
@@ -67,10 +75,11 @@ run-time copies under `build/kit/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test: model tests, four-state reset runs, sign-off function checks with mutants at both levels, the lane through placement, early sign-off checks at both levels, the floorplan check |
+| `make ci` | The landing test: model tests, four-state reset runs, sign-off function checks with coverage and mutants at both levels, the lane through placement, early sign-off checks at both levels, the floorplan check |
 | `make lane-place` | Lane synthesis, floorplan, power grid and placement into `build/sgw_lane/` |
 | `make top-place` | Lane views, top synthesis, floorplan, power grid and placement into `build/sgw/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
+| `make lane-cts lane-groute` | Lane clock tree and global routing (`build/sgw_lane/5_cts.odb`, `6_groute.odb`) |
 | `make latency` | Workload run with the lane probe, steering latency against its limit |
 | `make four-state` | Reset runs in Icarus with unknowns |
 | `python3 tests/generate_cases.py` | Rewrites the bench cases from the reference model |
