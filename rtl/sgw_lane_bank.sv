@@ -292,9 +292,25 @@ module sgw_lane_bank
   // --------------------------------------------------------------------------
   // Queue write
   // --------------------------------------------------------------------------
+  // The even or odd word is chosen in each pair's gap, and the pairs join one
+  // bus in their floorplan order from west to east (macros 0 and 1, 4 and 5,
+  // 2 and 3, 6 and 7), so that one word bus runs along the lane instead of one
+  // for each macro.
+  logic [255:0] pair_word [4];
+  logic [255:0] drain_chain [4];
+  logic [1:0]   drain_pair;
   logic [255:0] drain_word;
 
-  assign drain_word = update_zero ? 256'd0 : read_data[{update_buffer, update_is_q, update_tag.word[0]}];
+  for (genvar p = 0; p < 4; p++) begin : pair
+    assign pair_word[p] = update_tag.word[0] ? read_data[2*p+1] : read_data[2*p];
+  end
+
+  assign drain_pair = {update_buffer, update_is_q};
+  assign drain_chain[0] = pair_word[0];
+  assign drain_chain[1] = drain_pair == 2'd2 ? pair_word[2] : drain_chain[0];
+  assign drain_chain[2] = drain_pair == 2'd1 ? pair_word[1] : drain_chain[1];
+  assign drain_chain[3] = drain_pair == 2'd3 ? pair_word[3] : drain_chain[2];
+  assign drain_word = update_zero ? 256'd0 : drain_chain[3];
   assign queue_write = update_valid;
   assign queue_data = update_drain ? drain_word : update_word;
   assign queue_tag = update_tag;

@@ -56,7 +56,9 @@ module sgw_lane_input
   logic              push;
   logic              push_timeout;
   logic [19:0]       idle_count;
+  logic [19:0]       idle_count_next;
   logic              idle_reached;
+  logic              timeout_enabled;
   logic              timeout_due;
   logic              timeout_pending;
   logic              timeout_waiting;
@@ -69,23 +71,26 @@ module sgw_lane_input
   // Idle timer
   // --------------------------------------------------------------------------
   // Any offered beat restarts the count, so a lane held off by its own
-  // backpressure never times out under a waiting beat.
-  assign idle_reached = idle_count >= cfg_timeout_cycles;
-  assign timeout_due = !lin_valid && idle_reached && cfg_timeout_cycles != 20'd0 && !extent_open && !timeout_sent;
+  // backpressure never times out under a waiting beat. The compare is made on
+  // the next count and registered, because its result feeds the slot clock
+  // gates, whose clocks arrive early. A new timeout setting takes effect one
+  // cycle later than it would combinationally.
+  assign idle_count_next = lin_valid ? 20'd0 : idle_reached ? idle_count : idle_count + 20'd1;
+  assign timeout_due = !lin_valid && idle_reached && timeout_enabled && !extent_open && !timeout_sent;
   assign push_timeout = (timeout_due || timeout_pending) && count != 3'(DEPTH);
   assign timeout_waiting = (timeout_due || timeout_pending) && !push_timeout;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       idle_count <= 20'd0;
+      idle_reached <= 1'b0;
+      timeout_enabled <= 1'b0;
       timeout_pending <= 1'b0;
       timeout_sent <= 1'b0;
     end else begin
-      if (lin_valid) begin
-        idle_count <= 20'd0;
-      end else if (!idle_reached) begin
-        idle_count <= idle_count + 20'd1;
-      end
+      idle_count <= idle_count_next;
+      idle_reached <= idle_count_next >= cfg_timeout_cycles;
+      timeout_enabled <= cfg_timeout_cycles != 20'd0;
       timeout_pending <= timeout_waiting;
       if (push_timeout) begin
         timeout_sent <= 1'b1;
@@ -118,7 +123,11 @@ module sgw_lane_input
     logic  slot_clock;
     beat_t stored;
 
-    assign slot_enable = push && write_pointer == i;
+    // The gate opens on the free slot at the write pointer whether or not a
+    // beat arrives, because lin_valid comes from the port and would miss the
+    // gate's early clock. A slot written without a push stays free and is
+    // written again.
+    assign slot_enable = write_pointer == i && count != 3'(DEPTH);
 
     sgw_clock_gate u_gate (
       .clk         (clk),

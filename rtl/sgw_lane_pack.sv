@@ -45,7 +45,6 @@ module sgw_lane_pack
   logic [255:0]      source;
   logic [5:0][255:0] stage;
   logic [255:0]      rotated;
-  logic              rotated_clock;
 
   assign source = op_zero ? 256'd0 : 256'(head_data);
   assign stage[0] = source;
@@ -56,16 +55,12 @@ module sgw_lane_pack
     assign stage[k+1] = op_shift[k] ? {stage[k][255-AMOUNT:0], stage[k][255:256-AMOUNT]} : stage[k];
   end
 
-  sgw_clock_gate u_rotated_gate (
-    .clk         (clk),
-    .enable      (op_load),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .gated_clock (rotated_clock)
-  );
-
-  always_ff @(posedge rotated_clock) begin
-    rotated <= stage[5];
+  // A load enable rather than a clock gate: op_load comes from the stripe
+  // control at the far end of the lane and would miss a gate's early clock.
+  always_ff @(posedge clk) begin
+    if (op_load) begin
+      rotated <= stage[5];
+    end
   end
 
   // --------------------------------------------------------------------------
