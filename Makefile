@@ -105,6 +105,17 @@ $(LANE)/6_groute.stamp: $(LANE)/5_cts.odb flow/lane_route.tcl flow/setup.tcl con
                         constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+.PHONY: lane-route
+lane-route: $(LANE)/7_route.odb
+
+$(LANE)/7_route.odb: $(LANE)/7_route.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/7_route.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_droute.tcl)
+	@head -n 5 $(LANE)/7_route_timing.txt
+
+$(LANE)/7_route.stamp: $(LANE)/6_groute.odb flow/lane_droute.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                       constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
@@ -149,10 +160,34 @@ ci-top-function:
 ci-flow: lane-place top-synth
 	$(SIGNOFF) run signoff/sgw_lane.toml --early $(LANE)/4_place.odb -j $(THREADS) --out $(CI)/sgw_lane_early
 	$(SIGNOFF) run signoff/sgw.toml --early $(TOP)/1_synth.v -j $(THREADS) --out $(CI)/sgw_early
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad LANE_VIEW_DB=$(LANE)/4_place.odb
 
 four-state:
 	$(PYTHON) tests/four_state.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the checkout to GDS, the sign-off command at each level,
+# then the project's own checks on the final databases. Every step runs, and
+# the target fails at the end if any step failed. It runs outside CI.
+FINAL_DBS := LANE_DB=$(LANE)/8_final.odb TOP_DB=$(TOP)/8_final.odb
+
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) lane-views
+	$(MAKE) top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/sgw_lane.toml -j $(THREADS) --out $(BUILD)/signoff/sgw_lane || status=1; \
+	$(SIGNOFF) run signoff/sgw.toml -j $(THREADS) --out $(BUILD)/signoff/sgw || status=1; \
+	$(MAKE) scan-shift $(FINAL_DBS) || status=1; \
+	$(MAKE) slvt-share $(FINAL_DBS) || status=1; \
+	$(MAKE) ir-share $(FINAL_DBS) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 latency:
 	$(PYTHON) tests/steering_latency.py
@@ -162,3 +197,7 @@ FORCE:
 ifneq ($(wildcard flow/top.mk),)
 include flow/top.mk
 endif
+
+-include flow/finish.mk
+-include flow/checks.mk
+-include flow/flat.mk

@@ -257,6 +257,8 @@ foreach cell [get_cells -of_objects [loop_pins $macros]] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+# Buffers and flops added since the grid was built get their supplies
+global_connect
 write_db $out_dir/5_cts.odb
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Pins
 # ----------------------------------------------------------------------------
 # Beats, configuration, reset, clock and scan inputs on the west edge, words
-# and events on the east edge, on M4 and M6 tracks. Pins are placed once the
-# grid is in, so that M6 pins keep clear of the M6 supply straps, and after a
-# first placement without them, so that each pin lands near its logic.
+# and events on the east edge, on M4 tracks. M6 pins once overlapped the M6
+# supply straps by 1 nm at the die edge, which shorts them in the layout.
+# Pins are placed after a first placement without them, so that each pin
+# lands near its logic.
 global_placement -skip_io -density 0.60
 
 set block  [ord::get_db_block]
@@ -38,12 +39,57 @@ set_io_pin_constraint -region right:0-$east_split \
   -pin_names {lout_valid lout_ready lout_tag* lout_data*}
 set_io_pin_constraint -region right:$east_split-$top_edge \
   -pin_names {lev_* scan_out*}
-place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude bottom:*
+
+# ----------------------------------------------------------------------------
+# Multiplier fence
+# ----------------------------------------------------------------------------
+# Left to the placer, the GF(2^8) multiplier settles in the mouth of the first
+# Q pair's gap, where its own wiring and the macro buses overflowed M3 and M5
+# (runs/lane_route.rst). It is fenced into the north band over macros 5 and 2,
+# between the two gaps that its product feeds.
+proc macro_box {block bank} {
+  foreach inst [$block getInsts] {
+    set name [string map {"\\" ""} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [string first "bank\[$bank\]" $name] >= 0} {
+      return [$inst getBBox]
+    }
+  }
+  error "lane_place: no parity macro for bank $bank"
+}
+set west_box [macro_box $block 5]
+set east_box [macro_box $block 2]
+set halo     [expr {2 * $dbu}]
+set region   [odb::dbRegion_create $block multiplier]
+odb::dbBox_create $region [expr {[$west_box xMin] + $halo}] [expr {[$west_box yMax] + $halo}] \
+  [expr {[$east_box xMax] - $halo}] [[$block getCoreArea] yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region multiplier]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match u_bank/u_gf_mul/* [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced < 1000} {
+  error "lane_place: only $fenced multiplier cells found for the fence"
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density 0.60
+# A target density of 0.45 with routability mode spreads the datapath over the
+# north band. The cells take about 28% of the free core.
+global_placement -timing_driven -routability_driven -density 0.45
+
+# The fence has done its work once the cells are spread. Repair buffers join
+# no group, and legalization fails with a fence in place.
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 write_db $out_dir/4_1_global.odb
 
 # ----------------------------------------------------------------------------
@@ -115,9 +161,12 @@ repair_timing -setup -setup_margin 20
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-detailed_placement
+# A wider search than the default, since a register left in a macro's back
+# gap once found no site within 27 um
+detailed_placement -max_displacement {2000 200}
 optimize_mirroring
 check_placement -verbose
+global_connect
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "lane_place: $net has unconnected shapes or instances"

@@ -34,6 +34,45 @@ set congestion_report $out_dir/6_groute_congestion.rpt
 file delete -force $congestion_report
 tee -variable route_log [list global_route -congestion_iterations 5 \
   -congestion_report_file $congestion_report -allow_congestion -verbose]
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Detours and layer assignment cost setup against the placement estimate.
+# Setup is repaired at SS and hold at FF on the routed parasitics, and the
+# moved and new cells are routed incrementally.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# The read-modify-write loops stay as the tree stage left them
+set loop_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set forward {}
+  foreach pin [get_fanout -from [get_pins $name/rd_out*] -flat] {
+    dict set forward [get_full_name $pin] 1
+  }
+  foreach pin [get_fanin -to [get_pins $name/wd_in*] -flat] {
+    if {[dict exists $forward [get_full_name $pin]]} {
+      lappend loop_nets {*}[get_nets -of_objects $pin]
+    }
+  }
+}
+set_dont_touch $loop_nets
+utl::report "loop: [llength $loop_nets] nets held"
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 6
+unset_dont_touch $loop_nets
+global_route -start_incremental
+detailed_placement
+tee -append -variable route_log {global_route -end_incremental -allow_congestion -verbose}
+# Buffers and flops added since the grid was built get their supplies
+global_connect
 write_db $out_dir/6_groute.odb
 
 # Nothing above M6
@@ -55,8 +94,9 @@ if {$high_wires} {
 estimate_parasitics -global_routing
 
 set overflow 0
-if {[regexp -line {^Total\M.*/\s*(\d+)\s*$} $route_log -> count]} {
-  set overflow $count
+set totals [regexp -all -inline -line {^Total\M.*/\s*(\d+)\s*$} $route_log]
+if {[llength $totals]} {
+  set overflow [lindex $totals end]
 } else {
   error "lane_route: no overflow total in the router's log"
 }

@@ -41,7 +41,16 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 
-set ::clock_tree_built $routed
+# A database from the tree stage on has its clock buffers, and the views
+# then carry the lane's insertion delay in every clocked arc
+set tree_built $routed
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set ::clock_tree_built $tree_built
 source $views_dir/sgw_lane_views.sdc
 source constraints/sgw_lane_scan.sdc
 
@@ -63,4 +72,4 @@ write_timing_model -library_name sgw_lane_$corner -cell_name sgw_lane $views_dir
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/sgw_lane.lef
 }
-utl::info FLW 130 "lane views for $corner from $lane_db ([expr {$routed ? {routed} : {placed}}])"
+utl::info FLW 130 "lane views for $corner from $lane_db ([expr {$routed ? {routed} : $tree_built ? {clock tree} : {placed}}])"

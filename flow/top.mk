@@ -3,7 +3,7 @@
 # ============================================================================
 
 LANE_VIEWS   := $(LANE)/views
-LANE_VIEW_DB ?= $(LANE)/4_place.odb
+LANE_VIEW_DB ?= $(LANE)/5_cts.odb
 CHECK        := openroad -no_init -no_splash -exit -python flow/check_floorplan.py
 LANE_INPUTS  := --lane $(LANE)/4_place.odb --lane-start $(LANE)/2_floorplan.odb
 
@@ -75,3 +75,4 @@ check-floorplan-bad: $(TOP)/4_place.odb $(LANE)/4_place.odb $(LANE)/2_floorplan.
 	grep "^FAIL lane channels" $(TOP)/check/bad_lane.txt
 	! $(CHECK) --top $(TOP)/check/bad_pin.odb $(LANE_INPUTS) > $(TOP)/check/bad_pin.txt
 	grep "^FAIL top pin sides" $(TOP)/check/bad_pin.txt
+-include flow/top_back.mk

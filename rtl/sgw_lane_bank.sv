@@ -296,8 +296,10 @@ module sgw_lane_bank
   // bus in their floorplan order from west to east (macros 0 and 1, 4 and 5,
   // 2 and 3, 6 and 7), so that one word bus runs along the lane instead of one
   // for each macro.
-  logic [255:0] pair_word [4];
-  logic [255:0] drain_chain [4];
+  // Kept, so that synthesis does not fold the pair select into the chain and
+  // carry every macro's word to the chain's far stages
+  (* keep *) logic [255:0] pair_word [4];
+  (* keep *) logic [255:0] drain_chain [4];
   logic [1:0]   drain_pair;
   logic [255:0] drain_word;
 

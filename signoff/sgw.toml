@@ -8,7 +8,8 @@ patience = 4
 
 [files]
 synth = "build/sgw/1_synth.v"
-odb   = "build/sgw/4_place.odb"
+odb   = "build/sgw/8_final.odb"
+gds   = "build/sgw/sgw.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -39,6 +40,7 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "sgw_lane"
 lef  = "build/sgw_lane/views/sgw_lane.lef"
+gds  = "build/sgw_lane/sgw_lane.gds"
 lib  = { slow = "build/sgw_lane/views/sgw_lane_SS.lib", typical = "build/sgw_lane/views/sgw_lane_TT.lib", fast = "build/sgw_lane/views/sgw_lane_FF.lib" }
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/sgw_lane/1_synth.v"
-odb   = "build/sgw_lane/4_place.odb"
+odb   = "build/sgw_lane/8_final.odb"
+gds   = "build/sgw_lane/sgw_lane.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
