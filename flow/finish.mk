@@ -1,0 +1,93 @@
+# ============================================================================
+# finish.mk : filler, GDS stream and hand-off views of both levels
+# ============================================================================
+
+PYTHON_EXE   ?= python3
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS     := $(addprefix $(KIT)/lef/,asap7_tech.lef asap7sc7p5t_R.lef asap7sc7p5t_L.lef \
+                asap7sc7p5t_SL.lef fakeram7_64x256.lef fakeram_256x128.lef fakeregfile_64x64.lef)
+STREAM       := $(PYTHON_EXE) flow/stream_gds.py
+HANDOFF      ?= $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+
+.PHONY: lane-final top-final handoff
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+lane-final: $(LANE)/sgw_lane.gds
+
+$(LANE)/8_final.odb $(LANE)/8_final.def $(LANE)/8_final.v $(LANE)/8_final.lef &: $(LANE)/8_final.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/8_final.log,env LEVEL=sgw_lane OUT_DIR=$(LANE) IN_DB=$(LANE)/7_route.odb \
+	  OUT_DB=$(LANE)/8_final.odb $(OPENROAD) flow/finish.tcl)
+	@cat $(LANE)/reports/8_final.txt
+
+$(LANE)/8_final.stamp: $(LANE)/7_route.odb flow/finish.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/sgw_lane.gds: $(LANE)/8_stream.stamp
+	$(call run,$(LANE)/logs/8_stream.log,$(STREAM) --def $(LANE)/8_final.def --out $@ \
+	  --lef $(KIT_LEFS) --gds $(CELL_GDS))
+	@tail -n 5 $(LANE)/logs/8_stream.log
+
+$(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The lane enters as its own layout, over the abstract that the top was
+# placed with
+top-final: $(TOP)/sgw.gds
+
+$(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/7_route.odb \
+	  OUT_DB=$(TOP)/8_final.odb LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/finish.tcl)
+	@cat $(TOP)/reports/8_final.txt
+
+$(TOP)/8_final.stamp: $(TOP)/7_route.odb $(LANE)/views/sgw_lane.lef flow/finish.tcl flow/setup.tcl \
+                      $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/sgw.gds: $(TOP)/8_stream.stamp
+	$(call run,$(TOP)/logs/8_stream.log,$(STREAM) --def $(TOP)/8_final.def --out $@ \
+	  --lef $(KIT_LEFS) $(LANE)/views/sgw_lane.lef --gds $(CELL_GDS) --block-gds $(LANE)/sgw_lane.gds)
+	@tail -n 6 $(TOP)/logs/8_stream.log
+
+$(TOP)/8_stream.stamp: $(TOP)/8_final.def $(LANE)/sgw_lane.gds $(LANE)/views/sgw_lane.lef \
+                       flow/stream_gds.py $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each entry is SOURCE=NAME. The Liberty views are those in build/LEVEL/views,
+# and the parasitics those that sign-off extracted from the final layout, so
+# both must be rebuilt after a layout change. Nothing is replaced unless
+# every view of the level is there.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+# $(1) level, $(2) its build folder
+handoff_files = $(2)/$(1).gds=$(1).gds $(2)/8_final.lef=$(1).lef $(2)/8_final.v=$(1).v \
+  constraints/$(1).sdc=$(1).sdc constraints/$(1)_scan.sdc=$(1)_scan.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib=$(1)_$(corner).lib \
+    $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef=$(1)_$(corner).spef)
+
+define copy_handoff
+	@missing=0; \
+	for entry in $(call handoff_files,$(1),$(2)); do \
+	  if [ ! -f $${entry%%=*} ]; then echo "handoff: $(1) has no $${entry%%=*}"; missing=1; fi; \
+	done; \
+	exit $$missing
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	@for entry in $(call handoff_files,$(1),$(2)); do \
+	  cp $${entry%%=*} $(HANDOFF)/$(1)/$${entry#*=}; \
+	done
+	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
+endef
+
+handoff: $(LANE)/sgw_lane.gds $(TOP)/sgw.gds
+	$(call copy_handoff,sgw_lane,$(LANE))
+	$(call copy_handoff,sgw,$(TOP))
