@@ -37,7 +37,6 @@ module sgw_lane_output
   logic [2:0]         count;
   logic [2:0]         free_slots;
   logic               pop;
-  logic               output_clock;
 
   // --------------------------------------------------------------------------
   // Queue
@@ -98,16 +97,12 @@ module sgw_lane_output
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
-  sgw_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .gated_clock (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    output_entry <= head;
+  // A load enable rather than a clock gate: pop follows lout_ready from the
+  // port, which would miss a gate's early clock
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      output_entry <= head;
+    end
   end
 
   always_ff @(posedge clk) begin
