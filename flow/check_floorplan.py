@@ -13,6 +13,7 @@ RATIO = (8, 5)
 CHANNEL_UM = 9.852
 LANE_GRID_UM = 0.192
 MARGIN_UM = 5.0
+WEST_STRIP_UM = 45.0
 MARGIN_TOLERANCE_UM = 0.2
 LANE_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
@@ -206,8 +207,12 @@ def check_top(block):
     result("lane grid", pitch % grid == 0 and all(y % grid == 0 for y in ys),
            f"pitch {microns(block, pitch):.3f} um, origins {[round(microns(block, y), 3) for y in ys]}")
     margins = (microns(block, ys[-1] - die.yMin()), microns(block, die.yMax() - ys[0] - lane_height))
-    result("lane margins", all(abs(margin - MARGIN_UM) <= MARGIN_TOLERANCE_UM for margin in margins),
+    # At least 5 um, and equal north and south within the die's 5 nm step
+    result("lane margins", all(margin >= MARGIN_UM - MARGIN_TOLERANCE_UM for margin in margins)
+           and abs(margins[0] - margins[1]) <= MARGIN_TOLERANCE_UM,
            f"south {margins[0]:.3f} um, north {margins[1]:.3f} um")
+    west_strip = microns(block, min(inst.getBBox().xMin() for inst in lanes) - die.xMin())
+    result("west strip", west_strip >= WEST_STRIP_UM, f"{west_strip:.3f} um")
 
     # Every lane pin on one of the top's tracks
     off_track = []

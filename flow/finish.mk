@@ -59,6 +59,21 @@ $(TOP)/8_stream.stamp: $(TOP)/8_final.def $(LANE)/sgw_lane.gds $(LANE)/views/sgw
                        flow/stream_gds.py $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# One session a corner for the top's Liberty view
+TOP_VIEWS := $(TOP)/views
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/sgw_FF.lib
+
+$(TOP_VIEWS)/sgw_FF.lib: $(TOP_VIEWS)/views.stamp $(KIT)/kit.tcl
+	$(foreach corner,$(VIEW_CORNERS),$(call run,$(TOP_VIEWS)/logs/views_$(corner).log,env CORNERS=$(corner) \
+	  TOP_DB=$(TOP)/8_final.odb TOP_VIEWS=$(TOP_VIEWS) LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/top_views.tcl)
+	)
+
+$(TOP_VIEWS)/views.stamp: $(TOP)/8_final.odb $(LANE)/views/sgw_lane.lef flow/top_views.tcl flow/setup.tcl \
+                          constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -88,6 +103,6 @@ define copy_handoff
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
 endef
 
-handoff: $(LANE)/sgw_lane.gds $(TOP)/sgw.gds
+handoff: $(LANE)/sgw_lane.gds $(TOP)/sgw.gds $(TOP_VIEWS)/sgw_FF.lib
 	$(call copy_handoff,sgw_lane,$(LANE))
 	$(call copy_handoff,sgw,$(TOP))

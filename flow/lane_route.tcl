@@ -44,7 +44,12 @@ tee -variable route_log [list global_route -congestion_iterations 5 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# The read-modify-write loops stay as the tree stage left them
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+
+# No hold buffer goes into a read-modify-write loop. Setup repair may split
+# the loads of a macro's read word, so the loops are held for hold repair
+# alone.
 set loop_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
@@ -64,8 +69,6 @@ foreach inst [$block getInsts] {
 set_dont_touch $loop_nets
 utl::report "loop: [llength $loop_nets] nets held"
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 6
 unset_dont_touch $loop_nets
 global_route -start_incremental

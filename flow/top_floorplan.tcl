@@ -44,15 +44,44 @@ if {$lane_pitch % $track_grid != 0} {
   utl::error FLW 101 "lane pitch [expr {$lane_pitch / double($dbu)}] um is off the 0.192 um grid"
 }
 
-set margin [snap 5.0 0.192]
+# Strip areas: ingress, steering and configuration in the west, all else in
+# the east
+set west_area 0.0
+set east_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sgw_lane"} continue
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[regexp {^(u_ingress|u_steer|u_config)[./]} [$inst getName]]} {
+    set west_area [expr {$west_area + $area}]
+  } else {
+    set east_area [expr {$east_area + $area}]
+  }
+}
+
+# The die is 1.6 times as wide as it is high. With 5 um margins north and
+# south, the strips beside the lanes took 86.5 um in all and the west strip
+# 25.9 um, and global routing overflowed by 98,819 there, since its vertical
+# buses have only M7 over the lanes (runs/top_route.rst). The strips now get
+# at least 45 um in the west and 60 um in the east, and the margins grow
+# until the width holds them.
+set west_min   [expr {round(45.0 * $dbu)}]
+set east_min   [expr {round(60.0 * $dbu)}]
+set lanes_high [expr {4 * $lane_height + 3 * $channel}]
+set margin     [snap 5.0 0.192]
 if {abs($margin - 5 * $dbu) > abs($margin + $track_grid - 5 * $dbu)} {
+  incr margin $track_grid
+}
+set min_width [expr {$lane_width + $west_min + $east_min + round(1.728 * $dbu)}]
+while {(2 * $margin + $lanes_high) * 8 / 5 < $min_width} {
   incr margin $track_grid
 }
 
 # Height on a 5 nm step, so that 1.6 times it is exact in database units
-set die_height [expr {2 * $margin + 4 * $lane_height + 3 * $channel}]
+set die_height [expr {2 * $margin + $lanes_high}]
 set die_height [expr {(($die_height + 4) / 5) * 5}]
 set die_width  [expr {$die_height * 8 / 5}]
+utl::info FLW 104 [format "margins %.3f um north and south" [expr {$margin / double($dbu)}]]
 
 # The core stands 1.08 um (four rows) inside the die, so the outer rails
 # and their vias stay inside it.
@@ -68,24 +97,19 @@ source $kit_tracks_tcl
 # Lanes
 # ----------------------------------------------------------------------------
 # u_lane0 at the north, all R0. The strips beside the lanes share the rest
-# of the width in proportion to the area of the units that each holds:
-# ingress, steering and configuration in the west, all else in the east.
+# of the width in proportion to the area of the units that each holds, with
+# the west strip at least 45 um.
 # The x step of 1.728 um keeps the lane origin on the site grid and on the
 # M3, M5 and M7 track grids together.
-set west_area 0.0
-set east_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "sgw_lane"} continue
-  set area [expr {[$master getWidth] * double([$master getHeight])}]
-  if {[regexp {^(u_ingress|u_steer|u_config)[./]} [$inst getName]]} {
-    set west_area [expr {$west_area + $area}]
-  } else {
-    set east_area [expr {$east_area + $area}]
-  }
-}
 set strips     [expr {($die_width - $lane_width) / double($dbu)}]
 set west_strip [snap [expr {$strips * $west_area / ($west_area + $east_area)}] 1.728]
+if {$west_strip < $west_min} {
+  set west_strip [snap [expr {$west_min / double($dbu)}] 1.728]
+  incr west_strip [snap 1.728 1.728]
+}
+if {$die_width - $lane_width - $west_strip < $east_min} {
+  utl::error FLW 105 "east strip under [expr {$east_min / double($dbu)}] um"
+}
 set lanes [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sgw_lane"} continue
   $inst getName

@@ -1,0 +1,48 @@
+# ============================================================================
+# top_back.mk : top clock trees, global and detailed routing
+# ============================================================================
+
+# Mean register arrival inside a lane, ps a corner, as the lane's tree stage
+# reports it
+LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }' $(LANE)/5_cts_timing.txt)
+
+.PHONY: top-cts top-groute top-route
+
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
+top-route: $(TOP)/7_route.odb
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+$(TOP)/5_cts.odb: $(TOP)/5_cts.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/5_cts.log,env OUT_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
+	  LANE_INSERTION="$(LANE_INSERTION)" $(OPENROAD) flow/top_cts.tcl)
+	@head -n 16 $(TOP)/reports/5_cts.txt
+
+$(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.tcl flow/setup.tcl \
+                    constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(wildcard $(LANE_VIEWS)/sgw_lane_*.lib) "LANE_INSERTION=$(LANE_INSERTION)"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Detailed routing follows global routing only when the router's overflow is
+# nil and setup at SS is no worse than -30 ps
+$(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/6_groute.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 8 $(TOP)/reports/6_groute.txt
+
+$(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
+                       constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/7_route.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=route \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 8 $(TOP)/reports/7_route.txt
+
+$(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
+                      constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)

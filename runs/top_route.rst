@@ -1,0 +1,248 @@
+.. ============================================================================
+.. top_route.rst : top clock trees and routing record
+.. ============================================================================
+
+=======================================
+Top level clock trees and routing at SS
+=======================================
+
+1. Clock trees
+==============
+
+``flow/top_cts.tcl`` builds the trees of ``clk_core`` and ``clk_fabric`` on
+the placed top (``build/sgw/4_place.odb``) with BUFx12f buffers and the clock
+wire estimate of M5. The four lane clock pins and the 22 macro clock pins are
+taken off the tree builder first. A root buffer at the ``clk_core`` pin then
+drives the register tree and one BUFx24 beside each lane's clock pin. The
+register tree is delayed at its root until the latest lane leads the mean
+register arrival by the lane's own insertion, and each earlier lane is
+delayed on its own branch. Each macro group (a header macro, the context
+table's two clocks, or three FIFO slices on one clock) hangs on one buffer,
+fed from the register-tree net that lands its clock about 50 ps ahead of the
+registers that feed it.
+
+The lane insertion comes from ``LANE_INSERTION`` in ``flow/top_back.mk``
+(440 ps at SS, 280 ps at FF, the lane's own tree after its clock tree stage).
+Views written from a lane with its tree carry that tree in their arcs, and the
+script then only checks that the figure lies within the views' clock tree
+path range. Today's views come from the placed lane and have an ideal clock,
+so the script folds the figure into run-time copies of them
+(``build/sgw/5_cts_lane_SS.lib`` and ``_FF.lib``): clock-to-output and hold
+arcs grow by the insertion and setup arcs shrink by it. The route stage reads
+the same copies through ``build/sgw/5_cts_views.tcl``.
+
+The table gives the figures after the trees and their repair.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+``clk_core`` insertion, SS         776.3 ps (registers 679.5 to 874.1 ps)
+``clk_core`` insertion, FF         506.2 ps (registers 446.0 to 589.4 ps)
+``clk_fabric`` insertion, SS       274.3 ps (registers 267.7 to 280.2 ps)
+``clk_fabric`` insertion, FF       149.5 ps (registers 142.2 to 160.2 ps)
+Delay buffers                      3 at the register root, 5, 1, 0 and 0 on
+                                   the branches of ``u_lane0`` to ``u_lane3``
+Hold buffers                       10,888
+=================================  ==========================================
+
+The next table compares each lane's clock pin with the mean register arrival.
+The lead should equal the lane's insertion (440 ps at SS, 280 ps at FF).
+
+========  ===========  ===========  ===========  ===========
+Lane      Pin, SS      Lead, SS     Pin, FF      Lead, FF
+========  ===========  ===========  ===========  ===========
+u_lane0   323.5 ps     452.7 ps     222.3 ps     283.8 ps
+u_lane1   323.1 ps     453.2 ps     239.5 ps     266.7 ps
+u_lane2   346.8 ps     429.5 ps     261.6 ps     244.6 ps
+u_lane3   360.1 ps     416.2 ps     273.5 ps     232.7 ps
+========  ===========  ===========  ===========  ===========
+
+The lanes are balanced at SS within one delay stage (-24 to +13 ps). At FF
+the register tree shrinks less than the lanes' branches, so the leads fall
+short by up to 47 ps (``u_lane3``). A delay stage of BUFx12f adds 15 to
+20 ps at SS, and the first stage after the root takes 60 ps with the wire from
+the root buffer to the tree's old root.
+
+The macro groups landed as follows (lead = mean feeding register arrival less
+the macro clock arrival, at SS).
+
+===============================================  ========  ===========
+Macro group                                      Lead      Tap
+===============================================  ========  ===========
+Header macro 0 (lanes 0 and 1)                   42.8 ps   direct
+Header macro 1 (lanes 2 and 3)                   53.5 ps   1 stage
+Context table, ``wclk`` and ``rclk``             51.5 ps   direct
+FIFO slices 0 to 2, ``wclk``                     70.2 ps   direct
+FIFO slices 3 to 5, ``wclk``                     61.1 ps   direct
+FIFO slices 6 to 8, ``wclk``                     52.8 ps   direct
+FIFO slices 0 to 2, ``rclk``                     56.7 ps   1 stage
+FIFO slices 3 to 5, ``rclk``                     74.7 ps   direct
+FIFO slices 6 to 8, ``rclk``                     21.6 ps   1 stage
+===============================================  ========  ===========
+
+The last group was early at its tap by more than three quarters of a stage,
+and the one stage added overshot, leaving it 28 ps late. A delay stage is
+added only when a group is early by more than three quarters of a stage,
+because one stage overshoots a short gap (an earlier run put the FIFO write
+slices 11 to 24 ps ahead of their registers that way).
+
+The ``clk_core`` register tree is long and wide. The tree builder treats the
+59 clock gates as macro sinks, builds their subtrees apart and then inserts
+80 delay buffers to balance them with the ungated registers, and the path
+from the pin to the tree's root at the die centre takes five wire repeaters
+(about 200 ps at SS). A run with ``-balance_levels`` gave the same tree
+(626 to 792 ps before repair).
+
+2. Timing after the trees
+=========================
+
+Setup was repaired at SS with ``scan_en`` and ``test_mode`` held at 0 (the
+sign-off case), hold at FF with both free and a margin of 5 ps. The table
+follows both repairs (setup WNS and TNS at SS, hold at FF).
+
+=====================================  ======================  ===================
+Step                                   Setup SS (ps)           Hold FF (ps)
+=====================================  ======================  ===================
+Placement, sign-off case, ideal        +20.4 / 0
+After the trees, before repair         -422.4 / -83,025        -167.5 / -176,443
+After setup repair                     -147.1 / -19,772
+After hold repair, sign-off case       -169.8 / -25,172        -33.2 / -62.8
+After hold repair, flow case           -169.8 / -32,186        -33.2 / -62.8
+=====================================  ======================  ===================
+
+Setup repair found 513 failing endpoints and left 375 (``RSZ-0062 Unable to
+repair all setup violations``). Hold repair found 9,404 and did not clear
+them all (``RSZ-0064``). The clock gates are the worst endpoints
+before repair::
+
+    u_ingress/u_skid_gate/u_icg/ENA                     1498.4  1916.7  -418.3
+    u_steer/gen_staging[3].u_staging/gen_slot[0].u_slot_gate/u_icg/ENA
+                                                        1367.9  1718.6  -350.7
+    u_ingress/head_control[25]_reg/D                    1685.3  1958.8  -273.5
+
+These paths start at a lane's ``lin_ready``. The clock reaches
+``u_lane3/clk_core`` at 378 ps, its ``lin_ready`` arc (with the folded
+insertion) takes 700 ps, and the steering decision then takes 840 ps to the
+ingress gate, whose clock arrives 240 ps ahead of its registers. At placement
+the same paths looked 885 ps shorter. The placed lane's views carry a
+``max_clock_tree_path`` of 885 ps (the whole unbuffered clock net), and with
+ideal clocks OpenSTA takes that off every clock-to-output arc: ``lout_valid``
+left the lane at -611.8 ps in an ideal-clock report of
+``build/sgw/4_place.odb`` and at +273.5 ps once the clocks are propagated.
+The placement figure of +20.4 ps therefore left out every path from a lane
+output.
+
+After hold repair the worst path is an extent port input::
+
+    ext_bytes[5] (in)                            8.9  1242.5 v
+    hold13667/Y (HB4xp67_ASAP7_75t_R)          144.7  1387.2 v
+    input10005/Y (BUFx2_ASAP7_75t_R)            72.5  1459.7 v
+    u_ingress/hold13668/Y (HB4xp67_ASAP7_75t_R) 172.2 1631.9 v
+    ...
+    u_ingress/head_control[20]_reg/D                  1849.1   -169.8
+
+The port's minimum input delay of 0 counts from the mean register arrival,
+and registers behind the ingress skid gate are clocked up to 57 ps after it,
+so hold repair put two delay cells on the shared input net. The same spread
+(195 ps over the ``clk_core`` registers at SS) will also fail the sign-off
+clock check that wants port registers near the mean.
+
+The lane clock drivers break the 320 ps slew limit (344 to 364 ps at their
+inputs and outputs). Their inputs hang on one long root net from the pin to
+all four lanes, and their outputs drive the 420 fF that the placed lane's view
+shows on its clock pin. A view with the lane's tree shows about 9 fF there.
+
+3. Global routing
+=================
+
+``flow/top_route.tcl`` routes on M2 to M7 with a layer adjustment of 0.25,
+after taking the tree's spacing rules off. Before routing it checks that each
+of the 2,773 reserved M7 tracks still carries its blockage over the whole die
+height, and after routing that no M7 shape overlaps a reserved track (only
+the supply straps exist at this stage, and none does). A guide covers whole
+gcells of 0.57 um, so it spans reserved tracks by nature. The router's M7
+resources already leave the blocked tracks out, and the shape check is
+repeated on every wire and via after detailed routing.
+
+Global routing overflowed, so detailed routing was not started. The table
+gives the router's final figures and the timing with its parasitics.
+
+===========================  =========================================
+Figure                       Value
+===========================  =========================================
+Overflow after 10 rounds     98,819 (M3 67,840, M5 21,791, M2 3,767,
+                             M7 3,061, M4 1,796, M6 564)
+Wire length, nets            1,239,115 um, 63,837 nets
+M7 resources                 296,637 of 450,944 after adjustment
+Setup WNS / TNS, SS          -570.7 / -207,938 ps (sign-off case)
+Hold WNS / TNS, FF           -196.2 / -158,790 ps
+Run time                     22 min
+===========================  =========================================
+
+The congestion report holds 14,759 gcells with 24,154 units of overflow. The
+next table sorts them by region (the lanes span x = 25.9 to 464.8 um).
+
+===========================================  ==========  =========
+Region                                       Overflow    Share
+===========================================  ==========  =========
+West strip, vertical                         6,518       27%
+Over the lanes, middle, vertical             4,815       20%
+Over the lanes, west 25 um, horizontal       4,167       17%
+Over the lanes, west 25 um, vertical         4,135       17%
+East strip, vertical                         2,208       9%
+Other                                        2,311       10%
+===========================================  ==========  =========
+
+The overflow is a floorplan limit. The west strip is 25.9 um wide and holds
+ingress, steering, configuration and the four staging units (15,800 of the
+top's cells), and its vertical buses run the height of the die: the ingress
+head (``head_data``, 512 bits) to all four staging units, and each staging
+unit's words to its lane. Its M3, M5 and free M7 tracks come to about 1,000
+after the adjustment, and the router spills the rest over the lanes, where
+61% of the overflow sits in gcells with no capacity at all. Nets of the
+ingress head account for 3,776 units, staging nets for 3,875 and nets added
+by buffering for most of the rest. Lower layer adjustments cannot recover
+capacity that is nil, so no second routing run was made. The implementation
+plan (section 7, Floorplan) gives the west strip about 45 um, but the
+floorplan script splits the width in proportion to cell area and gives it
+25.9 um. Widening it is a change to ``flow/top_floorplan.tcl``.
+
+The timing at global routing follows the detours. Slews reach 1,098 ps on the
+scan enables of the lane 3 staging unit, and 1,093 ps at the input of the
+lane 3 clock driver, whose root net runs through the congested strip.
+
+4. Not done
+===========
+
+Detailed routing, antenna check and the router's DRC count were not run,
+because global routing overflowed. The stage ``STAGE=route`` of
+``flow/top_route.tcl`` has therefore never been run. The kit's technology LEF
+holds no antenna rule and no diode cell, so that stage only reports the
+antenna repair as left out and runs ``check_antennas``.
+
+Four items stand open from the trees:
+
+- Setup at SS misses by 170 ps after repair (375 endpoints before hold
+  repair). The paths from a lane's ``lin_ready`` through the steering
+  decision to the staging and ingress clock-gate enables need a register
+  stage in the RTL, or a lane output budget that leaves the top more than
+  500 ps.
+- Hold at FF misses by 33.2 ps (TNS -62.8 ps), and 10,888 hold buffers
+  were needed. Of the 9,448 at the top level of the netlist, 7,111 drive
+  scan-in pins.
+- The lanes lead by 233 to 284 ps at FF against 280 ps (balanced at SS only).
+- The ``clk_core`` registers spread over 195 ps at SS and lie up to 98 ps
+  from the mean arrival that the port budgets count from.
+
+The top is timed with run-time copies of views that were written from the
+placed lane. A view written from the lane's tree database gave a
+``max_clock_tree_path`` of 379 to 648 ps at SS and a ``lout_valid``
+clock-to-output of 814 ps, against 666 ps in the copy, so paths from lane
+outputs will be about 150 ps longer once such views are read. Placement
+missed these paths because the placed view's ``max_clock_tree_path`` of
+885 ps is taken off every clock-to-output arc when clocks are ideal, as they
+are in ``flow/top_place.tcl``.
+
+The tree and routing figures here are estimates from placement and global
+routing parasitics. Sign-off timing, extraction and the flat timing across
+both levels were not run.
