@@ -485,30 +485,36 @@ register files with their pins facing east. The fabric domain lies east of that
 column and the core domain west of it, so the crossing is short. Status pins
 are north of the FIFO column.
 
-The table gives the plan's estimates beside the figures of the first
-full-size floorplan. The lane came out wider because it holds more cells than
-planned, and 0.384 um taller because its core starts one row above the die
-edge, where the boundary rails keep their vias. The channels stay at
-9.852 um, and the lane pitch of 83.136 um (433 steps of 0.192 um) keeps every
-lane pin on the top's tracks. Margins are snapped to the 0.192 um grid.
+The table gives the plan's estimates beside the figures of the full-size
+floorplan. The lane came out wider because it holds more cells than planned,
+and 0.384 um taller because its core starts one row above the die edge, where
+the boundary rails keep their vias. The channels stay at 9.852 um, and the
+lane pitch of 83.136 um (433 steps of 0.192 um) keeps every lane pin on the
+top's tracks.
+
+With margins of 5 um, the outline ratio and the lane stack fixed the die at
+532.288 um by 332.680 um, and the wider lane left a west strip of 25.9 um.
+Global routing then overflowed by 98,819 there, because the strip's vertical
+buses have only M7 over the lanes. The outline therefore keeps 1.6 to 1 and
+grows its north and south margins, in steps of 0.192 um, until the strips get
+at least 45 um in the west and 60 um in the east.
 
 =================================  ===================================  ==============  ==============
 Quantity                           Derivation                           Plan            Floorplan
 =================================  ===================================  ==============  ==============
 Lane height                        270 rows of 0.27 um, inset           72.9 um         73.284 um
-Lane width                         area at 53% utilization              about 418 um    438.912 um
+Lane width                         area at 53% utilization              about 418 um    445.824 um
 Channel between lanes              on the 0.192 um grid                 9.852 um        9.852 um
 Lane pitch                         lane height + channel                82.752 um       83.136 um
 Lane stack                         4 lanes + 3 channels                 321.156 um      322.692 um
-Die height                         stack + margins of about 5 um        331.156 um      332.680 um
-Die width                          1.6 x die height                     529.850 um      532.288 um
-West strip                         ingress, steering, context           about 45 um     25.9 um
-East strip                         merge, header store, FIFO column     about 67 um     67.5 um
+Margins, north and south           strips of at least 45 and 60 um      about 5 um      11.328 um
+Die height                         stack + margins                      331.156 um      345.350 um
+Die width                          1.6 x die height                     529.850 um      552.560 um
+West strip                         ingress, steering, context           about 45 um     46.656 um
+East strip                         merge, header store, FIFO column     about 67 um     60.080 um
 =================================  ===================================  ==============  ==============
 
-The die is 177,082 um2. Because the outline ratio and the lane stack fix the
-die, the wider lane leaves a west strip of only 25.9 um, and the steering
-logic spreads into the west ends of the channels.
+The die is 552.560 um by 345.350 um, 190,827 um2.
 
 The grid of 0.192 um is the common multiple of the M4 (0.048 um) and M6
 (0.064 um) track pitches. With a lane pitch of 431 grid steps, every lane's
@@ -729,3 +735,6 @@ Flat timing                          Timing across both levels
 IR-share check                       Drop per level against its share, at both macro powers
 ECO counts                           Banned instances, changed instances, moved objects
 ===================================  ===================================================
+
+The RTL is frozen at commit ``f14a660``. A later change needs a reason from a
+report, a review finding or a failing test, and its commit message names it.

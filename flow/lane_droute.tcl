@@ -19,9 +19,7 @@ read_sdc constraints/sgw_lane_scan.sdc
 # rails only.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set drc_report $out_dir/7_route_drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer M2 -top_routing_layer M6 \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 # Buffers and flops added since the grid was built get their supplies
 global_connect
 write_db $out_dir/7_route.odb

@@ -62,11 +62,13 @@ foreach inst [$block getInsts] {
 # The die is 1.6 times as wide as it is high. With 5 um margins north and
 # south, the strips beside the lanes took 86.5 um in all and the west strip
 # 25.9 um, and global routing overflowed by 98,819 there, since its vertical
-# buses have only M7 over the lanes (runs/top_route.rst). The strips now get
-# at least 45 um in the west and 60 um in the east, and the margins grow
-# until the width holds them.
+# buses have only M7 over the lanes (runs/top_route.rst). With 45 um in the
+# west and 60 um in the east, the overflow fell to 32,604 and moved to the
+# east strip, where the lanes' output buses meet the merge ahead of the
+# header macros. The strips now get at least 45 um in the west and 80 um in
+# the east, and the margins grow until the width holds them.
 set west_min   [expr {round(45.0 * $dbu)}]
-set east_min   [expr {round(60.0 * $dbu)}]
+set east_min   [expr {round(80.0 * $dbu)}]
 set lanes_high [expr {4 * $lane_height + 3 * $channel}]
 set margin     [snap 5.0 0.192]
 if {abs($margin - 5 * $dbu) > abs($margin + $track_grid - 5 * $dbu)} {
