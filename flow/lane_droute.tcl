@@ -19,7 +19,10 @@ read_sdc constraints/sgw_lane_scan.sdc
 # rails only.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set drc_report $out_dir/7_route_drc.rpt
-detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+# DROUTE_END_ITER caps the router's rounds, for a first look at a routed lane
+# whose violations are left for later rounds
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter $end_iter
 # Buffers and flops added since the grid was built get their supplies
 global_connect
 write_db $out_dir/7_route.odb

@@ -162,17 +162,26 @@ proc scan_stitch {clock_port chains {first_stage_pattern "*stage1*_reg"}} {
       }
     }
 
-    # The RTL ties scan outputs low, so the tie cell goes once it drives nothing
+    # The RTL ties scan outputs low. The tie and the buffer that synthesis put
+    # after it go once they drive nothing, since a buffer left on the port's
+    # old net reads as a second driver of the port in the written netlist.
     set out_term [$block findBTerm $out_port]
     set old_net [$out_term getNet]
     $out_term disconnect
     $out_term connect $previous_net
-    if {$old_net ne "NULL" && [$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old_net
+    while {$old_net ne "NULL" && [$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        break
       }
+      set next_net "NULL"
+      if {[string match BUF* $master]} {
+        set next_net [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $next_net
     }
     set ::scan_chains($in_port) [list $out_port [llength $order]]
     incr k

@@ -246,3 +246,43 @@ are in ``flow/top_place.tcl``.
 The tree and routing figures here are estimates from placement and global
 routing parasitics. Sign-off timing, extraction and the flat timing across
 both levels were not run.
+
+5. Wider strips
+===============
+
+The floorplan now keeps the 1.6 to 1 outline and grows its north and south
+margins until the strips beside the lanes have room. The lanes come from the
+second lane placement (445.824 um wide) and are timed with views written from
+the lane's tree database, so their clock-to-output arcs carry the lane's own
+insertion of 458.0 ps at SS and 283.2 ps at FF.
+
+=====================  ===================  ==========  ===========  =========  ==========  ============  ==========
+Strips (west/east)     Outline (um)         Margins     Placement    Tree       Tree hold   Overflow      GR setup
+=====================  ===================  ==========  ===========  =========  ==========  ============  ==========
+25.9 / 67.5 um         532.288 x 332.680    5.000 um    see above    -169.8     -33.2       98,819        -570.7
+46.656 / 60.080 um     552.560 x 345.350    11.328 um   -253.6       -247.1     -35.8       32,604        -468.6
+46.656 / 80.352 um     572.832 x 358.020    17.664 um   -59.0        -242.3     -30.5       2,061         -285.0
+=====================  ===================  ==========  ===========  =========  ==========  ============  ==========
+
+Timing is setup WNS at SS in the sign-off case (scan held at 0) and hold WNS
+at FF, in ps. With a 45 um west strip the overflow moved east, where the
+lanes' output buses meet the merge ahead of the header macros, and an 80 um
+east strip left 2,061: 512 on horizontal layers at the west edge around
+y = 150 to 200 um (the extent pins), about 320 in the east strip, and about
+90 in each of a row of cells at y = 200 um over the lanes. The die is then
+205,085 um2, 16% above the first outline.
+
+On this floorplan the tree gives ``clk_core`` an insertion of 648 ps at SS
+(skew 121 ps) and 8,252 hold buffers. The worst setup path after the tree
+runs from a lane's last scan flop to a top ``scan_out`` port (-242.3 ps): in
+``func`` mode both levels give that path a 500 ps port budget, which leaves
+nothing for the wire between the lane's edge and the top's port. The remedy
+is in the lane's constraints and stitching: end each lane chain on a flop
+beside its ``scan_out`` pin and give the lane's ``scan_out`` a tighter output
+budget. In the flow case (test mode free) the reset bypass of
+``rst_core_n`` into the steering unit's stream flags follows at -252.9 ps.
+
+Detailed routing of the top was not run, since global routing still
+overflows. For the first whole sign-off run, the top database after global
+routing was filled and streamed, so every signal net is open in that layout
+(section 6 of the run records in ``runs/signoff.rst``).
