@@ -78,6 +78,8 @@ def main():
 
     # Rotated placements swap width and height
     for name, master, x, y, orient in components:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width

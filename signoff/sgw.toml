@@ -44,6 +44,28 @@ gds  = "build/sgw_lane/sgw_lane.gds"
 lib  = { slow = "build/sgw_lane/views/sgw_lane_SS.lib", typical = "build/sgw_lane/views/sgw_lane_TT.lib", fast = "build/sgw_lane/views/sgw_lane_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_fifo.read_pointer_gray[*]_reg", "u_fabric_fifo.write_pointer_gray[*]_reg", "u_fabric_tx.segment_ends_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers and segment-end count, each bit into a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_core_reset_fabric.stage1_reg", "u_core_reset_fabric.stage2_reg"]
+modes  = ["func"]
+reason = "asynchronous core reset into its reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_reset.stage1_reg", "u_fabric_reset.stage2_reg", "u_fabric_reset_core.stage1_reg", "u_fabric_reset_core.stage2_reg"]
+modes  = ["func"]
+reason = "asynchronous fabric reset into its reset synchronizers in both domains"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -10,24 +10,44 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 64x256 parity banks in each lane, and at the top a 64x64 context table, two
 256x128 header macros and a crossing FIFO of nine 64x64 register files.
 
-![Placed top level](runs/pictures/sgw_place.png)
+![Lane layout after routing](runs/pictures/sgw_lane_route.png)
 
-The picture shows the placed top level (`runs/pictures/sgw_place.png`, from
-`flow/layout_picture.py`): the four lanes stacked in the middle (dark), the
-steering logic in the west strip, and the merge, header macros and FIFO column
-in the east strip. `runs/pictures/sgw_lane_place.png` shows a placed lane.
+The picture shows one lane after two rounds of detailed routing
+(`runs/pictures/sgw_lane_route.png`, M3 and M4 from its GDS by
+`flow/gds_picture.py`): the eight parity macros along the south edge in four
+facing pairs, the word buses in the band north of them. The placed top level
+is in `runs/pictures/sgw_place.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan, and both meet setup at placement. The lane's
-clock tree is built but misses setup on five clock-gate enables, and its global
-routing overflows in the gaps of the Q macro pairs (`runs/lane_cts.rst`).
-The top's tree, detailed routing, GDS and the whole sign-off run are not done
-yet. The figures below come from the RTL, constraints and placement flow of commit
-`fa7af47`; later commits add records, the lane's clock-tree and routing
-stages and CI settings, and change no RTL. Each figure names the run that made
-it, and the runs are recorded in `runs/`.
+The design is **not signed off**. This pass took both levels from synthesis
+through floorplan, placement, clock trees and global routing, ran the lane's
+detailed routing for two rounds, streamed both GDS files and ran the whole
+`signoff` command at both levels, in both modes and at SS, TT and FF. The runs
+are recorded in `runs/signoff.rst`, and every miss stands in `signoff/pending`
+with its figure. The RTL is frozen at commit `f14a660`. The layouts come from
+the flow of commit `9b4286b`; the lane's detailed routing (capped at two
+rounds) and the sign-off runs ran on those databases afterwards.
+
+The main open items:
+
+- The lane misses setup by 236.9 ps at SS in sign-off: the even/odd select
+  of the drain word fans out to all four macro-pair gaps, and the drain chain
+  crosses the lane in one cycle (`runs/lane_route.rst`). The fix is an RTL
+  pipeline stage. Its port registers lie up to 102.5 ps from the mean clock
+  arrival (limit 50).
+- The lane's router left 2,492 violations after two rounds (173 shorts in
+  LVS). The top stopped at global routing with 2,061 overflow on a die grown
+  to 572.832 x 358.020 um, so its timing, power and IR checks had no wires to
+  read (`runs/top_route.rst`).
+- The top's rtl check finds 4,717 registers whose next states differ from
+  the RTL, while equiv and gatesim pass on the same netlist; not yet
+  explained.
+- The own IR check misses both shares at default activity (1.25% lane, 4.06%
+  top); a grid change reached 0.83% and 1.86% and is not in the flow yet.
+  Sign-off's IR check passes in the lane at the workload's power.
+- Throughput (45.88 against 48 bytes per cycle) and steering latency (9
+  against 6 cycles) are unchanged (`runs/bench.rst`).
 
 The table compares each target with its measured figure.
 
@@ -35,32 +55,35 @@ The table compares each target with its measured figure.
 |---|---|---|---|---|
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
-| Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff --only bench`, both levels | met |
-| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% | `signoff --only mutants`, top | met |
-| Mutants caught, all / control (lane) | 85% / 70% | 93% / 100% | `signoff --only mutants`, lane | met |
+| Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items; top passes | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane and top proved | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved; top 4,717 registers differ | `signoff` rtl | open at the top |
+| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% | `signoff` mutants, top | met |
+| Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.8%, top above 98% | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Lane setup at placement, SS, OCV | WNS at least -50 ps | +16.2 ps | `runs/lane_place.rst` | met |
-| Top setup at placement, SS, OCV | WNS at least -50 ps | +20.4 ps (scan held at 0) | `runs/top_place.rst` | met |
+| Scan shift through every chain | all chains | lane 6 of 6, top 36 of 36 (placed) | `make scan-shift` | met at placement |
+| Scan chains | at most about 1,500 flops | lane 726, top 1,530 | `make check-floorplan` | met |
+| SLVT share | at most 32% | 0.09% at both levels (placed) | `make slvt-share` | met at placement |
 | Lane starting utilization | 53% | 52.8% | `make check-floorplan` | met |
-| Channels between lanes | at most 10 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
-| Outline | 1.6:1, long side east-west | 532.288 x 332.680 um | `make check-floorplan` | met |
-| Scan chains | at most about 1,500 flops | lane 726, top 1,535 | `make check-floorplan` | met |
-| Cells at synthesis, lane | planned 24,000 placed | 30,684 synthesized, 33,490 placed | `make lane-place` | planned size corrected |
-| Cells at synthesis, top | planned 17,000 placed | 43,479 synthesized, 47,941 placed | `make top-place` | planned size corrected |
-| Lane setup / hold after clock tree | no violation | -104.7 ps (SS) / +0.2 ps (FF) | `runs/lane_cts.rst` | open |
-| Lane global routing | no overflow | 9,937 | `runs/lane_cts.rst` | open |
-| Setup and hold in every mode, both corners, routed | no violation | not run | `signoff run` | open |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.9%, lane 100% / 98.6% | `signoff --only coverage` | met |
-| Static IR drop | 1.5% top, 0.5% lane | estimates only | `runs/top_place.rst` | open |
-| SLVT share | at most 32% | lane 0.04%, top 0% | `make lane-synth top-synth` | met at synthesis |
-| DRC, LVS, antennas | clean | not run | `signoff run` | open |
+| Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
+| Outline | 1.6:1 | 572.832 x 358.020 um (205,085 um2) | `make check-floorplan` | met |
+| Top global routing | no overflow | 2,061 | `runs/top_route.rst` | open |
+| Lane detailed routing | no violation | 2,492 after two rounds | `runs/lane_route.rst` | open |
+| Lane setup / hold, every mode and corner | no violation | -236.9 ps SS / -37.3 ps FF | `signoff` slack, lane | open |
+| Top setup / hold | no violation | not timed: not routed (-242.3 / -30.5 ps after the tree) | `runs/top_route.rst` | open |
+| Lane clock insertion | planned 200 ps | 458.0 ps SS | `runs/lane_route.rst` | plan exceeded |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane within its limit; top not measured | `signoff` ir | lane met, top open |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 1.25% lane, 4.06% top (placed) | `make ir-share` | open |
+| DRC, LVS | clean | lane 173 shorts in LVS; top not routed | `signoff` drc, lvs | open |
+| Flat timing across both levels | no violation | not run on final views | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
-Open items stand in `signoff/pending` with their figures. The steering latency
-cannot be printed by the sign-off bench, since that bench may not attach a
-probe inside the design; `tests/steering_latency.py` attaches one to each lane
-input and stands in for it. Mutants that survive are listed in
-`runs/bench.rst`.
+Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
+be printed by the sign-off bench, since that bench may not attach a probe
+inside the design; `tests/steering_latency.py` attaches one to each lane input
+and stands in for it.
 
 ## Tools
 
@@ -77,9 +100,14 @@ run-time copies under `build/kit/`.
 |---|---|
 | `make ci` | The landing test: model tests, four-state reset runs, sign-off function checks with coverage and mutants at both levels, the lane through placement, early sign-off checks at both levels, the floorplan check |
 | `make lane-place` | Lane synthesis, floorplan, power grid and placement into `build/sgw_lane/` |
-| `make top-place` | Lane views, top synthesis, floorplan, power grid and placement into `build/sgw/` |
+| `make lane-cts lane-groute lane-route` | Lane clock tree, global routing with repair, detailed routing |
+| `make lane-final lane-views` | Lane fill, GDS, and its abstract and Liberty views (one corner a session) |
+| `make top-place top-cts top-groute top-route top-final` | The same stages at the top, with the lanes as hardened blocks |
+| `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
-| `make lane-cts lane-groute` | Lane clock tree and global routing (`build/sgw_lane/5_cts.odb`, `6_groute.odb`) |
+| `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input) |
+| `make flat-timing` | Both levels' final netlists and parasitics timed flat, every mode and corner |
 | `make latency` | Workload run with the lane probe, steering latency against its limit |
 | `make four-state` | Reset runs in Icarus with unknowns |
 | `python3 tests/generate_cases.py` | Rewrites the bench cases from the reference model |
