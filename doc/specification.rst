@@ -36,18 +36,18 @@ Twinflower-SGW Interface.
 ----------
 
 The block has two levels, a top and one hardened lane partition used four
-times. The table gives the placed standard cells per instance, without fill,
-decap and taps. The plan expected 17,000 at the top and 24,000 in each lane,
-113,000 in all. The first full-size synthesis and placement measured the
-figures below, and they replace the plan's. Clock tree and hold buffers are
-not yet included.
+times. The table gives the standard cells per instance, without fill, decap
+and taps, at synthesis and in the final layout of the first full pass, which
+adds the clock trees, repair and hold buffers. The plan expected 17,000 at
+the top and 24,000 in each lane, 113,000 in all, and the measured figures
+replace the plan's.
 
 ============  ============  ============================  ==================  ===============  ===============================
-Level         Module        Instances                     Cells, synthesis    Cells, placed    Macros
+Level         Module        Instances                     Cells, synthesis    Cells, layout    Macros
 ============  ============  ============================  ==================  ===============  ===============================
-Top           ``sgw``       1                             43,479              47,941           1 context, 2 header, 9 FIFO
-Lane          ``sgw_lane``  ``u_lane0`` to ``u_lane3``    30,684              33,490           8 parity banks each
-Total                                                     166,215             181,901          44
+Top           ``sgw``       1                             43,479              58,646           1 context, 2 header, 9 FIFO
+Lane          ``sgw_lane``  ``u_lane0`` to ``u_lane3``    34,043              42,059           8 parity banks each
+Total                                                     179,651             226,882          44
 ============  ============  ============================  ==================  ===============  ===============================
 
 The lane is larger than planned mainly in its parity banks (10,112 cells) and

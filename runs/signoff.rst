@@ -1,0 +1,126 @@
+.. ============================================================================
+.. signoff.rst : first whole sign-off runs of both levels
+.. ============================================================================
+
+=====================================
+First whole sign-off runs
+=====================================
+
+1. Runs
+=======
+
+Each level was run whole, in both modes (``func`` and ``shift``) at SS, TT
+and FF, by the installed ``signoff`` command. The lane ran twice: first on its
+layout after global routing, whose signal nets carry no wires, and then on the
+layout after two rounds of detailed routing. The top ran on its layout after
+global routing on the floorplan with the 80 um east strip, with the lane
+merged from the first of those lane layouts. Both layouts were filled and
+streamed by ``flow/finish.tcl`` and ``flow/stream_gds.py``.
+
+==================  ==============================================================  ===================
+Run                 Command                                                         Layout
+==================  ==============================================================  ===================
+Lane, first         ``signoff run signoff/sgw_lane.toml --record -j 5``             after global route
+Lane, routed        ``signoff run signoff/sgw_lane.toml -D final=build/lane_routed  two router rounds,
+                    --record -j 5``                                                 2,492 violations
+Top                 ``signoff run signoff/sgw.toml --record -j 5``                  after global route
+==================  ==============================================================  ===================
+
+The routed lane run ended ``SIGNOFF FAIL``: 17 checks passed, power, IR and
+parasitics failed only on pending rows under which nothing failed (the rows
+were then narrowed to the top), and structure, routing, DRC, LVS, slack,
+clocks and electrical stayed open. The first lane run ended ``SIGNOFF FAIL``. Apart from the checks that need
+wires (parasitics, timing, power, IR, routing, LVS), its failures were rows of
+the pending list under which nothing failed any more (antenna, gatesim,
+equiv, rtl, record), and the structure check below. Those rows were dropped
+and the structure findings answered before the routed run.
+
+2. Results by check
+===================
+
+The table gives each check of the routed lane run and of the top run, with
+the figure that decides it.
+
+============  ==========================================  ==========================================
+Check         Lane, routed                                Top
+============  ==========================================  ==========================================
+lock          pass                                        pass
+design        pass (14 items)                             pass (14 items)
+bench         pass (12 items), 45.88 bytes/cycle           pass (12 items)
+coverage      pass: lines 100%, branches 98.8%            pass
+mutants       pass: 90% and 100%                          pass (survivors in ``runs/bench.rst``)
+gatesim       pass (18 items)                             pass, except the stale pending row
+size          pass                                        pass
+equiv         pass (6 items)                              pass, except the stale pending row
+rtl           pass (10 of 15,683 points by simulation)    open: 4,717 of 15,977 registers and 19
+                                                          macro inputs differ from the RTL
+structure     open: scan outputs with a dead second       open: same, ``scan_out[24]`` to ``[35]``
+              driver
+crossings     pass                                        fail: no entries (added since)
+placement     pass                                        pass
+macros        pass                                        pass (15 items)
+grid          pass                                        pass
+routing       open: no open net, 2,328 rule markers       open: 60,899 of 60,993 signal nets open
+antenna       not applicable (no rules in the kit)        not applicable
+power         pass: 37.47 mW (22.74 mW macros)            open: no routed net to extract
+ir            pass: 0.254% VDD, 0.236% VSS (limit 0.5)    open: no routed net to extract
+drc           open: 189 markers in five rules, around     see section 4
+              the fence's east edge
+lvs           open: 173 shorts at router violations       open: 60,899 nets open
+corners       pass                                        error: no routed net to extract
+parasitics    pass                                        open: no routed net to extract
+slack         open: setup -236.9 ps SS (1,478 of 10,836   error: no routed net to extract
+              endpoints), hold -37.3 ps FF (322)
+clocks        open: port registers up to 102.5 ps from    error: no routed net to extract
+              the mean (limit 50), clock slew 172 ps TT
+              (limit 60)
+electrical    open: 173 data pins over the 320 ps slew    error: no routed net to extract
+              limit, worst 556 ps at the output slots
+sdc           pass                                        error: no routed net to extract
+constrained   pass                                        error: no routed net to extract
+exceptions    pass                                        error: no routed net to extract
+levels        not applicable                              fail: the lane has no passing whole run
+record        figures written to ``runs/signoff.csv``     figures written to ``runs/signoff.csv``
+============  ==========================================  ==========================================
+
+3. Findings
+===========
+
+The lane's setup miss at sign-off (-236.9 ps at SS) is the path that global
+routing showed (``runs/lane_route.rst``): the bank's ``update_tag`` word bit
+selects the even or odd word in all four macro-pair gaps and the drain chain
+crosses the lane to the output slots in one cycle. The flow's own report
+after detailed routing read +26.9 ps on the same database. That session
+loads SS and FF together, and its extraction runs once for both, so its
+figure is not trusted; sign-off times each corner in a session of its own.
+Hold misses are on scan-in pins at FF (-37.3 ps). The port registers spread
+up to 102.5 ps from the mean clock arrival, so the lane's tree needs its port
+registers balanced before the top can rely on the views.
+
+The top's rtl check found 4,717 registers whose next states differ from the
+RTL, among them the staging units' stored sequence numbers, and the lanes'
+``rst_core_n`` inputs. The same netlist is proved equal to the synthesized
+one (equiv), and the bench passes on it from random starts and from all ones
+(gatesim), so the difference lies between the RTL as the check reads it and
+the synthesized netlist. It is not yet explained and stays open.
+
+Both levels' scan outputs were found with a second, dead driver: synthesis
+had put a buffer after the RTL's tie-low, and stitching removed only a tie
+that drove the port directly. ``flow/scan.tcl`` now removes the whole chain,
+which takes effect on the next placement. The lane's six constant outputs and
+its unread ``test_mode`` are listed as allowed, with their reasons, in
+``signoff/sgw_lane.toml``.
+
+4. Top run
+==========
+
+The top was run on its layout after global routing, so every check that
+reads wires found none: routing and LVS report 60,899 of 60,993 signal nets
+open, and the timing, power and IR checks stop at extraction. The function
+and logic checks ran on its final netlist: bench, coverage, mutants, gatesim,
+equiv, size, placement, grid and macros pass, structure finds the scan
+outputs' dead drivers, and rtl stays open as above. The crossing check found
+no ``[[crossing]]`` entries, since none had been written while CI ran only
+the function checks; the Gray pointers, the segment-end count and both
+resets are now listed in ``signoff/sgw.toml`` with their reasons, and the
+next run will show whether that is complete.
