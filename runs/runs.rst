@@ -14,33 +14,34 @@ global and detailed routing run. Area is the standard-cell area without taps (n/
 record it). The flow's own report leaves ``scan_en`` and ``test_mode`` free;
 sign-off holds both at 0, so both cases are listed for the top.
 
-========  =========================  =============  ========  =========  =========  ========  ===  ==========  ==============
-Level     Run                        Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)  Record
-========  =========================  =============  ========  =========  =========  ========  ===  ==========  ==============
-sgw_lane  first placement            placement      -122.0    -3,986.5   +24.1                     4,612       lane_place.rst
-sgw_lane  repair after global        placement      +16.2     0          +26.4                     4,618       lane_place.rst
-sgw_lane  clock tree                 clock tree     -104.7    -477.2     +0.2 FF                   n/r         lane_cts.rst
-sgw_lane  global route               global route   -413.4    -205,827   -76.1 FF   9,937          n/r         lane_cts.rst
-sgw_lane  trial a, pair select       global route                                   3,460                      lane_route.rst
-sgw_lane  trial b, density 0.45      global route                                   2,071                      lane_route.rst
-sgw_lane  trial c, macros R180       global route                                   5,483                      lane_route.rst
-sgw_lane  trial d, multiplier fence  global route                                   2,283                      lane_route.rst
-sgw_lane  trial e, wider Q gaps      global route                                   5,730                      lane_route.rst
-sgw_lane  trial f, kept pair words   global route                                   465                        lane_route.rst
-sgw_lane  second placement           placement      0.0       0          +22.1                     n/r         lane_route.rst
-sgw_lane  second clock tree          clock tree     -60.4     -8,542.8   -14.7 FF                  n/r         lane_route.rst
-sgw_lane  second global route        global route   -214.9    -125,839   -20.1 FF   750            n/r         lane_route.rst
-sgw       first placement            placement      -374.9    -31,943.6  +18.0                     n/r         top_place.rst
-sgw       ports from registers       placement      -352.8    -22,381.7  +18.3                     8,853       top_place.rst
-sgw       same, scan held at 0       placement      -107.3    -18,949    +18.3                     8,853       top_place.rst
-sgw       repair on legal cells      placement      -95.8     -10,080    +18.3                     8,817       top_place.rst
-sgw       same, scan held at 0       placement      +20.4     0          +18.3                     8,817       top_place.rst
-sgw       tree, old floorplan        clock tree     -169.8    -25,172    -33.2 FF                  n/r         top_route.rst
-sgw       route, old floorplan       global route   -570.7    -207,938   -196.2 FF  98,819         n/r         top_route.rst
-sgw       strips 45/60 um            placement      -253.6    -66,187    +18.0                     n/r         top_route.rst
-sgw       strips 45/60 um, tree      clock tree     -247.1    -4,140.5   -35.8 FF                  n/r         top_route.rst
-sgw       strips 45/60 um, route     global route   -468.6    -85,699    -167.7 FF  32,604         n/r         top_route.rst
-sgw       strips 45/80 um            placement      -59.0     -1,540.6   +19.2                     n/r         top_route.rst
-sgw       strips 45/80 um, tree      clock tree     -242.3    -4,170.8   -30.5 FF                  n/r         top_route.rst
-sgw       strips 45/80 um, route     global route   -285.0    -30,027    -69.5 FF   2,061          n/r         top_route.rst
-========  =========================  =============  ========  =========  =========  ========  ===  ==========  ==============
+========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
+Level     Run                        Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
+sgw_lane  first placement            placement       -122.0    -3,986.5   +24.1                       4,612       lane_place.rst
+sgw_lane  repair after global        placement       +16.2     0          +26.4                       4,618       lane_place.rst
+sgw_lane  clock tree                 clock tree      -104.7    -477.2     +0.2 FF                     n/r         lane_cts.rst
+sgw_lane  global route               global route    -413.4    -205,827   -76.1 FF   9,937            n/r         lane_cts.rst
+sgw_lane  trial a, pair select       global route                                    3,460                        lane_route.rst
+sgw_lane  trial b, density 0.45      global route                                    2,071                        lane_route.rst
+sgw_lane  trial c, macros R180       global route                                    5,483                        lane_route.rst
+sgw_lane  trial d, multiplier fence  global route                                    2,283                        lane_route.rst
+sgw_lane  trial e, wider Q gaps      global route                                    5,730                        lane_route.rst
+sgw_lane  trial f, kept pair words   global route                                    465                          lane_route.rst
+sgw_lane  second placement           placement       0.0       0          +22.1                       n/r         lane_route.rst
+sgw_lane  second clock tree          clock tree      -60.4     -8,542.8   -14.7 FF                    n/r         lane_route.rst
+sgw_lane  second global route        global route    -214.9    -125,839   -20.1 FF   750              n/r         lane_route.rst
+sgw_lane  detailed route, 2 rounds   detailed route  -236.9    -155,300   -37.3 FF             2,328  5,583       signoff.rst
+sgw       first placement            placement       -374.9    -31,943.6  +18.0                       n/r         top_place.rst
+sgw       ports from registers       placement       -352.8    -22,381.7  +18.3                       8,853       top_place.rst
+sgw       same, scan held at 0       placement       -107.3    -18,949    +18.3                       8,853       top_place.rst
+sgw       repair on legal cells      placement       -95.8     -10,080    +18.3                       8,817       top_place.rst
+sgw       same, scan held at 0       placement       +20.4     0          +18.3                       8,817       top_place.rst
+sgw       tree, old floorplan        clock tree      -169.8    -25,172    -33.2 FF                    n/r         top_route.rst
+sgw       route, old floorplan       global route    -570.7    -207,938   -196.2 FF  98,819           n/r         top_route.rst
+sgw       strips 45/60 um            placement       -253.6    -66,187    +18.0                       n/r         top_route.rst
+sgw       strips 45/60 um, tree      clock tree      -247.1    -4,140.5   -35.8 FF                    n/r         top_route.rst
+sgw       strips 45/60 um, route     global route    -468.6    -85,699    -167.7 FF  32,604           n/r         top_route.rst
+sgw       strips 45/80 um            placement       -59.0     -1,540.6   +19.2                       n/r         top_route.rst
+sgw       strips 45/80 um, tree      clock tree      -242.3    -4,170.8   -30.5 FF                    n/r         top_route.rst
+sgw       strips 45/80 um, route     global route    -285.0    -30,027    -69.5 FF   2,061            n/r         top_route.rst
+========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
