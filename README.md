@@ -26,8 +26,9 @@ detailed routing for two rounds, streamed both GDS files and ran the whole
 `signoff` command at both levels, in both modes and at SS, TT and FF. The runs
 are recorded in `runs/signoff.rst`, and every miss stands in `signoff/pending`
 with its figure. The RTL is frozen at commit `f14a660`. The layouts come from
-the flow of commit `9b4286b`; the lane's detailed routing (capped at two
-rounds) and the sign-off runs ran on those databases afterwards.
+the RTL of `f14a660` and the flow of commit `9b4286b`, with the lane's
+detailed routing capped at two rounds (the cap was added in `6c73c20`). The
+scan-stitching fix of `6c73c20` came after them and is not in these layouts.
 
 The main open items:
 
@@ -63,9 +64,9 @@ The table compares each target with its measured figure.
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.8%, top above 98% | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6, top 36 of 36 (placed) | `make scan-shift` | met at placement |
+| Scan shift through every chain | all chains | lane 6 of 6 (routed layout), top 36 of 36 (longest 1,530) | `make scan-shift` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 726, top 1,530 | `make check-floorplan` | met |
-| SLVT share | at most 32% | 0.09% at both levels (placed) | `make slvt-share` | met at placement |
+| SLVT share | at most 32% | lane 4.64%, top 1.24% (final databases) | `make slvt-share` | met |
 | Lane starting utilization | 53% | 52.8% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 572.832 x 358.020 um (205,085 um2) | `make check-floorplan` | met |
