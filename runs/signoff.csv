@@ -1,4 +1,10 @@
 name,figure,value
+sgw,bench_user_bytes_per_cycle,45.88
+sgw,cell_area_um2,10152.3
+sgw,core_area_um2,203079
+sgw,die_area_um2,205085
+sgw,synth_cells,43479
+sgw,wire_length_um,0
 sgw_lane,bench_user_bytes_per_cycle,45.88
 sgw_lane,cell_area_um2,5583.05
 sgw_lane,core_area_um2,32500.6

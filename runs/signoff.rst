@@ -124,3 +124,12 @@ no ``[[crossing]]`` entries, since none had been written while CI ran only
 the function checks; the Gray pointers, the segment-end count and both
 resets are now listed in ``signoff/sgw.toml`` with their reasons, and the
 next run will show whether that is complete.
+
+The top run ended ``SIGNOFF FAIL`` after 91 minutes: 9 checks passed, and the
+failures were the stale pending rows (gatesim, equiv, antenna, record), the
+structure and crossing findings above, and the four timing checks that could
+not extract a layout without wires, which now have rows of their own. Its DRC
+ran on 418 of 2,088 windows and found the power grid's via stacks between M7
+and M8 at fault: 5,827 markers of V7 enclosure, 2,432 of M7 spacing and 958 of
+V7 spacing. The grid's M7 to M8 connections need a wider cut pitch, as the
+deck's own hint says, which is a change to ``flow/top_pdn.tcl``.
