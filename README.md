@@ -43,7 +43,8 @@ The main open items:
   read (`runs/top_route.rst`).
 - The top's rtl check finds 4,717 registers whose next states differ from
   the RTL, while equiv and gatesim pass on the same netlist; not yet
-  explained.
+  explained. Its DRC finds 9,217 markers at the power grid's M7 to M8 via
+  stacks, which need a wider cut pitch.
 - The own IR check misses both shares at default activity (1.25% lane, 4.06%
   top); a grid change reached 0.83% and 1.86% and is not in the flow yet.
   Sign-off's IR check passes in the lane at the workload's power.
@@ -77,7 +78,7 @@ The table compares each target with its measured figure.
 | Lane clock insertion | planned 200 ps | 458.0 ps SS | `runs/lane_route.rst` | plan exceeded |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane within its limit; top not measured | `signoff` ir | lane met, top open |
 | Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 1.25% lane, 4.06% top (placed) | `make ir-share` | open |
-| DRC, LVS | clean | lane 173 shorts in LVS; top not routed | `signoff` drc, lvs | open |
+| DRC, LVS | clean | DRC: lane 189 markers, top 9,217 at the grid's M7 to M8 vias; LVS: lane 173 shorts, top not routed | `signoff` drc, lvs | open |
 | Flat timing across both levels | no violation | not run on final views | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
