@@ -7,14 +7,20 @@ if {![info exists sdc_mode] || ![info exists core_outside]} {
 }
 set scan_budget [dict get {func 500 shift 2500} $sdc_mode]
 
+# The lane chains run from top ports to top ports with no register between, so
+# in functional mode the lane keeps 200 ps of each chain end and leaves the
+# rest to the top's wires and port budget
+set chain_budget [dict get {func 800 shift 2500} $sdc_mode]
+
 # ----------------------------------------------------------------------------
 # clk_core scan ports
 # ----------------------------------------------------------------------------
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_outside -min 0            $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max $scan_budget  [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0             [get_ports scan_en]
+set_input_delay  {*}$core_outside -max $chain_budget [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0             [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $chain_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0             [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Scan enable in the flow

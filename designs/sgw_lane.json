@@ -9,6 +9,7 @@
     "rtl/sgw_gf_mul.sv",
     "rtl/sgw_lane_input.sv",
     "rtl/sgw_lane_pack.sv",
+    "rtl/sgw_select_copy.sv",
     "rtl/sgw_lane_bank.sv",
     "rtl/sgw_lane_stripe.sv",
     "rtl/sgw_lane_output.sv",

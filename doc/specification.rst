@@ -297,6 +297,14 @@ While one buffer fills, the other drains its P and Q chunks to the output. A
 buffer is refilled only after its drain has finished. If the packer reaches a
 buffer whose drain is still running, the lane input stalls.
 
+The drained word is read in the pair's gap: each pair selects its even or odd
+macro, and the four pair words join one bus in floorplan order from west to
+east. Outside a drain the same bus carries the updated data word to the
+output queue, so a single word bus runs the length of the lane. The selects
+of this bus are registered in copies, one for each 64-bit quarter of each
+stage (36 flip-flops), because a single select register drove 1,024
+multiplexers and set the lane's worst setup path.
+
 4.4 Header store and header region
 ----------------------------------
 

@@ -188,12 +188,9 @@ module sgw_lane_bank
   // Update stage: bank write, drain capture
   // --------------------------------------------------------------------------
   logic         update_valid;
-  logic         update_drain;
   logic         update_access;
   logic         update_init;
   logic         update_buffer;
-  logic         update_is_q;
-  logic         update_zero;
   word_tag_t    update_tag;
   logic [255:0] update_word;
   logic [255:0] update_product;
@@ -209,12 +206,9 @@ module sgw_lane_bank
   end
 
   always_ff @(posedge clk) begin
-    update_drain <= issue_drain;
     update_access <= issue_access;
     update_init <= issue_init;
     update_buffer <= issue_buffer;
-    update_is_q <= issue_is_q;
-    update_zero <= issue_zero;
     update_tag <= issue_tag;
   end
 
@@ -294,27 +288,75 @@ module sgw_lane_bank
   // --------------------------------------------------------------------------
   // The even or odd word is chosen in each pair's gap, and the pairs join one
   // bus in their floorplan order from west to east (macros 0 and 1, 4 and 5,
-  // 2 and 3, 6 and 7), so that one word bus runs along the lane instead of one
-  // for each macro.
+  // 2 and 3, 6 and 7). Outside a drain the bus carries the updated data word
+  // from the west end, so that only one word bus runs the length of the lane.
   // Kept, so that synthesis does not fold the pair select into the chain and
   // carry every macro's word to the chain's far stages
   (* keep *) logic [255:0] pair_word [4];
   (* keep *) logic [255:0] drain_chain [4];
-  logic [1:0]   drain_pair;
-  logic [255:0] drain_word;
 
-  for (genvar p = 0; p < 4; p++) begin : pair
-    assign pair_word[p] = update_tag.word[0] ? read_data[2*p+1] : read_data[2*p];
+  // The selects are registered in copies, one for each 64-bit quarter of each
+  // pair word and chain stage, loaded from the issue stage in the same cycle
+  // as update_tag. One select register driving all 1,024 pair multiplexers
+  // took 400 ps through its buffer tree and set the lane's worst setup path
+  // (Lane congestion and routing, section 2). Chain stage s takes the pair
+  // in bits 2s+1:2s of CHAIN_PAIR, the pair index being {buffer, is_q}.
+  localparam logic [7:0] CHAIN_PAIR = {2'd3, 2'd1, 2'd2, 2'd0};
+
+  logic [3:0] word_odd   [4];
+  logic [3:0] chain_take [4];
+  logic [3:0] drain_zero;
+
+  for (genvar q = 0; q < 4; q++) begin : quarter
+    for (genvar p = 0; p < 4; p++) begin : pair_copy
+      sgw_select_copy u_odd (
+        .clk (clk),
+        .d   (issue_tag.word[0]),
+        .q   (word_odd[p][q])
+      );
+    end
+    sgw_select_copy u_take_first (
+      .clk (clk),
+      .d   (issue_drain),
+      .q   (chain_take[0][q])
+    );
+    for (genvar s = 1; s < 4; s++) begin : chain_copy
+      sgw_select_copy u_take (
+        .clk (clk),
+        .d   (issue_drain && {issue_buffer, issue_is_q} == CHAIN_PAIR[2*s +: 2]),
+        .q   (chain_take[s][q])
+      );
+    end
+    sgw_select_copy u_zero (
+      .clk (clk),
+      .d   (issue_drain && issue_zero),
+      .q   (drain_zero[q])
+    );
   end
 
-  assign drain_pair = {update_buffer, update_is_q};
-  assign drain_chain[0] = pair_word[0];
-  assign drain_chain[1] = drain_pair == 2'd2 ? pair_word[2] : drain_chain[0];
-  assign drain_chain[2] = drain_pair == 2'd1 ? pair_word[1] : drain_chain[1];
-  assign drain_chain[3] = drain_pair == 2'd3 ? pair_word[3] : drain_chain[2];
-  assign drain_word = update_zero ? 256'd0 : drain_chain[3];
+  for (genvar p = 0; p < 4; p++) begin : pair
+    for (genvar q = 0; q < 4; q++) begin : quarter
+      assign pair_word[p][64*q +: 64] = word_odd[p][q] ? read_data[2*p+1][64*q +: 64]
+                                                       : read_data[2*p][64*q +: 64];
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : chain_first
+    assign drain_chain[0][64*q +: 64] = chain_take[0][q] ? pair_word[CHAIN_PAIR[1:0]][64*q +: 64]
+                                                         : update_word[64*q +: 64];
+  end
+
+  for (genvar s = 1; s < 4; s++) begin : chain
+    for (genvar q = 0; q < 4; q++) begin : quarter
+      assign drain_chain[s][64*q +: 64] = chain_take[s][q] ? pair_word[CHAIN_PAIR[2*s +: 2]][64*q +: 64]
+                                                           : drain_chain[s-1][64*q +: 64];
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : out_quarter
+    assign queue_data[64*q +: 64] = drain_zero[q] ? 64'd0 : drain_chain[3][64*q +: 64];
+  end
   assign queue_write = update_valid;
-  assign queue_data = update_drain ? drain_word : update_word;
   assign queue_tag = update_tag;
 
   // --------------------------------------------------------------------------
