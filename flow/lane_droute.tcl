@@ -37,8 +37,15 @@ if {[file exists $drc_report]} {
   close $handle
 }
 
+# One extraction, read back for each corner. Extracted in place, the first
+# routed lane read -135.8 ps at SS against sign-off's -236.9 ps; read back for
+# each corner, it read -236.9 ps at SS and -37.3 ps of hold at FF, as sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out_dir/7_route.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
 
 set timing_report $out_dir/7_route_timing.txt
 set report [open $timing_report w]
