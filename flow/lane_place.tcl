@@ -57,24 +57,40 @@ proc macro_box {block bank} {
   }
   error "lane_place: no parity macro for bank $bank"
 }
-set west_box [macro_box $block 5]
-set east_box [macro_box $block 2]
-set halo     [expr {2 * $dbu}]
-set region   [odb::dbRegion_create $block multiplier]
-odb::dbBox_create $region [expr {[$west_box xMin] + $halo}] [expr {[$west_box yMax] + $halo}] \
-  [expr {[$east_box xMax] - $halo}] [[$block getCoreArea] yMax]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region multiplier]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[string match u_bank/u_gf_mul/* [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
+proc north_fence {block name west_bank east_bank pattern exclude minimum} {
+  set dbu      [$block getDbUnitsPerMicron]
+  set west_box [macro_box $block $west_bank]
+  set east_box [macro_box $block $east_bank]
+  set halo     [expr {2 * $dbu}]
+  set region   [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {[$west_box xMin] + $halo}] [expr {[$west_box yMax] + $halo}] \
+    [expr {[$east_box xMax] - $halo}] [[$block getCoreArea] yMax]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[string match $pattern $inst_name] && ![string match $exclude $inst_name]} {
+      $group addInst $inst
+      incr fenced
+    }
   }
+  if {$fenced < $minimum} {
+    error "lane_place: only $fenced cells found for the $name fence"
+  }
+  return [list $region $group]
 }
-if {$fenced < 1000} {
-  error "lane_place: only $fenced multiplier cells found for the fence"
-}
+set fences [list [north_fence $block multiplier 5 2 u_bank/u_gf_mul/* {} 1000]]
+
+# ----------------------------------------------------------------------------
+# Stripe fence
+# ----------------------------------------------------------------------------
+# The stripe control and the packer hand an operation and its ready back and
+# forth every cycle, but the placer drew the stripe east towards its event
+# pins, so that control paths crossed the lane twice (-435 ps at SS before
+# repair). The stripe is fenced over macros 1 and 4 beside the packer. Its
+# event registers stay free, since they drive the east edge.
+lappend fences [north_fence $block stripe 1 4 u_stripe/* u_stripe/lev_* 1000]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -83,13 +99,16 @@ if {$fenced < 1000} {
 # north band. The cells take about 28% of the free core.
 global_placement -timing_driven -routability_driven -density 0.45
 
-# The fence has done its work once the cells are spread. Repair buffers join
+# The fences have done their work once the cells are spread. Repair buffers join
 # no group, and legalization fails with a fence in place.
-foreach inst [$group getInsts] {
-  $group removeInst $inst
+foreach fence $fences {
+  lassign $fence region group
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 write_db $out_dir/4_1_global.odb
 
 # ----------------------------------------------------------------------------
