@@ -189,7 +189,6 @@ module sgw_lane_bank
   // --------------------------------------------------------------------------
   logic         update_valid;
   logic         update_access;
-  logic         update_init;
   logic         update_buffer;
   word_tag_t    update_tag;
   logic [255:0] update_word;
@@ -207,7 +206,6 @@ module sgw_lane_bank
 
   always_ff @(posedge clk) begin
     update_access <= issue_access;
-    update_init <= issue_init;
     update_buffer <= issue_buffer;
     update_tag <= issue_tag;
   end
@@ -250,6 +248,8 @@ module sgw_lane_bank
     logic         macro_write;
     logic [5:0]   macro_address;
     logic [255:0] macro_write_data;
+    logic [255:0] kept_data;
+    logic [3:0]   initialize;
 
     assign macro_read = issue_valid && issue_buffer == BUFFER && issue_tag.word[0] == ODD
                     && (issue_drain ? issue_is_q == IS_Q : issue_access && !issue_init);
@@ -257,11 +257,23 @@ module sgw_lane_bank
     assign macro_address = macro_write ? update_tag.word[6:1] : issue_tag.word[6:1];
 
     // Only the initialize gate and the XOR sit between the read port and the
-    // write port, because this loop has one cycle after the macro access time
+    // write port, because this loop has one cycle after the macro access time.
+    // The gate takes its control from copies of update_init beside the pins,
+    // one for each 64-bit quarter, since one register driving all eight
+    // macros' gates was the lane's worst path after placement (-64.9 ps).
+    for (genvar q = 0; q < 4; q++) begin : quarter
+      sgw_select_copy u_initialize (
+        .clk (clk),
+        .d   (issue_init),
+        .q   (initialize[q])
+      );
+      assign kept_data[64*q +: 64] = read_data[m][64*q +: 64] & {64{!initialize[q]}};
+    end
+
     if (IS_Q) begin : q_operand
-      assign macro_write_data = (read_data[m] & {256{!update_init}}) ^ update_product;
+      assign macro_write_data = kept_data ^ update_product;
     end else begin : p_operand
-      assign macro_write_data = (read_data[m] & {256{!update_init}}) ^ update_word;
+      assign macro_write_data = kept_data ^ update_word;
     end
 
     sgw_ram_64x256 u_ram (
