@@ -124,7 +124,7 @@ top-synth: $(TOP)/1_synth.v
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run,$(TOP)/logs/1_synth.log,env DESIGN=sgw RTL_DIR=rtl OUT_DIR=$(TOP) \
-	  BLACKBOXES=sgw_lane CLOCK_PS=1000 yosys -c flow/synth.tcl)
+	  BLACKBOXES=sgw_lane KEEP_REGISTERS=1 CLOCK_PS=1000 yosys -c flow/synth.tcl)
 	$(PYTHON) flow/cell_count.py $(TOP)/1_synth_stat.json sgw | tee $(TOP)/1_synth_cells.txt
 
 $(TOP)/1_synth.stamp: $(RTL) flow/synth.tcl flow/cell_count.py $(KIT)/kit.stamp FORCE

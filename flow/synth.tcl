@@ -50,6 +50,18 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $design
 
+# The top's RTL copies some registers on purpose (lane resets, ingress fields),
+# and opt_merge folds equal registers into one, which undoes the copies and
+# leaves the RTL check without partners for them. Split to bits and kept,
+# every register stays as written, and no state machine is recoded.
+set synth_args {}
+if {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS)} {
+  yosys proc
+  splitcells
+  setattr -set keep 1 t:\$*dff*
+  lappend synth_args -nofsm
+}
+
 # A black box instance keeps the parameter values that slang elaborated, which
 # the OpenROAD netlist reader refuses. The top overrides none, so they go.
 foreach module [split [string trim $::env(BLACKBOXES)]] {
@@ -72,8 +84,8 @@ foreach module [tee -q -s result.string select -list-mod =A:src] {
 }
 
 # Kogge-Stone carry chains and no adder map, because FAx1 and HAxp5 are slow at SS
-synth -top $design -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -run :fine {*}$synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -run fine: -noabc {*}$synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 
