@@ -83,16 +83,6 @@ proc north_fence {block name west_bank east_bank pattern exclude minimum} {
 set fences [list [north_fence $block multiplier 5 2 u_bank/u_gf_mul/* {} 1000]]
 
 # ----------------------------------------------------------------------------
-# Stripe fence
-# ----------------------------------------------------------------------------
-# The stripe control and the packer hand an operation and its ready back and
-# forth every cycle, but the placer drew the stripe east towards its event
-# pins, so that control paths crossed the lane twice (-435 ps at SS before
-# repair). The stripe is fenced over macros 1 and 4 beside the packer. Its
-# event registers stay free, since they drive the east edge.
-lappend fences [north_fence $block stripe 1 4 u_stripe/* u_stripe/lev_* 1000]
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # A target density of 0.45 with routability mode spreads the datapath over the
