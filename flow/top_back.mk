@@ -28,11 +28,18 @@ $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.t
 # Routing
 # ----------------------------------------------------------------------------
 # Detailed routing follows global routing only when the router's overflow is
-# nil and setup at SS is no worse than -30 ps
+# nil and setup at SS, the lane chains' scan outputs aside, is no worse than
+# -30 ps. Each stage is then timed one corner a session, setup at SS and
+# hold at FF.
 $(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/6_groute.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute \
 	  $(OPENROAD) flow/top_route.tcl)
-	@head -n 8 $(TOP)/reports/6_groute.txt
+	$(call run,$(TOP)/logs/6_groute_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=groute_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/6_groute_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=groute_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 9 $(TOP)/reports/6_groute.txt
+	@head -n 2 $(TOP)/reports/6_groute_SS.txt $(TOP)/reports/6_groute_FF.txt
 
 $(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
                        constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
@@ -41,7 +48,12 @@ $(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/setup.tcl constr
 $(TOP)/7_route.odb: $(TOP)/7_route.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/7_route.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=route \
 	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/7_route_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=route_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/7_route_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=route_timing \
+	  $(OPENROAD) flow/top_route.tcl)
 	@head -n 8 $(TOP)/reports/7_route.txt
+	@head -n 2 $(TOP)/reports/7_route_SS.txt $(TOP)/reports/7_route_FF.txt
 
 $(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
                       constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE

@@ -71,6 +71,7 @@ if {![info exists ::env(LANE_INSERTION)]} {
 }
 set insertion_figures $::env(LANE_INSERTION)
 set views_tcl [open $out_dir/5_cts_views.tcl w]
+set folded_views 0
 foreach corner $flow_corners {
   if {![dict exists $insertion_figures $corner]} {
     error "top_cts: LANE_INSERTION has no figure for $corner"
@@ -79,7 +80,9 @@ foreach corner $flow_corners {
   set view $views_dir/sgw_lane_$corner.lib
   lassign [view_tree_range $view] tree_min tree_max
   if {$tree_min > 0.0} {
-    if {$insertion < $tree_min || $insertion > $tree_max} {
+    # The arcs add clock-to-output to each register's arrival, so the mean
+    # arrival can lie under the fastest arc, never over the slowest
+    if {$insertion > $tree_max} {
       error [format "top_cts: lane insertion %.1f ps at %s lies outside the views' tree, %.1f to %.1f ps" \
         $insertion $corner $tree_min $tree_max]
     }
@@ -88,6 +91,7 @@ foreach corner $flow_corners {
   } else {
     set copy $out_dir/5_cts_lane_$corner.lib
     set count [shift_view $view $copy $insertion]
+    set folded_views 1
     utl::warn FLW 202 [format "lane views at %s hold no tree, %.1f ps of lane insertion folded into %d tables of %s" \
       $corner $insertion $count $copy]
     set view $copy
@@ -431,6 +435,96 @@ foreach line $macro_report {
 write_db $out_dir/5_2_tree.odb
 
 # ----------------------------------------------------------------------------
+# Nets across the lanes
+# ----------------------------------------------------------------------------
+# No top net can cross a lane. The lane closes M1 to M6, and the top's M7
+# over it holds only straps and reserved tracks. Cells that the placer and
+# the tree leave in the channels and margins are fine on their own, but a
+# net between two of these bands can only go round through a strip, and the
+# global router gave each such net 128 gcells of overflow a lane instead.
+# The cells of such a net outside the band that would cost most to empty
+# are moved just inside the nearer strip, from where every band is reached.
+# A cell within 5 um of a strip counts as in it, since legalization can
+# leave a moved cell there.
+set lane_x0   [expr {[tcl::mathfunc::min {*}[lmap inst $lanes {[$inst getBBox] xMin}]] + round(5.0 * $dbu)}]
+set lane_x1   [expr {[tcl::mathfunc::max {*}[lmap inst $lanes {[$inst getBBox] xMax}]] - round(5.0 * $dbu)}]
+set lane_tops [lmap inst $lanes {[$inst getBBox] yMax}]
+
+proc cell_band {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x <= $::lane_x0 || $x >= $::lane_x1} {
+    return -1
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band 0
+  foreach top $::lane_tops {
+    if {$y > $top} {
+      incr band
+    }
+  }
+  return $band
+}
+
+proc strip_distance {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [expr {min($x - $::lane_x0, $::lane_x1 - $x)}]
+}
+
+# Returns the number of nets found across the lanes, and moves their cells
+# when asked to
+proc separate_bands {block move} {
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set members [dict create]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set band [cell_band $inst]
+      if {$band >= 0} {
+        dict lappend members $band $inst
+      }
+    }
+    if {[dict size $members] < 2} continue
+    incr crossing
+    if {!$move} continue
+
+    set keep ""
+    set keep_cost -1
+    dict for {band insts} $members {
+      set cost 0
+      foreach inst [lsort -unique $insts] {
+        set cost [expr {$cost + [strip_distance $inst]}]
+      }
+      if {$cost > $keep_cost} {
+        set keep $band
+        set keep_cost $cost
+      }
+    }
+    dict for {band insts} $members {
+      if {$band == $keep} continue
+      foreach inst [lsort -unique $insts] {
+        set box    [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre - $::lane_x0 < $::lane_x1 - $centre} {
+          set x [expr {$::lane_x0 - ([$box xMax] - [$box xMin]) - round(6.0 * $::dbu)}]
+        } else {
+          set x [expr {$::lane_x1 + round(6.0 * $::dbu)}]
+        }
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  return $crossing
+}
+
+set crossing_tree [separate_bands $block 1]
+utl::info FLW 205 "$crossing_tree nets across the lanes after the trees, their outlying cells moved to the strips"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Port budgets now count from the mean register arrival
@@ -444,11 +538,19 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup is repaired with scan enable and test mode held at 0, as in
-# placement: their shift paths are timed at 100 MHz.
+# placement: their shift paths are timed at 100 MHz. The repair is left out
+# while the lane views come from the placed lane. Their clock-to-output arcs
+# carry the whole unbuffered lane clock, 6,345 endpoints then fail after the
+# trees, and the repair had not finished its first move in 26 minutes, nor
+# with a cap of 100 moves in 10.
 set test_ports [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 10
-unset_case_analysis $test_ports
+if {!$folded_views} {
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin 10
+  unset_case_analysis $test_ports
+} else {
+  utl::warn FLW 208 "setup repair left out, the lane views hold no clock tree"
+}
 
 # Hold at FF, with both free so that shift paths are repaired too
 set cells_before [llength [$block getInsts]]
@@ -458,9 +560,21 @@ set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# Repair adds cells in the bands too, so they are separated once more
+set crossing_repair [separate_bands $block 1]
 detailed_placement
+set crossing_final [separate_bands $block 0]
+if {$crossing_final} {
+  separate_bands $block 1
+  detailed_placement
+  set crossing_final [separate_bands $block 0]
+}
 optimize_mirroring
 check_placement -verbose
+utl::info FLW 206 "$crossing_repair nets across the lanes after repair, $crossing_final after legalization"
+if {$crossing_final} {
+  utl::warn FLW 207 "$crossing_final nets still cross a lane, global routing will show them as overflow"
+}
 write_db $out_dir/5_cts.odb
 
 # ----------------------------------------------------------------------------
@@ -501,6 +615,8 @@ foreach corner {SS FF} {
 puts $report [format "delay buffers              %d ahead of the register tree, %s on lane branches" \
   $register_delay [join $lane_delay {, }]]
 puts $report [format "hold buffers               %d" $hold_buffers]
+puts $report [format "nets across lanes          %d after the trees, %d after repair, %d final" \
+  $crossing_tree $crossing_repair $crossing_final]
 puts $report [slack_line "flow, scan free"]
 set_case_analysis 0 $test_ports
 puts $report [slack_line "sign-off, scan held at 0"]

@@ -225,7 +225,14 @@ set_io_pin_constraint -region right:$north_y0-[expr {$die_top - 2.0}] -pin_names
 
 # Pins stay on M4. M6 carries straps at the top and M7 keeps every third
 # track for the chip.
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+# No pin faces the context table. Extent pins in front of it had only M6
+# over the macro to reach the ingress, and global routing overflowed by
+# about 500 there.
+set context_box [[$block findInst [lindex $context 0]] getBBox]
+set context_y0  [expr {[$context_box yMin] / double($dbu) - 5.0}]
+set context_y1  [expr {[$context_box yMax] / double($dbu) + 5.0}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:$context_y0-$context_y1
 
 # ----------------------------------------------------------------------------
 # Rows and taps

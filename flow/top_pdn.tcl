@@ -82,6 +82,105 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
+# M7 strap ends
+# ----------------------------------------------------------------------------
+# pdngen fills each M7 to M8 crossing with cuts to within 4 nm of its edge,
+# and the rule deck wants 11 nm of M7 beyond a V7 cut. Inside a strap that
+# is given, but a strap trimmed at its last M8 crossing and the lane straps
+# that stop 32 nm short of the core grid's straps at the lane edges break
+# V7 enclosure, M7 end spacing and V7 spacing. Such gaps are bridged, an
+# array closer than the V7 spacing to a longer one on its strap is dropped,
+# and a strap end is stretched to cover its last cut.
+set tech      [ord::get_db_tech]
+set v7        [$tech findLayer V7]
+set m7_cover  [expr {round(0.011 * $dbu)}]
+set v7_space  [$v7 getSpacing]
+set m7_bridge [expr {round(0.1 * $dbu)}]
+
+proc v7_cuts {box} {
+  set params [[$box getBlockVia] getViaParams]
+  set rows   [$params getNumCutRows]
+  set span   [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+  set low    [expr {([$box yMin] + [$box yMax] - $span) / 2}]
+  return [list $low [expr {$low + $span}] $rows]
+}
+
+set bridges 0
+set dropped 0
+set stretched 0
+foreach net_name {VDD VSS} {
+  set swire  [lindex [[$block findNet $net_name] getSWires] 0]
+  set straps [dict create]
+  set arrays [dict create]
+  foreach swire_item [[$block findNet $net_name] getSWires] {
+    foreach box [$swire_item getWires] {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $m7} {
+          dict lappend straps $centre [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+      } elseif {[$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getViaParams] getCutLayer] eq $v7} {
+        dict lappend arrays $centre [concat [v7_cuts $box] [list $box]]
+      }
+    }
+  }
+
+  dict for {centre segments} $straps {
+    set segments [lsort -integer -index 0 $segments]
+    set merged {}
+    foreach segment $segments {
+      lassign $segment y0 y1 x0 x1
+      if {[llength $merged] && $y0 - [lindex $merged end 1] < $m7_bridge} {
+        set last [lindex $merged end]
+        if {$y0 > [lindex $last 1]} {
+          odb::dbSBox_create $swire $m7 $x0 [lindex $last 1] $x1 $y0 STRIPE
+          incr bridges
+        }
+        lset merged end 1 [expr {max([lindex $last 1], $y1)}]
+      } else {
+        lappend merged [list $y0 $y1 $x0 $x1]
+      }
+    }
+    dict set straps $centre $merged
+  }
+
+  dict for {centre cut_stacks} $arrays {
+    set kept {}
+    foreach stack [lsort -integer -index 0 $cut_stacks] {
+      set last [lindex $kept end]
+      if {[llength $kept] && [lindex $stack 0] - [lindex $last 1] < $v7_space} {
+        if {[lindex $stack 2] > [lindex $last 2]} {
+          odb::dbSBox_destroy [lindex $last 3]
+          lset kept end $stack
+        } else {
+          odb::dbSBox_destroy [lindex $stack 3]
+        }
+        incr dropped
+      } else {
+        lappend kept $stack
+      }
+    }
+    if {![dict exists $straps $centre]} continue
+    foreach stack $kept {
+      lassign $stack low high
+      foreach segment [dict get $straps $centre] {
+        lassign $segment y0 y1 x0 x1
+        if {$high <= $y0 || $low >= $y1} continue
+        if {$low - $y0 < $m7_cover} {
+          odb::dbSBox_create $swire $m7 $x0 [expr {$low - $m7_cover}] $x1 $y0 STRIPE
+          incr stretched
+        }
+        if {$y1 - $high < $m7_cover} {
+          odb::dbSBox_create $swire $m7 $x0 $y1 $x1 [expr {$high + $m7_cover}] STRIPE
+          incr stretched
+        }
+      }
+    }
+  }
+}
+utl::info FLW 122 "M7 straps: $bridges gaps bridged, $dropped V7 arrays dropped, $stretched ends stretched"
+
+# ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
 # Bumps stand 50 um apart for each rail, in columns through the lane

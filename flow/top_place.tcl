@@ -29,9 +29,10 @@ source constraints/sgw_scan.sdc
 # ----------------------------------------------------------------------------
 # Routability mode stays off: the lanes close M1 to M6 over three quarters of
 # the die, and the overflow it sees there does not yield to cell inflation.
-# The target density is 0.75, since at 0.60 the narrow west strip is overfull
-# and the placer diverges near 20% overflow.
-global_placement -timing_driven -density 0.75
+# The target density is 0.60. At 0.75 the merge packed into one block at the
+# middle of the east strip, where the lanes' output buses also pass, and
+# vertical routing overflowed there by about 320.
+global_placement -timing_driven -density 0.60
 
 # ----------------------------------------------------------------------------
 # Scan chains
