@@ -59,24 +59,38 @@ estimate_parasitics -placement
 # covers the macros' 55 ps input hold check without delay cells in the loop.
 set macro_lead 50.0
 
-# Register tree nets, down to the clock gates
-set tree_nets {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend tree_nets [list $output $inst]
-      lappend pending $output
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Nets below a clock net through buffers, each with its driver
+proc buffered_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output $inst]
+        lappend pending $output
+      }
     }
   }
+  return $nets
 }
+
+# Register tree nets, down to the clock gates
+set tree_nets [buffered_nets $clock_net]
 
 # Names for the timer, which takes brackets without the database's escapes
 proc sta_name {inst} {
@@ -112,12 +126,8 @@ proc pair_arrival {clock_pins} {
   return $arrival
 }
 
-set macros [lsort -integer -index 0 $macros]
-set macro_report {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set pair_macros [list [lindex $macros [expr {2 * $pair}] 1] [lindex $macros [expr {2 * $pair + 1}] 1]]
-
-  # Target from the registers that feed the pair
+# Mean clock arrival of the registers that feed a macro pair
+proc pair_feed {pair_macros} {
   set input_pins {}
   foreach inst $pair_macros {
     foreach iterm [$inst getITerms] {
@@ -135,9 +145,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
     }
   }
   if {$feed_count == 0} {
-    error "lane_cts: no registers feed macro pair $pair"
+    error "lane_cts: no registers feed macro [sta_name [lindex $pair_macros 0]]"
   }
-  set feed   [expr {$feed_sum / $feed_count}]
+  return [expr {$feed_sum / $feed_count}]
+}
+
+set macros [lsort -integer -index 0 $macros]
+set macro_report {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set pair_macros [list [lindex $macros [expr {2 * $pair}] 1] [lindex $macros [expr {2 * $pair + 1}] 1]]
+
+  # Target from the registers that feed the pair
+  set feed   [pair_feed $pair_macros]
   set target [expr {$feed - $macro_lead}]
 
   # Buffer at the middle of the two clock pins
@@ -192,6 +211,377 @@ for {set pair 0} {$pair < 4} {incr pair} {
     $pair [sta_name [lindex $pair_macros 0]] $feed $arrival [expr {$feed - $arrival}] [$tap getName] $stages]
 }
 foreach line $macro_report {
+  utl::report $line
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches and leaf nets
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches against the register tree only
+# coarsely, and the leaves of its register tree spread by over 100 ps. Each
+# clock gate branch and each leaf net of ungated registers is moved onto the
+# mean register arrival at SS. An early branch gets delay stages at its head,
+# a late one is moved to an earlier tap.
+set branch_tolerance 10.0
+set macro_tolerance  6.0
+set stage_delay      18.0
+set tap_radius       80.0
+
+proc iterm_name {iterm} {
+  return [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}
+
+proc distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads of a clock net and of the buffers below it
+proc clock_loads {net} {
+  set loads {}
+  foreach entry [concat [list [list $net {}]] [buffered_nets $net]] {
+    foreach iterm [input_loads [lindex $entry 0]] {
+      if {![is_buffer [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# First pin of a branch, up through buffers that feed nothing else
+proc branch_head {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [input_loads $net]] != 1} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc below_head {head} {
+  set below {}
+  set inst [$head getInst]
+  if {[is_buffer $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    dict set below $output 1
+    foreach entry [buffered_nets $output] {
+      dict set below [lindex $entry 0] 1
+    }
+  }
+  return $below
+}
+
+# Register latency at SS, midway between early and late as sign-off takes it
+proc register_latencies {} {
+  estimate_parasitics -placement
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return $latencies
+}
+
+proc mean_of {latencies pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get $latencies $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set latencies [register_latencies]
+set mean_before [mean_of $latencies [dict keys $latencies]]
+
+# Sinks far from their leaf buffer
+# The builder's clusters span 50 um, so a sink more than 40 um from its
+# buffer was put in a far cluster. It is moved to the nearest leaf net of its
+# own gate or of the ungated tree, to keep its clock pin slew down.
+set far_limit 40.0
+set roots [list $clock_net]
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set moved_sinks {}
+foreach root $roots {
+  set sinks {}
+  set leaves {}
+  foreach iterm [clock_loads $root] {
+    if {[dict exists $latencies [iterm_name $iterm]]} {
+      lappend sinks $iterm
+      dict set leaves [$iterm getNet] 1
+    }
+  }
+  foreach iterm $sinks {
+    set net [$iterm getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set best $net
+    set best_distance [distance $iterm [$net getFirstOutput]]
+    if {$best_distance <= $far_limit} {
+      continue
+    }
+    foreach leaf [dict keys $leaves] {
+      set leaf_distance [distance $iterm [$leaf getFirstOutput]]
+      if {$leaf_distance < $best_distance} {
+        set best $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    if {$best ne $net} {
+      lappend moved_sinks [format "sink %-36s %5.1f um from %s, now %5.1f um from %s" [iterm_name $iterm] \
+        [distance $iterm [$net getFirstOutput]] [$net getName] $best_distance [$best getName]]
+      $iterm disconnect
+      $iterm connect $best
+    }
+  }
+}
+
+# Branches: clock gates, ungated leaf nets, macro pairs
+set branches {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set registers {}
+    foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
+      if {[dict exists $latencies [iterm_name $iterm]]} {
+        lappend registers [iterm_name $iterm]
+      }
+    }
+    lappend branches [list gate [sta_name $inst] [$inst findITerm CLK] $registers]
+  }
+}
+foreach entry [buffered_nets $clock_net] {
+  lassign $entry net driver
+  set registers {}
+  foreach iterm [input_loads $net] {
+    if {[dict exists $latencies [iterm_name $iterm]]} {
+      lappend registers [iterm_name $iterm]
+    }
+  }
+  if {[llength $registers]} {
+    lappend branches [list leaf [$net getName] [$driver findITerm A] $registers]
+  }
+}
+set pair_drivers {}
+foreach entry $macros {
+  set driver [[[[lindex $entry 1] findITerm clk] getNet] getFirstOutput]
+  dict lappend pair_drivers $driver [lindex $entry 1]
+}
+dict for {driver pair_insts} $pair_drivers {
+  lappend branches [list pair [sta_name [lindex $pair_insts 0]] [[$driver getInst] findITerm A] $pair_insts]
+}
+
+# Taps: nets of the ungated tree that drive no register or macro and lie
+# outside every branch
+proc branch_taps {} {
+  set fixed {}
+  foreach branch $::branches {
+    set fixed [dict merge $fixed [below_head [branch_head [lindex $branch 2]]]]
+  }
+  set taps {}
+  foreach entry [buffered_nets $::clock_net] {
+    set net [lindex $entry 0]
+    if {[dict exists $fixed $net]} {
+      continue
+    }
+    set usable 1
+    foreach iterm [input_loads $net] {
+      if {[dict exists $::latencies [iterm_name $iterm]] || [[$iterm getInst] isBlock]} {
+        set usable 0
+        break
+      }
+    }
+    if {$usable} {
+      lappend taps $entry
+    }
+  }
+  return $taps
+}
+
+# Offset of a branch from its target, late positive. Arrivals are taken as
+# the branches move, since each move changes the load of the nets it leaves.
+proc branch_offset {branch} {
+  lassign $branch kind name head members
+  if {$kind ne "pair"} {
+    return [expr {[branch_arrival $branch] - $::reference}]
+  }
+  return [expr {[branch_arrival $branch] - ([pair_feed $members] - $::macro_lead)}]
+}
+
+# Mean clock arrival of a branch's registers or macros
+proc branch_arrival {branch} {
+  lassign $branch kind name head members
+  if {$kind eq "pair"} {
+    set members [lmap inst $members {string cat [sta_name $inst]/clk}]
+  }
+  set arrival 0.0
+  foreach pin $members {
+    set arrival [expr {$arrival + [pin_arrival $pin]}]
+  }
+  return [expr {$arrival / [llength $members]}]
+}
+
+# A late branch gets a buffer beside an earlier tap, so that the tap's own
+# loads barely change. A buffer at the head also loses its slow input edge
+# and comes out faster by about the excess over a stage.
+proc move_earlier {head offset} {
+  set pin [iterm_name $head]
+  set target [expr {[pin_arrival $pin] - $offset}]
+  set inst [$head getInst]
+  if {[is_buffer $inst]} {
+    set excess [expr {[pin_arrival [sta_name $inst]/Y] - [pin_arrival $pin] - $::stage_delay}]
+    set target [expr {$target + max(0.0, $excess)}]
+  }
+  lassign [$head getAvgXY] found x y
+  set taps {}
+  foreach entry [branch_taps] {
+    lassign $entry net driver
+    if {$net ne [$head getNet] && [distance $head [$net getFirstOutput]] <= $::tap_radius} {
+      lappend taps $entry
+    }
+  }
+  set tap [pick_tap $taps $x $y $target]
+  if {$tap eq ""} {
+    return "no earlier tap"
+  }
+  set old [$head getNet]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+    -buffer_name clkbuf_branch -net_name clknet_branch
+  set input [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+  $input disconnect
+  $input connect $tap
+
+  # Only the two nets are estimated again, as a stale estimate of the net
+  # left behind misleads the moves that follow and a full one takes 10 s
+  foreach net [list $old $tap] {
+    if {[$net getFirstOutput] ne "NULL"} {
+      ::est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [$net getFirstOutput]]]]
+    }
+  }
+  sta::delays_invalid
+  return "tap [$tap getName]"
+}
+
+# Delay stages at the top of a branch until it is within half a stage
+proc move_later {branch goal} {
+  set head [lindex $branch 2]
+  lassign [$head getAvgXY] found x y
+  set stage $::stage_delay
+  set stages 0
+  set arrival [branch_arrival $branch]
+  while {$stages < 6 && $goal - $arrival > $stage / 2} {
+    set top [iterm_name [branch_head $head]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $top] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clkbuf_branch -net_name clknet_branch
+    set next [branch_arrival $branch]
+    set stage [expr {$next - $arrival}]
+    set arrival $next
+    incr stages
+  }
+  return $stages
+}
+
+proc move_branch {branch pass} {
+  lassign $branch kind name head
+  set offset [branch_offset $branch]
+  set tolerance [expr {$kind eq "pair" ? $::macro_tolerance : $::branch_tolerance}]
+  if {abs($offset) <= $tolerance} {
+    return 0
+  }
+  set goal [expr {[branch_arrival $branch] - $offset}]
+  set actions {}
+  if {$offset > 0} {
+    lappend actions [move_earlier [branch_head $head] $offset]
+  }
+  set stages [move_later $branch $goal]
+  if {$stages} {
+    lappend actions "+$stages"
+  }
+  set action [join $actions ", "]
+  dict lappend ::branch_moves $name $action
+  utl::report [format "pass %d  %-4s %-40s %6.1f ps  %s" $pass $kind $name $offset $action]
+  return [expr {$action ne "no earlier tap"}]
+}
+
+set branch_before {}
+foreach branch $branches {
+  lassign $branch kind name head members
+  if {$kind ne "pair"} {
+    dict set branch_before $name [mean_of $latencies $members]
+  }
+}
+set branch_moves {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set reference 0.0
+  foreach pin [dict keys $latencies] {
+    set reference [expr {$reference + [pin_arrival $pin]}]
+  }
+  set reference [expr {$reference / [dict size $latencies]}]
+  set moved 0
+  foreach branch $branches {
+    if {[lindex $branch 0] ne "pair"} {
+      incr moved [move_branch $branch $pass]
+    }
+  }
+  estimate_parasitics -placement
+  foreach branch $branches {
+    if {[lindex $branch 0] eq "pair"} {
+      incr moved [move_branch $branch $pass]
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+set latencies [register_latencies]
+set register_mean [mean_of $latencies [dict keys $latencies]]
+
+# Branch table, with the macro lines rewritten
+set branch_report [list [format "register mean SS        %7.1f ps before, %.1f ps after" $mean_before $register_mean]]
+set macro_report {}
+set pair 0
+foreach branch $branches {
+  lassign $branch kind name head members
+  if {$kind eq "pair"} {
+    set feed [pair_feed $members]
+    set arrival [expr {$feed - $macro_lead + [branch_offset $branch]}]
+    set head [branch_head $head]
+    set stages [expr {[dict size [below_head $head]] - 1}]
+    lappend macro_report [format "pair %d  %-30s feed %6.1f  macro %6.1f  lead %5.1f ps  tap %s + %d" \
+      $pair $name $feed $arrival [expr {$feed - $arrival}] [[$head getNet] getName] $stages]
+    incr pair
+    continue
+  }
+  set after [mean_of $latencies $members]
+  set actions [expr {[dict exists $branch_moves $name] ? [join [dict get $branch_moves $name] ", "] : "-"}]
+  if {$kind eq "gate" || $actions ne "-"} {
+    lappend branch_report [format "%-4s %-40s regs %4d  arrival %6.1f -> %6.1f  offset %6.1f -> %6.1f ps  %s" \
+      $kind $name [llength $members] [dict get $branch_before $name] $after \
+      [expr {[dict get $branch_before $name] - $mean_before}] [expr {$after - $register_mean}] $actions]
+  }
+}
+set branch_report [concat $branch_report $moved_sinks]
+foreach line [concat $branch_report $macro_report] {
   utl::report $line
 }
 
@@ -310,8 +700,45 @@ puts $report [format "hold TNS FF            %7.1f ps" [expr {[sta::total_negati
 puts $report [format "hold buffers           %7d" $hold_buffers]
 puts $report [format "loop setup SS          %7.1f ps (%s)" {*}$loop_setup]
 puts $report [format "loop hold FF           %7.1f ps (%s)" {*}$loop_hold]
-foreach line $macro_report {
+foreach line [concat $macro_report $branch_report] {
   puts $report $line
+}
+
+# Port registers as sign-off finds them in func mode, where scan_en and
+# test_mode are held
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk_core scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]]/CLK 1
+}
+foreach pin [get_fanin -to [get_ports {lin_ready lout_* lev_* scan_out*}] -flat -startpoints_only] {
+  dict set port_registers [get_full_name $pin] 1
+}
+foreach corner {SS FF} {
+  set worst {0.0 -}
+  set over 0
+  set count 0
+  dict for {pin corners} $registers {
+    set name [get_full_name $pin]
+    if {![dict exists $port_registers $name]} {
+      continue
+    }
+    set offset [expr {abs([sta::time_sta_ui [dict get $corners $corner]] - $mean($corner))}]
+    if {$offset > [lindex $worst 0]} {
+      set worst [list $offset $name]
+    }
+    if {$offset > 30.0} {
+      incr over
+    }
+    incr count
+  }
+  puts $report [format "port registers %s      %7d, worst %.1f ps from the mean (%s), %d over 30 ps" \
+    $corner $count {*}$worst $over]
 }
 close $report
 
