@@ -54,7 +54,7 @@ Die                                445.824 x 73.284 um (52.8% starting utilizati
 Cells at synthesis                 34,043 (4,355 flip-flops)
 Insertion delay, SS                458.0 ps (registers 413.8 to 554.3 ps, skew 140.5 ps)
 Insertion delay, FF                283.2 ps (skew 118.7 ps)
-Macro leads over feeding registers 50.7, 44.0, 52.3 and 48.7 ps
+Macro leads over feeders           50.7, 44.0, 52.3 and 48.7 ps
 Loop setup SS / hold FF            +435.2 ps / +167.5 ps
 Hold buffers at the tree stage     3,256
 Setup / hold after the tree        -60.4 ps SS / -14.7 ps FF
@@ -100,3 +100,80 @@ The remaining markers gather around the east edge of the multiplier fence
 gap, and at macro pins. The flow's own figure after routing is not trusted:
 its session loads SS and FF together and extracts once for both, while
 sign-off times each corner alone (``runs/signoff.rst``).
+
+4. Second pass: drain bus, placement and tree
+=============================================
+
+Sign-off on the routed lane put the worst setup path (-236.9 ps at SS) on
+the even/odd select of the drain bus, one register driving 1,024 pair
+multiplexers through a 400 ps buffer tree. Three RTL changes followed, each
+checked by the lane bench, coverage, mutants and the four-state runs with
+unchanged figures (45.88 bytes per cycle):
+
+- the drain-bus selects are registered in 36 copies, one for each 64-bit
+  quarter of each stage, in a module of their own (``sgw_select_copy``) so
+  that synthesis keeps them,
+- the drain chain carries the update word outside a drain, so that one word
+  bus instead of two runs the length of the lane,
+- the initialize gate of each macro's read word takes four copies of
+  ``update_init`` beside its pins (the only failing path after the first
+  placement, -64.9 ps, with 2,048 loads on one register).
+
+Synthesis then gives 34,703 cells with 4,419 flip-flops, and the die is
+447.552 x 73.284 um. Placements were judged by a global route of the placed
+lane without its tree, as in section 1. All but the first row have the
+initialize-gate copies.
+
+===========================================  ========  ==========  ===============
+Placement                                    Overflow  Wire (um)   WNS / TNS (SS)
+===========================================  ========  ==========  ===============
+Select copies, one bus, no stripe fence      1         627,994     -98.2 / -20.7 ns
+Stripe fenced over macros 1 and 4            1,247     813,696     0 / 0
+Separate update-word bus, same fence         8,869     846,058     0 / 0
+Chain stages held above 32 um                18,560    938,789     not read
+Stripe fenced over macros 0 and 1            406       748,753     0 / 0
+Stripe fenced west of macro 5, north band    15,818    806,214     0 / 0
+Stripe fenced west of macro 5, full height   381,449   1,308,802   -64.7 / -0.5 ns
+Init copies, no stripe fence (kept)          0         625,038     -69.5 / -16.8 ns
+===========================================  ========  ==========  ===============
+
+The stripe control and the packer pass an operation and its ready between
+them every cycle (``held_valid`` through the bank's grant to ``op_ready``,
+through the stripe's ``op_load`` and back into the packer's load enables).
+Left free, the placer draws the stripe east towards its event pins, and
+that path crosses the lane twice (-69.5 ps). Every fence that pulls the
+stripe west closes it but costs the lane 120,000 to 680,000 um of wire and
+its routability, so no fence was kept. The fix is in the RTL: the stripe can
+send the load request without ``op_ready`` (``(running && is_data) ||
+finishing``), and the packer can AND it with its own ready, so that only one
+crossing is left. That change is for the next pass. Holding the chain stages
+above the write pins moved the problem into vertical overflow at the read
+pins.
+
+The tree stage now balances the gated branches and leaf nets against the
+mean register arrival and moves far sinks to nearer leaves
+(``flow/lane_cts.tcl``). On the kept placement the two tree steps compare
+as follows.
+
+===================================  =====================  =====================
+Figure                               Previous tree step     Balanced tree step
+===================================  =====================  =====================
+Insertion delay SS / FF              416.7 / 260.7 ps       471.6 / 291.6 ps
+Skew SS / FF                         124.4 / 120.0 ps       79.3 / 83.2 ps
+Port registers, worst from mean      not reported           56.6 ps SS, 60.1 ps FF
+Setup WNS / TNS at SS                -92.4 ps / -22.9 ns    -100.8 ps / -27.9 ns
+Hold WNS / TNS at FF                 -58.9 / -379.4 ps      -61.7 / -119.6 ps
+Hold buffers                         3,392                  2,863
+===================================  =====================  =====================
+
+The balanced step was kept. Global routing with repair (``make
+lane-groute``) then ends with 14 overflow on 645,990 um of wire, setup
+-126.4 ps (TNS -31.8 ns) at SS on the packer-to-stripe paths, and hold
+-66.4 ps at FF on the paths from ``scan_in`` to the first flop of each chain.
+The hold repair leaves those alone because the 200 ps that the lane's scan
+inputs now keep in functional mode leave no setup room for delay cells there
+(the first flops' clocks arrive late on the reference register). The scan
+inputs can go back to the 500 ps budget, since the top times them through
+the lane's own arcs, and only the scan outputs need the tighter one.
+Detailed routing was started from this state, against the rule of a met
+timing, so that this pass ends with a routed lane.

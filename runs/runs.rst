@@ -44,4 +44,12 @@ sgw       strips 45/60 um, route     global route    -468.6    -85,699    -167.7
 sgw       strips 45/80 um            placement       -59.0     -1,540.6   +19.2                       n/r         top_route.rst
 sgw       strips 45/80 um, tree      clock tree      -242.3    -4,170.8   -30.5 FF                    n/r         top_route.rst
 sgw       strips 45/80 um, route     global route    -285.0    -30,027    -69.5 FF   2,061            n/r         top_route.rst
+sgw_lane  copies, one bus            placement       -98.2     -20,713    +16.2      1                n/r         lane_route.rst
+sgw_lane  init copies, fenced        placement       0.0       0          +13.5      1,247            n/r         lane_route.rst
+sgw_lane  init copies, no fence      placement       -69.5     -16,843    +16.1      0                n/r         lane_route.rst
+sgw_lane  balanced tree              clock tree      -100.8    -27,864    -61.7 FF                    n/r         lane_route.rst
+sgw_lane  third global route         global route    -126.4    -31,827    -66.4 FF   14               n/r         lane_route.rst
+sgw       grid vias, new lane        placement       -4.0      -5.6       +17.8                       n/r         top_route.rst
+sgw       same, tree                 clock tree      -98.9     -4,475     -166.3 FF                   n/r         top_route.rst
+sgw       same, global route         global route    -146.2    -13,458    -197.2 FF  0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -286,3 +286,79 @@ Detailed routing of the top was not run, since global routing still
 overflows. For the first whole sign-off run, the top database after global
 routing was filled and streamed, so every signal net is open in that layout
 (section 6 of the run records in ``runs/signoff.rst``).
+
+6. Second pass: grid vias, routable floorplan and the new lane
+==============================================================
+
+The first whole sign-off run found 9,217 DRC markers at the grid's M7 to M8
+via stacks. The cut pitch was not their cause, since the V7 cuts already
+stood 46 nm apart. pdngen fills each M7 to M8 crossing with cuts to within
+4 nm of its edge, which is harmless inside a strap but breaks the deck where
+a strap is trimmed at its last M8 crossing (V7.M7.EN.1), where the lane's
+straps stop 32 nm short of the core grid's straps on the same track (M7.S.2),
+and where the two arrays on either side of that gap come 40 to 43 nm apart
+(V7.S.1-2-3). ``flow/top_pdn.tcl`` now bridges same-net M7 gaps under
+0.1 um, drops the smaller of two V7 arrays closer than the V7 spacing, and
+stretches a strap end to 11 nm past its last cut. The table counts the
+database over the whole die, on the previous lane abstract.
+
+================================  ==========  ==========
+Item                              Before      After
+================================  ==========  ==========
+V7 stacks                         330,775     326,131
+Stacks under 11 nm of M7          28,193      0
+V7 stacks under 45 nm apart       4,644       0
+M7 end gaps under 40 nm           5,805       0
+================================  ==========  ==========
+
+The kit's KLayout deck on eight 10 x 10 um windows of a grid-only GDS (lane
+edge, die top and bottom, a channel, both strips, a lane and a lane's south
+edge) found 155 V7.M7.EN.1, 102 M7.S.2 and 53 V7.S.1-2-3 markers before the
+change and none after it. A whole-die run of the deck on the grid alone was
+stopped after 40 minutes.
+
+The 2,061 overflow of the last global routing had three causes, none of them
+a lack of resources (16.7% of them were used): extent pins in front of the
+context table, with only M6 left over the macro; seven nets between cells in
+different lane channels, each crossing 128 gcells of zero capacity; and the
+merge packed at a density of 0.75 in the east strip, where the lanes' output
+and header event buses pass. The pins now keep 5 um clear of the context
+table (``flow/top_floorplan.tcl``), placement density is 0.60
+(``flow/top_place.tcl``), a step after the trees moves the cells of any net
+between two channels or margins into the nearer strip
+(``flow/top_cts.tcl``), and the vertical layers take a 0.15 adjustment with
+30 congestion rounds (``flow/top_route.tcl``). With those fixes and 0.25 on
+the vertical layers, 866 overflow was left after two rounds, all in the east
+strip, mostly ``lev_hdr_data`` on its way to the header store.
+
+The top was then rebuilt from synthesis on the new lane (447.552 um wide,
+views from its tree database). The table gives the figures of ``make
+top-groute``. Each corner is timed in a session of its own with global
+routing parasitics; setup is the sign-off case (scan held at 0).
+
+=================================  ==================================================
+Figure                             Value
+=================================  ==================================================
+Cells at synthesis                 43,224 (15,967 flip-flops, 12 macros)
+Die                                574.680 x 359.175 um (206,411 um2), margins 18.240 um
+Placement, ideal clocks            WNS -4.0 ps, TNS -5.6 ps at SS
+``clk_core`` insertion SS / FF     804.5 ps (skew 247.8 ps) / 560.9 ps (skew 227.9 ps)
+``clk_fabric`` insertion SS / FF   305.1 ps (skew 37.3 ps) / 164.3 ps (skew 17.4 ps)
+Lane leads at SS                   568.3 to 624.5 ps against the lane's 471.6 ps
+Hold buffers                       13,089
+Global routing                     0 overflow, 1,060,157 um, reserved M7 tracks free
+Setup at SS                        -146.2 ps, TNS -13.5 ns, 550 endpoints
+Hold at FF                         -197.2 ps, TNS -71.4 ns
+=================================  ==================================================
+
+The worst setup paths end at the status unit's error counters, and the worst
+hold paths are scan shift paths into ``SI`` pins of the staging and header
+registers. Both follow from the tree, whose ``clk_core`` registers spread by
+about 240 ps, and whose lane branches lead by 97 to 153 ps more than the
+lane's insertion. Detailed routing was not started, since the rule of met
+timing before it is not kept by 146 ps. A trial detailed route on an earlier
+database of this pass (the previous lane abstract) ran its first round for
+58 minutes on 8 threads at about 20 GB and reached 25,503 violations at 90%
+of the round, so a full route of the top is several hours of router time.
+The next pass needs a top tree that balances its register leaves and lands
+each lane's clock pin at the lane's insertion ahead of them.
