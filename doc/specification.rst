@@ -746,3 +746,7 @@ ECO counts                           Banned instances, changed instances, moved 
 
 The RTL is frozen at commit ``f14a660``. A later change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
+Two have been made since, both for the lane's setup paths in sign-off and
+placement reports: the drain bus's select registers in copies with one word
+bus along the lane (``1c70280``), and copies of the initialize gate's
+control beside each macro (``c3f2f28``).
