@@ -1,9 +1,9 @@
 .. ============================================================================
-.. signoff.rst : first whole sign-off runs of both levels
+.. signoff.rst : whole sign-off runs of both levels
 .. ============================================================================
 
 =====================================
-First whole sign-off runs
+Whole sign-off runs
 =====================================
 
 1. Runs
@@ -133,3 +133,91 @@ ran on 418 of 2,088 windows and found the power grid's via stacks between M7
 and M8 at fault: 5,827 markers of V7 enclosure, 2,432 of M7 spacing and 958 of
 V7 spacing. The grid's M7 to M8 connections need a wider cut pitch, as the
 deck's own hint says, which is a change to ``flow/top_pdn.tcl``.
+
+5. Second pass
+==============
+
+Both levels were built again from synthesis with the flow of commit
+``5c89e4f`` (``runs/lane_route.rst`` section 4, ``runs/top_route.rst``
+section 6) and run whole, in both modes at SS, TT and FF. The lane ran on
+its detail-routed layout (0 router violations), the top on its layout after
+global routing (0 overflow), filled and streamed with the routed lane merged
+in. The lane's figures were then recorded with ``--record`` on the checks
+that give them.
+
+==================  ==============================================================  ===================
+Run                 Command                                                         Layout
+==================  ==============================================================  ===================
+Lane                ``signoff run signoff/sgw_lane.toml -j 6``                      detailed route
+Lane, record        ``signoff run signoff/sgw_lane.toml --record --only             the same
+                    bench,size,routing,slack,power,constrained,exceptions -j 4``
+Top                 ``signoff run signoff/sgw.toml -j 7``                           after global route
+==================  ==============================================================  ===================
+
+The lane run ended ``SIGNOFF FAIL`` with 19 checks passed. Structure,
+routing, DRC and LVS failed only on pending rows under which nothing failed
+any more, and those rows are gone. Record failed on the figures of the
+previous layout and passed once recorded. IR failed, and slack, clocks and
+electrical stayed open. The table gives each check's result at both levels.
+
+============  ==========================================  ==========================================
+Check         Lane (routed)                               Top (after global routing)
+============  ==========================================  ==========================================
+design        pass                                        pass
+bench         pass (45.88 bytes per cycle)                pass
+coverage      pass (100% lines, 98.7% branches)           pass
+mutants       pass (90% all, 100% control)                pass
+gatesim       pass (18 items)                             pass (18 items)
+size          pass                                        pass
+equiv         pass                                        pass
+rtl           pass (10 of 15,875 points rest on random    open: 236 of 16,007 registers unmatched,
+              cycles)                                     16 header-macro inputs
+structure     pass                                        pass
+crossings     pass                                        pass (5 items)
+placement     pass                                        pass
+macros        pass                                        pass (15 items)
+grid          pass                                        pass
+routing       pass: 0 router violations, no open net      open: 65,994 of 66,076 signal nets open
+power         pass: 37.51 mW (22.73 mW macros)            open: no routed net to extract
+ir            fail: 0.587% VDD, 0.545% VSS (limit 0.5)    open: no routed net to extract
+drc           pass: no marker in the 72 of 360 windows    pass: no marker in the 418 of 2,088
+              that the deck ran                           windows that the deck ran
+lvs           pass (metal traced to the cells' pins)      open: 65,994 nets open
+corners       pass                                        open: no routed net to extract
+parasitics    pass                                        open: no routed net to extract
+slack         open: setup -97.4 ps SS (510 of 10,964      open: no routed net to extract
+              endpoints), hold -40.1 ps FF (33)
+clocks        open: port registers up to 83.5 ps from     open: no routed net to extract
+              the mean (limit 50); clock slew 35.2 ps
+electrical    open: 33 pins over the 320 ps slew limit,   open: no routed net to extract
+              worst 392 ps
+sdc           pass                                        open: no routed net to extract
+constrained   pass                                        open: no routed net to extract
+exceptions    pass                                        open: no routed net to extract
+levels        not applicable                              open: the lane's run says FAIL
+record        fail, then recorded                         fail, then recorded
+============  ==========================================  ==========================================
+
+The lane's worst setup path runs from the packer's ``held_valid`` through
+the bank's grant and the packer's ``op_ready`` into the stripe control's
+``op_load`` and back into the packer's load enables, crossing the lane
+twice. Its hold misses are the paths from ``scan_in`` to the first flop of
+each chain. The IR drop lies at clock buffers in the middle and east of the
+lane (4.11 mV at ``clkbuf_1_1_0_clk_core_regs``). The previous layout read
+0.254% at about the same power (37.47 mW); what moved the drop was not
+analysed.
+
+The top run ended ``SIGNOFF FAIL`` with 12 checks passed. Structure and
+DRC failed only on pending rows under which nothing failed any more, and
+record on the previous top's figures, which were then recorded. The grid's
+via stacks, which gave 9,217 markers in the first run, give none in the
+418 windows of this one. The checks that need wires stayed open, as did
+rtl, levels and goals.
+
+The top's rtl check now reads 236 unmatched registers, where it read 4,717
+before synthesis kept every register as written and stopped recoding state
+machines. All of them lie behind 34 registers of the status unit and the
+header banks (``slot_state``, ``ends_released``, ``head``, ``credit_return``)
+whose names the check finds on both sides but does not pair. Its crossings
+check passes with the entries that were missing in the first run, and its
+structure check with the scan outputs' dead drivers removed.

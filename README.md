@@ -12,42 +12,47 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 ![Lane layout after routing](runs/pictures/sgw_lane_route.png)
 
-The picture shows one lane after two rounds of detailed routing
-(`runs/pictures/sgw_lane_route.png`, M3 and M4 from its GDS by
+The picture shows one lane after detailed routing (M3 and M4 from its GDS by
 `flow/gds_picture.py`): the eight parity macros along the south edge in four
-facing pairs, the word buses in the band north of them. The placed top level
-is in `runs/pictures/sgw_place.png`.
+facing pairs, the word buses in the band north of them. The top level after
+placement, with its four lanes, is in `runs/pictures/sgw_place.png`.
 
 ## Status
 
-The design is **not signed off**. This pass took both levels from synthesis
-through floorplan, placement, clock trees and global routing, ran the lane's
-detailed routing for two rounds, streamed both GDS files and ran the whole
-`signoff` command at both levels, in both modes and at SS, TT and FF. The runs
-are recorded in `runs/signoff.rst`, and every miss stands in `signoff/pending`
-with its figure. The RTL is frozen at commit `f14a660`. The layouts come from
-the RTL of `f14a660` and the flow of commit `9b4286b`, with the lane's
-detailed routing capped at two rounds (the cap was added in `6c73c20`). The
-scan-stitching fix of `6c73c20` came after them and is not in these layouts.
+The design is **not signed off**. Both levels were built again from synthesis
+with the flow of commit `5c89e4f`. The lane is routed without a router
+violation and passes sign-off's DRC, LVS, routing, structure, rtl and equiv
+checks. The top has a global routing without overflow on a grid whose via
+stacks were mended, but was not detail-routed, so its layout checks have no
+wires to read. The whole `signoff` command ran at both levels in both modes
+and at SS, TT and FF (`runs/signoff.rst`), and every miss stands in
+`signoff/pending` with its figure.
+
+The RTL is frozen at commit `f14a660`. Two later changes, each made for a
+reported path, are in these layouts: `1c70280` (the drain bus's select
+registers in 36 copies, and one word bus along the lane) and `c3f2f28`
+(copies of the initialize gate's control beside each macro).
 
 The main open items:
 
-- The lane misses setup by 236.9 ps at SS in sign-off: the even/odd select
-  of the drain word fans out to all four macro-pair gaps, and the drain chain
-  crosses the lane in one cycle (`runs/lane_route.rst`). The fix is an RTL
-  pipeline stage. Its port registers lie up to 102.5 ps from the mean clock
-  arrival (limit 50).
-- The lane's router left 2,492 violations after two rounds (173 shorts in
-  LVS). The top stopped at global routing with 2,061 overflow on a die grown
-  to 572.832 x 358.020 um, so its timing, power and IR checks had no wires to
-  read (`runs/top_route.rst`).
-- The top's rtl check finds 4,717 registers whose next states differ from
-  the RTL, while equiv and gatesim pass on the same netlist; not yet
-  explained. Its DRC finds 9,217 markers at the power grid's M7 to M8 via
-  stacks, which need a wider cut pitch.
-- The own IR check misses both shares at default activity (1.25% lane, 4.06%
-  top); a grid change reached 0.83% and 1.86% and is not in the flow yet.
-  Sign-off's IR check passes in the lane at the workload's power.
+- The lane misses setup by 97.4 ps at SS on the handshake between the packer
+  and the stripe control, which crosses the lane twice in one cycle. A fence
+  that keeps the two together closes it but costs the lane its routability
+  (`runs/lane_route.rst`, section 4). The fix is in the RTL: the stripe sends
+  its load request without the packer's ready, and the packer combines the
+  two. Hold misses by 40.1 ps at FF from `scan_in` to the first flop of each
+  chain, and port registers lie up to 83.5 ps from the mean clock arrival
+  (limit 50).
+- The lane's static IR drop is 0.587% against 0.5%. A wider M5 strap in the
+  lane reached 0.83% from 1.25% in the own check and is not in the flow yet.
+- The top's clock tree spreads `clk_core` registers by about 240 ps and
+  leads the lanes by 100 to 150 ps more than their insertion, so setup
+  misses by 146.2 ps and hold by 197.2 ps after global routing. Detailed
+  routing waits for a better tree (`runs/top_route.rst`, section 6).
+- The top's rtl check leaves 236 registers unmatched (4,717 before
+  synthesis kept every register as written), all behind 34 registers that
+  the check finds by name on both sides but does not pair. Equiv and gatesim
+  pass.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
 
@@ -58,28 +63,32 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items; top passes | `signoff` gatesim | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items, top 18 of 18 | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane and top proved | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved; top 4,717 registers differ | `signoff` rtl | open at the top |
+| Final netlist against the RTL | proved | lane proved (10 of 15,875 points on random cycles); top 236 registers unmatched | `signoff` rtl | open at the top |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.8%, top above 98% | `signoff` coverage | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (routed layout), top 36 of 36 (longest 1,530) | `make scan-shift` on the final databases | met |
-| Scan chains | at most about 1,500 flops | lane 726, top 1,530 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 4.64%, top 1.24% (final databases) | `make slvt-share` | met |
-| Lane starting utilization | 53% | 52.8% | `make check-floorplan` | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (routed layout, longest 737), top 36 of 36 (longest 1,541) | `make scan-shift` on the final databases | met |
+| Scan chains | at most about 1,500 flops | lane 737, top 1,541 | `make check-floorplan` | met |
+| SLVT share | at most 32% | lane 4.55%, top 1.11% (final databases) | `make slvt-share` | met |
+| Lane starting utilization | 53% | 52.79% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
-| Outline | 1.6:1 | 572.832 x 358.020 um (205,085 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | 2,061 | `runs/top_route.rst` | open |
-| Lane detailed routing | no violation | 2,492 after two rounds | `runs/lane_route.rst` | open |
-| Lane setup / hold, every mode and corner | no violation | -236.9 ps SS / -37.3 ps FF | `signoff` slack, lane | open |
-| Top setup / hold | no violation | not timed: not routed (-242.3 / -30.5 ps after the tree) | `runs/top_route.rst` | open |
-| Lane clock insertion | planned 200 ps | 458.0 ps SS | `runs/lane_route.rst` | plan exceeded |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane within its limit; top not measured | `signoff` ir | lane met, top open |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 1.25% lane, 4.06% top (placed) | `make ir-share` | open |
-| DRC, LVS | clean | DRC: lane 189 markers, top 9,217 at the grid's M7 to M8 vias; LVS: lane 173 shorts, top not routed | `signoff` drc, lvs | open |
-| Flat timing across both levels | no violation | not run on final views | `make flat-timing` | open |
+| Outline | 1.6:1 | 574.680 x 359.175 um (206,411 um2) | `make check-floorplan` | met |
+| Top global routing | no overflow | 0, reserved M7 tracks free | `runs/top_route.rst` | met |
+| Top detailed routing | no violation | not run (setup -146.2 ps after global routing) | `runs/top_route.rst` | open |
+| Lane detailed routing | no violation | 0 | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | -97.4 ps SS / -40.1 ps FF | `signoff` slack, lane | open |
+| Lane port registers from the mean clock arrival | at most 50 ps | 83.5 ps | `signoff` clocks, lane | open |
+| Lane clock pin slew | at most 60 ps | 35.2 ps | `signoff` clocks, lane | met |
+| Top setup / hold | no violation | not timed: not routed (-146.2 / -197.2 ps after global routing) | `runs/top_route.rst` | open |
+| Lane clock insertion | planned 200 ps | 471.6 ps SS | `runs/lane_route.rst` | plan exceeded |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.587%; top not measured | `signoff` ir | open |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 1.307% lane, 5.623% top (final databases) | `make ir-share` | open |
+| DRC | clean | no marker in the windows that the deck ran: lane 72 of 360, top 418 of 2,088 | `signoff` drc | met on those windows |
+| LVS | clean | lane clean; top not detail-routed, every signal net open | `signoff` lvs | lane met, top open |
+| Flat timing across both levels | no violation | not run: the top has no extracted wires | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
