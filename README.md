@@ -126,6 +126,12 @@ run-time copies under `build/kit/`.
 Stages rerun when the content of their inputs changes. `build/` is local and
 never committed.
 
+`make signoff` stops at the top's detailed routing while the gate of that
+stage (no overflow, setup within 30 ps at SS) is not met, as in this pass.
+The top's layout for the runs of this pass was filled and streamed from its
+global routing, by `flow/finish.tcl` with `IN_DB=build/sgw/6_groute.odb` and
+`flow/stream_gds.py` as in `flow/finish.mk`.
+
 ## Layout
 
 | Folder | Contents |
