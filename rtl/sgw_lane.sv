@@ -92,7 +92,7 @@ module sgw_lane
   // Stripe control
   // --------------------------------------------------------------------------
   logic       op_ready;
-  logic       op_load;
+  logic       op_want;
   logic       op_zero;
   logic [4:0] op_shift;
   logic       op_emit;
@@ -118,7 +118,7 @@ module sgw_lane
     .head_flags          (head_flags),
     .head_pop            (head_pop),
     .op_ready            (op_ready),
-    .op_load             (op_load),
+    .op_want             (op_want),
     .op_zero             (op_zero),
     .op_shift            (op_shift),
     .op_emit             (op_emit),
@@ -160,7 +160,7 @@ module sgw_lane
     .reset             (reset),
     .scan_en           (scan_en),
     .head_data         (head_data),
-    .op_load           (op_load),
+    .op_want           (op_want),
     .op_zero           (op_zero),
     .op_shift          (op_shift),
     .op_emit           (op_emit),

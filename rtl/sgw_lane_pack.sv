@@ -12,7 +12,7 @@ module sgw_lane_pack
   input  logic                 scan_en,
 
   input  logic [8*COLUMNS-1:0] head_data,
-  input  logic                 op_load,
+  input  logic                 op_want,
   input  logic                 op_zero,
   input  logic [4:0]           op_shift,
   input  logic                 op_emit,
@@ -42,6 +42,11 @@ module sgw_lane_pack
   // --------------------------------------------------------------------------
   // Rotator
   // --------------------------------------------------------------------------
+  // The stripe control's request, taken when the operation register is free
+  logic op_load;
+
+  assign op_load = op_want && op_ready;
+
   logic [255:0]      source;
   logic [5:0][255:0] stage;
   logic [255:0]      rotated;
@@ -55,7 +60,7 @@ module sgw_lane_pack
     assign stage[k+1] = op_shift[k] ? {stage[k][255-AMOUNT:0], stage[k][255:256-AMOUNT]} : stage[k];
   end
 
-  // A load enable rather than a clock gate: op_load comes from the stripe
+  // A load enable rather than a clock gate: op_want comes from the stripe
   // control at the far end of the lane and would miss a gate's early clock.
   always_ff @(posedge clk) begin
     if (op_load) begin

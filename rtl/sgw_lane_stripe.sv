@@ -20,7 +20,7 @@ module sgw_lane_stripe
   output logic         head_pop,
 
   input  logic         op_ready,
-  output logic         op_load,
+  output logic         op_want,
   output logic         op_zero,
   output logic [4:0]   op_shift,
   output logic         op_emit,
@@ -142,7 +142,12 @@ module sgw_lane_stripe
   // --------------------------------------------------------------------------
   // Packer operation
   // --------------------------------------------------------------------------
-  assign op_load = take_data || finishing;
+  // The request leaves out op_ready: the packer forms its load enable as
+  // op_want && op_ready next to its own registers, which equals
+  // take_data || finishing, so the ready signal crosses the lane once and
+  // not there and back (sign-off timing of the second pass, setup -97.4 ps
+  // at SS on that loop).
+  assign op_want = (running && is_data) || mode == MODE_FINISH;
   assign op_zero = !running;
   assign op_shift = fill;
   assign op_emit = running ? word_done : !wrap_up;
