@@ -74,9 +74,8 @@ input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.8]
 output_ns = [0.0, 0.8]
 
 [[timing.port]]
