@@ -26,7 +26,7 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 
 # M5 pairs every 2.7 um. Most of the static drop is along the M1 and M2 rails
 # between M5 straps, so half the stock pitch keeps the lane within its share.
-add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
