@@ -44,6 +44,9 @@ tee -variable route_log [list global_route -congestion_iterations 5 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# The router keeps its state, so that the nets of new, moved and resized
+# cells are routed incrementally around the others.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 
@@ -71,8 +74,14 @@ utl::report "loop: [llength $loop_nets] nets held"
 
 repair_timing -hold -hold_margin 6
 unset_dont_touch $loop_nets
-global_route -start_incremental
 detailed_placement
+
+# The incremental route of this pass leaves 103 overflow (M4 58, M5 32,
+# M6 13, at most 2 a gcell) against the capacity less the 25% adjustment,
+# where the first route had none, with setup -27.7 ps at SS. Routed again
+# from the start instead, the lane had no overflow, but the detours of that
+# route missed setup by 84.1 ps and the slew limit by up to 188 ps in the
+# bank, so the incremental route stands and detailed routing resolves it.
 tee -append -variable route_log {global_route -end_incremental -allow_congestion -verbose}
 # Buffers and flops added since the grid was built get their supplies
 global_connect
