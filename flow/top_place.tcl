@@ -25,6 +25,41 @@ source constraints/sgw.sdc
 source constraints/sgw_scan.sdc
 
 # ----------------------------------------------------------------------------
+# Channels and margins
+# ----------------------------------------------------------------------------
+# Lane pins sit on the lanes' west and east edges, so the top's logic belongs
+# in the strips, and the channels and margins carry only the nets between the
+# strips. Soft blockages over them keep the global placer's cells out and let
+# repair buffers in. Logic spread into them made nets from one band to
+# another, which can only go round through a strip, and clock tree buffers
+# there moved tree branches by up to 200 ps when those nets were separated
+# (the previous pass's tree step: 17 such nets, 14 of them from placement).
+set block [ord::get_db_block]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sgw_lane"} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+if {[llength $lane_boxes] != 4} {
+  error "top_place: [llength $lane_boxes] lanes, 4 expected"
+}
+set core     [$block getCoreArea]
+set band_x0  [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
+set band_x1  [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+set edges    [lsort -integer [concat [$core yMin] [$core yMax] \
+               {*}[lmap box $lane_boxes {$box yMin}] {*}[lmap box $lane_boxes {$box yMax}]]]
+set bands 0
+foreach {low high} $edges {
+  if {$high > $low} {
+    set blockage [odb::dbBlockage_create $block $band_x0 $low $band_x1 $high]
+    $blockage setSoft
+    incr bands
+  }
+}
+utl::info FLW 301 "$bands soft blockages over the channels and margins"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Routability mode stays off: the lanes close M1 to M6 over three quarters of
