@@ -125,6 +125,39 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+proc iterm_name {iterm} {
+  return [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}
+
+proc driver_of {load_pin} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]]] {
+    if {[get_property $pin direction] eq "output"} {
+      return [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  error "top_cts: no driver ahead of $load_pin"
+}
+
+# Buffers ahead of a load pin until its arrival has grown by delay ps, short
+# by up to three quarters of a stage rather than over. The timer follows each
+# insertion with its own parasitics estimate.
+proc add_delay {load_pin delay location prefix} {
+  set start [pin_arrival $load_pin]
+  set head $load_pin
+  set stages 0
+  set step 40.0
+  while {$delay - ([pin_arrival $load_pin] - $start) > 0.75 * $step && $stages < 30} {
+    set before [pin_arrival $load_pin]
+    insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $head] -location $location \
+      -buffer_name ${prefix}_$stages -net_name ${prefix}_net_$stages
+    set head [driver_of $head]/A
+    set step [expr {max(5.0, [pin_arrival $load_pin] - $before)}]
+    incr stages
+  }
+  return $stages
+}
+
+
 # Arrival at a pin for one corner, midway between early and late, in ps
 proc corner_arrival {name clock corner} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
@@ -173,15 +206,634 @@ foreach entry $macro_pins {
 }
 
 # ----------------------------------------------------------------------------
+# One register tree a strip
+# ----------------------------------------------------------------------------
+# Placement's repair buffers a clock net as a long wire. Those buffers go,
+# and each clock's registers and gates are split between a root buffer in
+# the west strip and one in the east strip, so that the builder makes one
+# tree over each strip. Built over the whole die, the tree's branch buffers
+# stood over the lanes and were legalized into the channels, and nets between
+# two channels had to go round through a strip. The east root stands at the
+# middle of the die's height, where the middle channel runs, so the trunk
+# between the two roots runs along that channel.
+proc placement_clock_buffers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found [sta_name $inst]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+set placement_buffers {}
+foreach clock {clk_core clk_fabric} {
+  lappend placement_buffers {*}[placement_clock_buffers $port_net($clock)]
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+foreach clock {clk_core clk_fabric} {
+  if {[llength [placement_clock_buffers $port_net($clock)]]} {
+    error "top_cts: buffers left on the $clock port net"
+  }
+}
+utl::info FLW 209 "[llength $placement_buffers] placement buffers taken off the clock nets"
+
+# The builder skips a listed net whose driver is one of its own buffers
+# (CTS-0105), so the strip roots are another size
+set strip_buffer BUFx16f_ASAP7_75t_L
+set die      [$block getDieArea]
+set die_mid  [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_half [expr {([$die yMin] + [$die yMax]) / 2}]
+set strip_roots {}
+set tree_nets {}
+foreach clock {clk_core clk_fabric} {
+  set side_pins [dict create west {} east {}]
+  foreach iterm [$port_net($clock) getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend side_pins [expr {$x < $die_mid ? "west" : "east"}] [list [iterm_name $iterm] $x $y]
+  }
+  dict for {side entries} $side_pins {
+    if {![llength $entries]} continue
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+      set x [expr {$x + [lindex $entry 1] / double([llength $entries])}]
+      set y [expr {$y + [lindex $entry 2] / double([llength $entries])}]
+    }
+    if {$side eq "east"} {
+      set y $die_half
+    }
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set first_pin [lindex $entries 0 0]
+    insert_buffer -buffer_cell $strip_buffer -load_pins [get_pins [lmap entry $entries {lindex $entry 0}]] \
+      -location $location -buffer_name strip_${clock}_$side -net_name strip_${clock}_$side
+    # The names that insert_buffer gave, which carry a number
+    set side_root($clock,$side) [driver_of $first_pin]
+
+    # Below the side's root, one tree for the registers and one for the clock
+    # gates, so that the gates can be fed ahead of the registers
+    set groups [dict create regs {} gates {}]
+    foreach entry $entries {
+      set pin [lindex $entry 0]
+      dict lappend groups [expr {[string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]] ? "gates" : "regs"}] $pin
+    }
+    dict for {group pins} $groups {
+      if {![llength $pins]} continue
+      insert_buffer -buffer_cell $strip_buffer -load_pins [get_pins $pins] -location $location \
+        -buffer_name strip_${clock}_${side}_$group -net_name strip_${clock}_${side}_$group
+      set group_root($clock,$side,$group) [driver_of [lindex $pins 0]]
+      set group_inst [sta::sta_to_db_inst [get_cells $group_root($clock,$side,$group)]]
+      lappend tree_nets [[[$group_inst findITerm Y] getNet] getName]
+    }
+    lappend strip_roots [format "%s %s: %d registers and %d gates, root at (%.1f, %.1f)" $clock $side \
+      [llength [dict get $groups regs]] [llength [dict get $groups gates]] {*}$location]
+  }
+}
+
+# The trunk to each east root runs west along the middle channel, with a
+# repeater every 80 um
+set trunk_repeaters 0
+foreach clock {clk_core clk_fabric} {
+  if {![info exists side_root($clock,east)] || ![info exists side_root($clock,west)]} continue
+  set east [sta::sta_to_db_inst [get_cells $side_root($clock,east)]]
+  set west [sta::sta_to_db_inst [get_cells $side_root($clock,west)]]
+  set head [sta_name $east]/A
+  set x [expr {[lindex [$east getLocation] 0] / $dbu - 80.0}]
+  set stop [expr {[lindex [$west getLocation] 0] / $dbu + 40.0}]
+  set k 0
+  while {$x > $stop} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $head] -location [list $x [expr {$die_half / $dbu}]] \
+      -buffer_name clkbuf_${clock}_trunk_$k -net_name clknet_${clock}_trunk_$k
+    set head [driver_of $head]/A
+    set x [expr {$x - 80.0}]
+    incr k
+    incr trunk_repeaters
+  }
+}
+lappend strip_roots "$trunk_repeaters trunk repeaters"
+foreach line $strip_roots {
+  utl::info FLW 210 $line
+}
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
+# The builder makes no tree below a net that a buffer drives unless it is
+# listed, and then only for the listed nets: the register and gate nets of
+# each strip and every clock gate's output. It does not balance one listed
+# tree against another, which the branch step below does.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+utl::info FLW 211 "[llength $tree_nets] clock nets get a tree"
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -clk_nets [join $tree_nets { }] \
   -sink_clustering_enable -distance_between_buffers 80 -repair_clock_nets
 
 write_db $out_dir/5_1_cts.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Nets across the lanes
+# ----------------------------------------------------------------------------
+# This runs before the branches are balanced, since it moves tree buffers
+# and registers. No top net can cross a lane. The lane closes M1 to M6, and the top's M7
+# over it holds only straps and reserved tracks. Cells that the placer and
+# the tree leave in the channels and margins are fine on their own, but a
+# net between two of these bands can only go round through a strip, and the
+# global router gave each such net 128 gcells of overflow a lane instead.
+# The cells of such a net outside the band that would cost most to empty
+# are moved just inside the nearer strip, from where every band is reached.
+# A cell within 5 um of a strip counts as in it, since legalization can
+# leave a moved cell there.
+set lane_x0   [expr {[tcl::mathfunc::min {*}[lmap inst $lanes {[$inst getBBox] xMin}]] + round(5.0 * $dbu)}]
+set lane_x1   [expr {[tcl::mathfunc::max {*}[lmap inst $lanes {[$inst getBBox] xMax}]] - round(5.0 * $dbu)}]
+set lane_tops [lmap inst $lanes {[$inst getBBox] yMax}]
+
+proc cell_band {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x <= $::lane_x0 || $x >= $::lane_x1} {
+    return -1
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band 0
+  foreach top $::lane_tops {
+    if {$y > $top} {
+      incr band
+    }
+  }
+  return $band
+}
+
+proc strip_distance {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [expr {min($x - $::lane_x0, $::lane_x1 - $x)}]
+}
+
+# Returns the number of nets found across the lanes, and moves their cells
+# when asked to
+proc separate_bands {block move} {
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set members [dict create]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set band [cell_band $inst]
+      if {$band >= 0} {
+        dict lappend members $band $inst
+      }
+    }
+    if {[dict size $members] < 2} continue
+    incr crossing
+    if {!$move} continue
+
+    set keep ""
+    set keep_cost -1
+    dict for {band insts} $members {
+      set cost 0
+      foreach inst [lsort -unique $insts] {
+        set cost [expr {$cost + [strip_distance $inst]}]
+      }
+      if {$cost > $keep_cost} {
+        set keep $band
+        set keep_cost $cost
+      }
+    }
+    dict for {band insts} $members {
+      if {$band == $keep} continue
+      foreach inst [lsort -unique $insts] {
+        set box    [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre - $::lane_x0 < $::lane_x1 - $centre} {
+          set x [expr {$::lane_x0 - ([$box xMax] - [$box xMin]) - round(6.0 * $::dbu)}]
+        } else {
+          set x [expr {$::lane_x1 + round(6.0 * $::dbu)}]
+        }
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  return $crossing
+}
+
+
+set crossing_tree [separate_bands $block 1]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gated branches and leaf nets
+# ----------------------------------------------------------------------------
+# The tree builder hangs the 59 clock gates of clk_core on a tree of their
+# own and balances it against the ungated registers with delay buffers, only
+# coarsely: the previous top's registers spread over about 240 ps. Each clock
+# gate branch and each leaf net of ungated registers is moved onto its
+# clock's mean register arrival at SS, as in the lane's tree step. An early
+# branch gets delay stages at its head, a late one is fed from an earlier tap
+# of the same clock's tree near it.
+set branch_tolerance 10.0
+set stage_delay      18.0
+set tap_radius       120.0
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Nets below a clock net through buffers, each with its driver
+proc buffered_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output $inst]
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads of a clock net and of the buffers below it
+proc clock_loads {net} {
+  set loads {}
+  foreach entry [concat [list [list $net {}]] [buffered_nets $net]] {
+    foreach iterm [input_loads [lindex $entry 0]] {
+      if {![is_buffer [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# First pin of a branch, up through buffers that feed nothing else
+proc branch_head {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [input_loads $net]] != 1} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc below_head {head} {
+  set below {}
+  set inst [$head getInst]
+  if {[is_buffer $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    dict set below $output 1
+    foreach entry [buffered_nets $output] {
+      dict set below [lindex $entry 0] 1
+    }
+  }
+  return $below
+}
+
+# Register latencies at SS of one clock, midway between early and late as
+# sign-off takes them
+proc register_latencies {clock} {
+  estimate_parasitics -placement
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return $latencies
+}
+
+proc mean_of {latencies pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get $latencies $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Nearest tap to a target arrival
+proc pick_branch_tap {taps x y target} {
+  set best {}
+  foreach entry $taps {
+    lassign $entry net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
+    set estimate [expr {[pin_arrival [sta_name $driver]/Y] + 22.0 + 0.15 * $distance}]
+    set score [expr {abs($estimate - $target) + 0.1 * $distance}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Taps: nets of the clock's ungated tree that drive no register and lie
+# outside every branch
+proc branch_taps {} {
+  set fixed {}
+  foreach branch $::branches {
+    set fixed [dict merge $fixed [below_head [branch_head [lindex $branch 2]]]]
+  }
+  set taps {}
+  foreach entry [buffered_nets $::balance_root] {
+    set net [lindex $entry 0]
+    if {[dict exists $fixed $net]} continue
+    set usable 1
+    foreach iterm [input_loads $net] {
+      if {[dict exists $::latencies [iterm_name $iterm]] || [[$iterm getInst] isBlock]} {
+        set usable 0
+        break
+      }
+    }
+    if {$usable} {
+      lappend taps $entry
+    }
+  }
+  return $taps
+}
+
+proc branch_arrival {branch} {
+  set members [lindex $branch 3]
+  set arrival 0.0
+  foreach pin $members {
+    set arrival [expr {$arrival + [pin_arrival $pin]}]
+  }
+  return [expr {$arrival / [llength $members]}]
+}
+
+# A late branch gets a buffer beside an earlier tap, so that the tap's own
+# loads barely change. A buffer at the head also loses its slow input edge
+# and comes out faster by about the excess over a stage.
+proc move_earlier {head offset} {
+  set pin [iterm_name $head]
+  set target [expr {[pin_arrival $pin] - $offset}]
+  set inst [$head getInst]
+  if {[is_buffer $inst]} {
+    set excess [expr {[pin_arrival [sta_name $inst]/Y] - [pin_arrival $pin] - $::stage_delay}]
+    set target [expr {$target + max(0.0, $excess)}]
+  }
+  lassign [$head getAvgXY] found x y
+  set taps {}
+  foreach entry [branch_taps] {
+    lassign $entry net driver
+    if {$net ne [$head getNet] && [distance $head [$net getFirstOutput]] <= $::tap_radius} {
+      lappend taps $entry
+    }
+  }
+  set tap [pick_branch_tap $taps $x $y $target]
+  if {$tap eq ""} {
+    return "no earlier tap"
+  }
+  set old [$head getNet]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $pin] \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+    -buffer_name clkbuf_branch -net_name clknet_branch
+  set input [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+  $input disconnect
+  $input connect $tap
+
+  # Only the two nets are estimated again: a stale estimate of the net left
+  # behind misleads the moves that follow, and a full one is slow
+  foreach net [list $old $tap] {
+    if {[$net getFirstOutput] ne "NULL"} {
+      ::est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [$net getFirstOutput]]]]
+    }
+  }
+  sta::delays_invalid
+  return "tap [$tap getName]"
+}
+
+# Delay stages at the top of a branch until it is within half a stage
+proc move_later {branch goal} {
+  set head [lindex $branch 2]
+  lassign [$head getAvgXY] found x y
+  set stage $::stage_delay
+  set stages 0
+  set arrival [branch_arrival $branch]
+  while {$stages < 8 && $goal - $arrival > $stage / 2} {
+    set top [iterm_name [branch_head $head]]
+    insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $top] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clkbuf_branch -net_name clknet_branch
+    set next [branch_arrival $branch]
+    set stage [expr {max(5.0, $next - $arrival)}]
+    set arrival $next
+    incr stages
+  }
+  return $stages
+}
+
+proc move_branch {branch pass} {
+  lassign $branch kind name head
+  set offset [expr {[branch_arrival $branch] - $::reference}]
+  if {abs($offset) <= $::branch_tolerance} {
+    return 0
+  }
+  set goal [expr {[branch_arrival $branch] - $offset}]
+  set actions {}
+  if {$offset > 0} {
+    lappend actions [move_earlier [branch_head $head] $offset]
+  }
+  set stages [move_later $branch $goal]
+  if {$stages} {
+    lappend actions "+$stages"
+  }
+  set action [join $actions ", "]
+  dict lappend ::branch_moves $name $action
+  utl::report [format "pass %d  %-4s %-56s %6.1f ps  %s" $pass $kind $name $offset $action]
+  return [expr {$action ne "no earlier tap"}]
+}
+
+set balance_report {}
+foreach clock {clk_core clk_fabric} {
+  set balance_root $port_net($clock)
+  set latencies [register_latencies $clock]
+  set mean_before [mean_of $latencies [dict keys $latencies]]
+  set spread_before [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+
+  # Registers of a side's register tree and of its gates
+  proc side_registers {clock side group} {
+    if {![info exists ::group_root($clock,$side,$group)]} {
+      return {}
+    }
+    set net [[[sta::sta_to_db_inst [get_cells $::group_root($clock,$side,$group)]] findITerm Y] getNet]
+    set pins {}
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        foreach load [clock_loads [[$inst findITerm GCLK] getNet]] {
+          if {[dict exists $::latencies [iterm_name $load]]} {
+            lappend pins [iterm_name $load]
+          }
+        }
+      } elseif {[dict exists $::latencies [iterm_name $iterm]]} {
+        lappend pins [iterm_name $iterm]
+      }
+    }
+    return $pins
+  }
+  proc pins_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  # The earlier of each side's two trees is delayed at its root, then the
+  # earlier side
+  estimate_parasitics -placement
+  set side_means {}
+  foreach side {west east} {
+    set regs  [side_registers $clock $side regs]
+    set gated [side_registers $clock $side gates]
+    if {[llength $regs] && [llength $gated]} {
+      set gap [expr {[pins_mean $gated] - [pins_mean $regs]}]
+      set late [expr {$gap > 0 ? "regs" : "gates"}]
+      set root [sta::sta_to_db_inst [get_cells $group_root($clock,$side,$late)]]
+      set stages [add_delay [sta_name $root]/A [expr {abs($gap)}] \
+        [lmap v [$root getLocation] {expr {$v / double($dbu)}}] clkbuf_${clock}_${side}_$late]
+      lappend balance_report [format "%-10s %s: gated registers %+.1f ps from the others, %d stages ahead of the %s" \
+        $clock $side $gap $stages $late]
+    }
+    set all [concat $regs $gated]
+    if {[llength $all]} {
+      dict set side_means $side [pins_mean $all]
+    }
+  }
+  if {[dict size $side_means] == 2} {
+    set gap [expr {[dict get $side_means west] - [dict get $side_means east]}]
+    set early [expr {$gap > 0 ? "east" : "west"}]
+    set root [sta::sta_to_db_inst [get_cells $side_root($clock,$early)]]
+    set stages [add_delay [sta_name $root]/A [expr {abs($gap)}] \
+      [lmap v [$root getLocation] {expr {$v / double($dbu)}}] clkbuf_${clock}_$early]
+    lappend balance_report [format "%-10s west %+.1f ps from east, %d stages ahead of the %s root" \
+      $clock $gap $stages $early]
+  }
+
+  # Branches: each clock gate and each leaf net of the register trees. They
+  # are only ever delayed, towards the latest branch but no further than 40
+  # ps past the mean, so that the moves cannot chase each other.
+  set branches {}
+  foreach entry [buffered_nets $balance_root] {
+    lassign $entry net driver
+    set registers {}
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated {}
+        foreach load [clock_loads [[$inst findITerm GCLK] getNet]] {
+          if {[dict exists $latencies [iterm_name $load]]} {
+            lappend gated [iterm_name $load]
+          }
+        }
+        if {[llength $gated]} {
+          lappend branches [list gate [sta_name $inst] $iterm $gated]
+        }
+      } elseif {[dict exists $latencies [iterm_name $iterm]]} {
+        lappend registers [iterm_name $iterm]
+      }
+    }
+    if {[llength $registers]} {
+      lappend branches [list leaf [$net getName] [$driver findITerm A] $registers]
+    }
+  }
+  set branch_moves {}
+  set delay_stages 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [lmap branch $branches {branch_arrival $branch}]
+    set mean [mean_of [register_latencies $clock] [dict keys $latencies]]
+    set goal [expr {min([tcl::mathfunc::max {*}$arrivals], $mean + 40.0)}]
+    utl::report [format "%s pass %d: %d branches, mean %.1f ps, goal %.1f ps" $clock $pass [llength $branches] $mean $goal]
+    set moved 0
+    foreach branch $branches arrival $arrivals {
+      if {$goal - $arrival <= $branch_tolerance} continue
+      set stages [move_later $branch $goal]
+      if {$stages} {
+        dict lappend branch_moves [lindex $branch 1] "+$stages"
+        incr delay_stages $stages
+        incr moved
+      }
+    }
+    if {!$moved} break
+  }
+  set latencies [register_latencies $clock]
+  set mean_after [mean_of $latencies [dict keys $latencies]]
+  set spread_after [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+  lappend balance_report [format "%-10s registers %5d, %d branches, %d delay stages, mean %6.1f -> %6.1f ps, spread %6.1f -> %6.1f ps at SS" \
+    $clock [dict size $latencies] [llength $branches] $delay_stages $mean_before $mean_after $spread_before $spread_after]
+  foreach branch $branches {
+    lassign $branch kind name head members
+    if {$kind eq "gate"} {
+      set actions [expr {[dict exists $branch_moves $name] ? [join [dict get $branch_moves $name] ", "] : "-"}]
+      lappend balance_report [format "  gate %-56s regs %4d  offset %6.1f ps  %s" $name \
+        [llength $members] [expr {[mean_of $latencies $members] - $mean_after}] $actions]
+    }
+  }
+}
+foreach line $balance_report {
+  utl::report $line
+}
+
+# The lanes' hook below delays the register trees at one pin: the clk_core
+# port net gets one buffer ahead of both strips
+set core_loads [lmap iterm [input_loads $port_net(clk_core)] {iterm_name $iterm}]
+if {[llength $core_loads] > 1} {
+  set port_box [[$block findBTerm clk_core] getBBox]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $core_loads] \
+    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2 / double($dbu) + 4.0}] \
+      [expr {([$port_box yMin] + [$port_box yMax]) / 2 / double($dbu)}]] \
+    -buffer_name clkbuf_core_regs -net_name clknet_core_regs
+}
+write_db $out_dir/5_1_balanced.odb
 
 # ----------------------------------------------------------------------------
 # Lanes near the root
@@ -215,34 +867,6 @@ foreach inst $lanes {
     -buffer_name clkbuf_lane[string index $name end] -net_name clknet_lane[string index $name end]
 }
 estimate_parasitics -placement
-
-proc driver_of {load_pin} {
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]]] {
-    if {[get_property $pin direction] eq "output"} {
-      return [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  error "top_cts: no driver ahead of $load_pin"
-}
-
-# Buffers ahead of a load pin until its arrival has grown by delay ps, short
-# by up to three quarters of a stage rather than over. The timer follows each
-# insertion with its own parasitics estimate.
-proc add_delay {load_pin delay location prefix} {
-  set start [pin_arrival $load_pin]
-  set head $load_pin
-  set stages 0
-  set step 40.0
-  while {$delay - ([pin_arrival $load_pin] - $start) > 0.75 * $step && $stages < 30} {
-    set before [pin_arrival $load_pin]
-    insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $head] -location $location \
-      -buffer_name ${prefix}_$stages -net_name ${prefix}_net_$stages
-    set head [driver_of $head]/A
-    set step [expr {max(5.0, [pin_arrival $load_pin] - $before)}]
-    incr stages
-  }
-  return $stages
-}
 
 # Each lane must lead the registers by its own insertion. The register tree
 # is delayed at its root until the latest lane leads by that much, and every
@@ -435,94 +1059,12 @@ foreach line $macro_report {
 write_db $out_dir/5_2_tree.odb
 
 # ----------------------------------------------------------------------------
-# Nets across the lanes
+# Nets across the lanes, after the hooks
 # ----------------------------------------------------------------------------
-# No top net can cross a lane. The lane closes M1 to M6, and the top's M7
-# over it holds only straps and reserved tracks. Cells that the placer and
-# the tree leave in the channels and margins are fine on their own, but a
-# net between two of these bands can only go round through a strip, and the
-# global router gave each such net 128 gcells of overflow a lane instead.
-# The cells of such a net outside the band that would cost most to empty
-# are moved just inside the nearer strip, from where every band is reached.
-# A cell within 5 um of a strip counts as in it, since legalization can
-# leave a moved cell there.
-set lane_x0   [expr {[tcl::mathfunc::min {*}[lmap inst $lanes {[$inst getBBox] xMin}]] + round(5.0 * $dbu)}]
-set lane_x1   [expr {[tcl::mathfunc::max {*}[lmap inst $lanes {[$inst getBBox] xMax}]] - round(5.0 * $dbu)}]
-set lane_tops [lmap inst $lanes {[$inst getBBox] yMax}]
-
-proc cell_band {inst} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x <= $::lane_x0 || $x >= $::lane_x1} {
-    return -1
-  }
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set band 0
-  foreach top $::lane_tops {
-    if {$y > $top} {
-      incr band
-    }
-  }
-  return $band
-}
-
-proc strip_distance {inst} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  return [expr {min($x - $::lane_x0, $::lane_x1 - $x)}]
-}
-
-# Returns the number of nets found across the lanes, and moves their cells
-# when asked to
-proc separate_bands {block move} {
-  set crossing 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set members [dict create]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      set band [cell_band $inst]
-      if {$band >= 0} {
-        dict lappend members $band $inst
-      }
-    }
-    if {[dict size $members] < 2} continue
-    incr crossing
-    if {!$move} continue
-
-    set keep ""
-    set keep_cost -1
-    dict for {band insts} $members {
-      set cost 0
-      foreach inst [lsort -unique $insts] {
-        set cost [expr {$cost + [strip_distance $inst]}]
-      }
-      if {$cost > $keep_cost} {
-        set keep $band
-        set keep_cost $cost
-      }
-    }
-    dict for {band insts} $members {
-      if {$band == $keep} continue
-      foreach inst [lsort -unique $insts] {
-        set box    [$inst getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$centre - $::lane_x0 < $::lane_x1 - $centre} {
-          set x [expr {$::lane_x0 - ([$box xMax] - [$box xMin]) - round(6.0 * $::dbu)}]
-        } else {
-          set x [expr {$::lane_x1 + round(6.0 * $::dbu)}]
-        }
-        $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus PLACED
-      }
-    }
-  }
-  return $crossing
-}
-
-set crossing_tree [separate_bands $block 1]
-utl::info FLW 205 "$crossing_tree nets across the lanes after the trees, their outlying cells moved to the strips"
+# The lane and macro buffers stand in the strips, so this finds none unless
+# a hook was placed in a band
+set crossing_hooks [separate_bands $block 1]
+utl::info FLW 205 "$crossing_tree nets across the lanes after the trees, $crossing_hooks after the lane and macro hooks"
 
 # ----------------------------------------------------------------------------
 # Timing repair
