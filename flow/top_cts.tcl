@@ -445,16 +445,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Gated branches and leaf nets
 # ----------------------------------------------------------------------------
-# The tree builder hangs the 59 clock gates of clk_core on a tree of their
-# own and balances it against the ungated registers with delay buffers, only
-# coarsely: the previous top's registers spread over about 240 ps. Each clock
-# gate branch and each leaf net of ungated registers is moved onto its
-# clock's mean register arrival at SS, as in the lane's tree step. An early
-# branch gets delay stages at its head, a late one is fed from an earlier tap
-# of the same clock's tree near it.
+# The builder balances none of the listed trees against another. For each
+# clock and strip, the earlier of the register tree and the gate tree is
+# delayed at its root, then the earlier strip; then each clock gate branch
+# and each leaf net of the register trees is delayed towards the latest
+# branch, at SS. Branches are only ever delayed: moving late ones to earlier
+# taps made the moves chase each other (the spread grew from 270 to 460 ps).
 set branch_tolerance 10.0
 set stage_delay      18.0
-set tap_radius       120.0
 
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -557,46 +555,7 @@ proc mean_of {latencies pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Nearest tap to a target arrival
-proc pick_branch_tap {taps x y target} {
-  set best {}
-  foreach entry $taps {
-    lassign $entry net driver
-    lassign [$driver getLocation] dx dy
-    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
-    set estimate [expr {[pin_arrival [sta_name $driver]/Y] + 22.0 + 0.15 * $distance}]
-    set score [expr {abs($estimate - $target) + 0.1 * $distance}]
-    if {![llength $best] || $score < [lindex $best 0]} {
-      set best [list $score $net]
-    }
-  }
-  return [lindex $best 1]
-}
 
-# Taps: nets of the clock's ungated tree that drive no register and lie
-# outside every branch
-proc branch_taps {} {
-  set fixed {}
-  foreach branch $::branches {
-    set fixed [dict merge $fixed [below_head [branch_head [lindex $branch 2]]]]
-  }
-  set taps {}
-  foreach entry [buffered_nets $::balance_root] {
-    set net [lindex $entry 0]
-    if {[dict exists $fixed $net]} continue
-    set usable 1
-    foreach iterm [input_loads $net] {
-      if {[dict exists $::latencies [iterm_name $iterm]] || [[$iterm getInst] isBlock]} {
-        set usable 0
-        break
-      }
-    }
-    if {$usable} {
-      lappend taps $entry
-    }
-  }
-  return $taps
-}
 
 proc branch_arrival {branch} {
   set members [lindex $branch 3]
@@ -607,48 +566,6 @@ proc branch_arrival {branch} {
   return [expr {$arrival / [llength $members]}]
 }
 
-# A late branch gets a buffer beside an earlier tap, so that the tap's own
-# loads barely change. A buffer at the head also loses its slow input edge
-# and comes out faster by about the excess over a stage.
-proc move_earlier {head offset} {
-  set pin [iterm_name $head]
-  set target [expr {[pin_arrival $pin] - $offset}]
-  set inst [$head getInst]
-  if {[is_buffer $inst]} {
-    set excess [expr {[pin_arrival [sta_name $inst]/Y] - [pin_arrival $pin] - $::stage_delay}]
-    set target [expr {$target + max(0.0, $excess)}]
-  }
-  lassign [$head getAvgXY] found x y
-  set taps {}
-  foreach entry [branch_taps] {
-    lassign $entry net driver
-    if {$net ne [$head getNet] && [distance $head [$net getFirstOutput]] <= $::tap_radius} {
-      lappend taps $entry
-    }
-  }
-  set tap [pick_branch_tap $taps $x $y $target]
-  if {$tap eq ""} {
-    return "no earlier tap"
-  }
-  set old [$head getNet]
-  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-  insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $pin] \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-    -buffer_name clkbuf_branch -net_name clknet_branch
-  set input [[[[$head getNet] getFirstOutput] getInst] findITerm A]
-  $input disconnect
-  $input connect $tap
-
-  # Only the two nets are estimated again: a stale estimate of the net left
-  # behind misleads the moves that follow, and a full one is slow
-  foreach net [list $old $tap] {
-    if {[$net getFirstOutput] ne "NULL"} {
-      ::est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [$net getFirstOutput]]]]
-    }
-  }
-  sta::delays_invalid
-  return "tap [$tap getName]"
-}
 
 # Delay stages at the top of a branch until it is within half a stage
 proc move_later {branch goal} {
@@ -670,26 +587,6 @@ proc move_later {branch goal} {
   return $stages
 }
 
-proc move_branch {branch pass} {
-  lassign $branch kind name head
-  set offset [expr {[branch_arrival $branch] - $::reference}]
-  if {abs($offset) <= $::branch_tolerance} {
-    return 0
-  }
-  set goal [expr {[branch_arrival $branch] - $offset}]
-  set actions {}
-  if {$offset > 0} {
-    lappend actions [move_earlier [branch_head $head] $offset]
-  }
-  set stages [move_later $branch $goal]
-  if {$stages} {
-    lappend actions "+$stages"
-  }
-  set action [join $actions ", "]
-  dict lappend ::branch_moves $name $action
-  utl::report [format "pass %d  %-4s %-56s %6.1f ps  %s" $pass $kind $name $offset $action]
-  return [expr {$action ne "no earlier tap"}]
-}
 
 set balance_report {}
 foreach clock {clk_core clk_fabric} {
