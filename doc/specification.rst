@@ -746,7 +746,10 @@ ECO counts                           Banned instances, changed instances, moved 
 
 The RTL is frozen at commit ``f14a660``. A later change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
-Two have been made since, both for the lane's setup paths in sign-off and
+Three have been made since, all for the lane's setup paths in sign-off and
 placement reports: the drain bus's select registers in copies with one word
-bus along the lane (``1c70280``), and copies of the initialize gate's
-control beside each macro (``c3f2f28``).
+bus along the lane (``1c70280``), copies of the initialize gate's control
+beside each macro (``c3f2f28``), and the packer's load enable formed beside
+its registers from the stripe control's request and its own ready
+(``7e95b5d``), so that the ready signal crosses the lane once a cycle and
+not there and back. The last one keeps the packer's function as it was.
