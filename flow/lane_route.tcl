@@ -46,9 +46,12 @@ estimate_parasitics -global_routing
 
 # The router keeps its state, so that the nets of new, moved and resized
 # cells are routed incrementally around the others.
+# The margins allow for what detailed routing adds: with 10% of slew and
+# 10 ps of setup, the routed lane of this pass had 122 slew misses in the
+# bank's wide buses and setup 17.8 ps worse than here (-45.5 ps at SS).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin 25
 
 # No hold buffer goes into a read-modify-write loop. Setup repair may split
 # the loads of a macro's read word, so the loops are held for hold repair
