@@ -52,4 +52,14 @@ sgw_lane  third global route         global route    -126.4    -31,827    -66.4 
 sgw       grid vias, new lane        placement       -4.0      -5.6       +17.8                       n/r         top_route.rst
 sgw       same, tree                 clock tree      -98.9     -4,475     -166.3 FF                   n/r         top_route.rst
 sgw       same, global route         global route    -146.2    -13,458    -197.2 FF  0                n/r         top_route.rst
+sgw_lane  packer enable, wide M5     placement       0.0       0          +14.4      1                n/r         lane_route.rst
+sgw_lane  third tree                 clock tree      -1.5      -1.5       +4.8 FF                     n/r         lane_route.rst
+sgw_lane  global route, incremental  global route    -27.7     -1,072     -10.7 FF   103              n/r         lane_route.rst
+sgw_lane  same, routed twice         global route    -84.1     -2,582     -11.8 FF   0                n/r         lane_route.rst
+sgw_lane  detailed route, a          detailed route  -45.5     -898.1     -12.2 FF             0      n/r         lane_route.rst
+sgw_lane  a, ECO with buffers        detailed route  -241.4    -7,905     -1.3 FF              0      n/r         lane_route.rst
+sgw_lane  repair margins 25%/25 ps   global route    -67.5     -695.8     -17.4 FF   0                n/r         lane_route.rst
+sgw       channels blocked           placement       -20.1     -25.0      +18.1                       n/r         top_route.rst
+sgw       strip trees                clock tree      -82.9     -510.7     -46.2 FF                    n/r         top_route.rst
+sgw       strip trees, route         global route    -103.7    -16,013    -84.2 FF   0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

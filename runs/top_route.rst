@@ -362,3 +362,71 @@ database of this pass (the previous lane abstract) ran its first round for
 of the round, so a full route of the top is several hours of router time.
 The next pass needs a top tree that balances its register leaves and lands
 each lane's clock pin at the lane's insertion ahead of them.
+
+7. Third pass: channels kept for nets, one tree a strip
+========================================================
+
+The previous tree's spread had one cause that the reports show directly.
+With the stock tree over the whole die, three clock nets joined two bands
+right after the tree (a branch of the gate tree and one of the register tree
+from the middle channel to the next channel, and two of the repeaters that
+``-repair_clock_nets`` put on the trunk), and placement had already left 14
+data nets between bands, all of them repair buffers and the status unit's
+long nets. The band step moved those cells into a strip, which is where
+their wires must go, and the branches behind them came out 170 to 200 ps
+late. A first balancing step of this pass, which retapped late branches
+onto earlier nets, diverged on that placement: the gates moved onto the same
+few taps, and the spread grew from 269.4 to 460.2 ps.
+
+Three changes follow, all judged at the tree and at global routing of
+``make top-groute``:
+
+- Soft blockages over the channels and margins keep the global placer's
+  cells in the strips, where the lanes' pins are, and let repair buffers in
+  (``flow/top_place.tcl``). No net joins two bands after placement, and
+  setup with ideal clocks is -20.1 ps at SS in the flow's report.
+- Each clock's sinks are split between a west and an east root in the
+  strips, and each root feeds a register tree and a tree of the clock gates.
+  The builder gets those nets and every gate's output by ``-clk_nets``; it
+  skips a listed net driven by its own buffer size (CTS-0105), so the roots
+  are BUFx16f. The east root is fed along the middle channel by repeaters
+  every 80 um (``flow/top_cts.tcl``).
+- The builder balances no listed tree against another. The earlier of each
+  strip's register and gate trees is delayed at its root, then the earlier
+  strip, then each gate and leaf branch towards the latest branch, no
+  further than 40 ps past the mean. Branches are only delayed.
+
+==============================================  ======================  ======================
+Figure (SS unless named)                        Second pass             Third pass
+==============================================  ======================  ======================
+Nets between bands after placement / tree       14 / 17                 0 / 0
+``clk_core`` spread before / after balancing    no balancing step       466.2 / 88.3 ps
+Strip delays (west behind east)                 (one tree)              325.4 ps, 19 stages
+Gated against ungated registers                 (one tree)              +101.5 ps west, +105.0 ps east
+``clk_core`` insertion, skew                    804.5 ps, 247.8 ps      791.0 ps, 92.8 ps
+``clk_core`` at FF                              560.9 ps, 227.9 ps      535.7 ps, 105.1 ps
+``clk_fabric`` insertion, skew                  305.1 ps, 37.3 ps       364.2 ps, 17.4 ps
+Lane lead errors at SS                          +96.7 to +152.9 ps      -19.1 to +60.6 ps
+Lane lead errors at FF                          n/r                     -31.7 to +63.4 ps
+Hold buffers                                    13,089                  9,770
+Setup at SS, hold at FF after the tree          -98.9 ps, -166.3 ps     -82.9 ps, -46.2 ps
+Global routing                                  0 overflow, 1,060,157   0 overflow, 1,011,114
+                                                um                      um
+Setup at SS after global routing                -146.2 ps, 550 ends     -103.7 ps, 434 ends
+Hold at FF after global routing                 -197.2 ps, TNS -71.4    -84.2 ps, TNS -6.4 ns
+                                                ns
+==============================================  ======================  ======================
+
+The 434 failing endpoints after global routing, by the unit that holds the
+endpoint: the status unit 133 (worst -103.7 ps), the header store 114
+(-58.3 ps), the merge 103 (-70.1 ps), the steering 54 (-72.0 ps), the FIFO
+17 (-51.0 ps), ingress 1 (-87.1 ps), ten lane-chain scan outputs (-49.0
+ps) and one fabric data output (-12.1 ps). The worst path runs from
+``u_steer/error_event`` in the west strip to ``u_status/error_count`` in the
+east strip, about 500 um, through repeaters placed up to 150 um apart
+(each wire stage 86 to 152 ps). The worst hold paths are scan shift paths
+into the merge's ``SI`` pins. Detailed routing was again not started, as
+setup misses the stage's gate by 73.7 ps; the long west-to-east nets need
+repeaters closer together or a register stage, and the tree's insertion
+(791 ps, of which 325 ps of strip delay) leaves the lane paths the OCV of
+that length.
