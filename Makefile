@@ -116,6 +116,19 @@ $(LANE)/7_route.stamp: $(LANE)/6_groute.odb flow/lane_droute.tcl flow/setup.tcl 
                        constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# Slew, setup and hold repaired on the routed lane, with its extracted
+# parasitics, and the touched nets routed again
+.PHONY: lane-eco
+lane-eco: $(LANE)/7_eco.odb
+
+$(LANE)/7_eco.odb: $(LANE)/7_eco.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/7_eco.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_eco.tcl)
+	@head -n 10 $(LANE)/7_eco_timing.txt
+
+$(LANE)/7_eco.stamp: $(LANE)/7_route.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                     constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
