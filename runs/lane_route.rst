@@ -177,3 +177,90 @@ inputs can go back to the 500 ps budget, since the top times them through
 the lane's own arcs, and only the scan outputs need the tighter one.
 Detailed routing was started from this state, against the rule of a met
 timing, so that this pass ends with a routed lane.
+
+5. Third pass: packer enable, wider straps, routing margins and ECO
+====================================================================
+
+Three inputs changed from the second pass, each for a figure of its
+sign-off run (``runs/signoff.rst``, section 5):
+
+- RTL ``7e95b5d``: the stripe control sends ``op_want``, its load request
+  without ``op_ready``, and the packer forms ``op_load = op_want && op_ready``
+  beside its registers, the same function as before. The ready signal now
+  crosses the lane once a cycle.
+- The scan inputs keep the 500 ps budget of the other scan ports in
+  functional mode; only the scan outputs keep the tighter one.
+- The M5 straps are 0.216 um wide instead of 0.12 um. On the placed lane the
+  flow's own drop analysis (default activity, fed over the M6 straps) reads
+  0.24% on VDD and 0.29% on VSS against 0.35% on both before; a global route
+  of the placed lane without its tree uses M5 at 16.0% (13.7% before), with
+  1 overflow (0 before) on 630,113 um of wire (621,089 um before).
+
+Synthesis gives 34,697 cells with 4,419 flip-flops. Placement meets setup at
+SS with ideal clocks (WNS 0.0 ps, worst path +19.1 ps before margins), where
+the second pass's placement read -69.5 ps on the packer handshake. The tree
+step then gives an insertion of 478.1 ps at SS and 295.6 ps at FF, setup
+-1.5 ps at SS (-100.8 ps before), hold +4.8 ps at FF and 2,632 hold buffers
+(2,863 before).
+
+Global routing with repair was run four ways. The figures are those of the
+stage's report (global-route parasitics, SS setup, FF hold).
+
+=========================================================  ========  =========  ==========  ==========
+Global routing                                             Overflow  Setup SS   TNS SS      Hold FF
+=========================================================  ========  =========  ==========  ==========
+Repair at 10% slew and 10 ps setup margin, incremental     103       -27.7 ps   -1,071.6    -10.7 ps
+Same, the router's state opened before the repairs         103       -27.7 ps   -1,071.6    -10.7 ps
+Same, routed again from the start after the repairs        0         -84.1 ps   -2,582.4    -11.8 ps
+Repair at 25% slew and 25 ps setup margin, incremental     0         -67.5 ps   -695.8      -17.4 ps
+=========================================================  ========  =========  ==========  ==========
+
+The route from the start removed the overflow with detours that put slews of
+up to 508 ps on the bank's wide buses. The incremental route of the first
+row was detail-routed (route a) to see what the router adds: no violation,
+setup -45.5 ps at SS, hold -12.2 ps at FF and 122 slew misses in the flow's
+count, on the bank's buses. The margins of the last row allow for that;
+its worst setup paths run from the output slots' free count to the input
+slots' count (``u_output/free_slots`` to ``u_input/count``), across the lane.
+Route b was made from it, and is the one kept.
+
+An ECO stage on the routed lane (``flow/lane_eco.tcl``) repairs setup and
+hold with the extraction of the routed wires, one read for each corner. Its
+first version also repaired slew and setup with new buffers, on route a:
+sized for nets that had no estimate (EST-0027) and legalized up to 32 um
+away, they and the 1,743 nets routed again around them took setup from
+-45.5 to -241.4 ps and the slew misses from 122 to 209, so the stage now
+repairs setup by threshold-voltage swaps alone, which keep each cell's
+footprint and pins and hence its wires, and only hold adds buffers. The
+router stopped once on a pin without an access point (DRT-1231, a flop's
+``SE`` beside a new buffer), so the nets of the cells within 1.5 um of a new
+or moved cell are routed again as well, and a pin that still has none gets
+its cell's nets routed again and the router another try.
+
+=============================================  =================  =================================
+Route b and the ECO stage (flow's extraction)  Routed             After the ECO
+=============================================  =================  =================================
+Router violations                              0                  0
+Setup WNS / TNS at SS                          -26.6 / -373.8 ps  +4.1 / 0 ps
+Hold WNS / TNS at FF                           -16.1 / -354.6 ps  +2.1 / 0 ps
+Slew misses (flow's count, all corners)        4                  4
+Threshold-voltage swaps                                           49
+Hold buffers                                                      69
+Nets routed again                                                 1,576 (745 cells beside new ones)
+=============================================  =================  =================================
+
+The whole sign-off run on this lane (``runs/signoff.rst``, section 6) meets
+setup at SS (+4.1 ps) and the IR limit (0.428% VDD, 0.444% VSS), and misses
+hold at FF by 9.1 ps on 86 endpoints behind the ``lin_data`` inputs, which
+the flow's extraction read as met: the ECO's 4 ps hold margin was not
+enough for the difference between the two extractions at those inputs.
+Port registers lie up to 117.8 ps from the mean clock arrival (limit 50
+ps). The worst, ``u_stripe/extent_offset[3]``, is one of 18 registers behind
+``clone_1_u_stripe/u_header_gate``, a copy of the header gate that repair
+made, whose branch the tree step's balancing moved from +6.6 to +140.7 ps
+off the mean with a single delay stage: the stage was placed at the head of
+a branch that starts far from the gate, so it added a long wire. A move that
+overshoots its goal has to be undone, which is for the next pass, as is a
+wider hold margin in the ECO stage. Four data pins in the bank exceed the
+320 ps slew limit at SS (worst 336.8 ps), against 33 (392 ps) before.
+``runs/pictures/sgw_lane_route.png`` is this lane's M3 and M4.

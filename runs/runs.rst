@@ -59,6 +59,8 @@ sgw_lane  same, routed twice         global route    -84.1     -2,582     -11.8 
 sgw_lane  detailed route, a          detailed route  -45.5     -898.1     -12.2 FF             0      n/r         lane_route.rst
 sgw_lane  a, ECO with buffers        detailed route  -241.4    -7,905     -1.3 FF              0      n/r         lane_route.rst
 sgw_lane  repair margins 25%/25 ps   global route    -67.5     -695.8     -17.4 FF   0                n/r         lane_route.rst
+sgw_lane  detailed route, b          detailed route  -26.6     -373.8     -16.1 FF             0      n/r         lane_route.rst
+sgw_lane  b, ECO by swaps            detailed route  +4.1      0          +2.1 FF              0      5,506       lane_route.rst
 sgw       channels blocked           placement       -20.1     -25.0      +18.1                       n/r         top_route.rst
 sgw       strip trees                clock tree      -82.9     -510.7     -46.2 FF                    n/r         top_route.rst
 sgw       strip trees, route         global route    -103.7    -16,013    -84.2 FF   0                n/r         top_route.rst

@@ -123,4 +123,4 @@ units (15,800) and the merge (12,300). The plan expected 17,000.
 ===================
 
 Clock tree, routing, extraction and the sign-off timing of the top are not
-done. The picture of this placement is ``runs/pictures/sgw_place.png``.
+done. The picture of this placement is no longer kept; ``runs/pictures/sgw_groute.png`` shows the third pass's top after global routing.

@@ -430,3 +430,8 @@ setup misses the stage's gate by 73.7 ps; the long west-to-east nets need
 repeaters closer together or a register stage, and the tree's insertion
 (791 ps, of which 325 ps of strip delay) leaves the lane paths the OCV of
 that length.
+
+``runs/pictures/sgw_groute.png`` shows the top's cells after global
+routing (``flow/layout_picture.py`` on a DEF written from
+``build/sgw/6_groute.odb``): the logic in the two strips, and only
+repeaters in the channels, the clock trunk's along the middle one.
