@@ -204,7 +204,8 @@ set drc_report $out_dir/7_eco_drc.rpt
 # routed again, and the router another try
 set retries 0
 set route_log $out_dir/7_eco_route.log
-while {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+file delete -force $drc_report
+while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
   set handle [open $route_log]
   set text [read $handle]
   close $handle
@@ -231,12 +232,13 @@ write_db $out_dir/7_eco.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+# The router writes its report, empty when nothing is left, on every run
+if {![file exists $drc_report]} {
+  error "lane_eco: the router wrote no report $drc_report"
 }
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
