@@ -19,6 +19,7 @@ read_sdc constraints/sgw_lane_scan.sdc
 # rails only.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set drc_report $out_dir/7_route_drc.rpt
+file delete -force $drc_report
 # DROUTE_END_ITER caps the router's rounds, for a first look at a routed lane
 # whose violations are left for later rounds
 set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
@@ -30,12 +31,13 @@ write_db $out_dir/7_route.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+# The router writes its report, empty when nothing is left, on every run
+if {![file exists $drc_report]} {
+  error "lane_droute: the router wrote no report $drc_report"
 }
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 # One extraction, read back for each corner. Extracted in place, the first
 # routed lane read -135.8 ps at SS against sign-off's -236.9 ps; read back for
