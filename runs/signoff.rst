@@ -221,3 +221,30 @@ header banks (``slot_state``, ``ends_released``, ``head``, ``credit_return``)
 whose names the check finds on both sides but does not pair. Its crossings
 check passes with the entries that were missing in the first run, and its
 structure check with the scan outputs' dead drivers removed.
+
+6. Third pass
+=============
+
+Both levels were built again from synthesis with the flow of commit
+``ab3f118`` (``runs/lane_route.rst`` section 5, ``runs/top_route.rst``
+section 7) and run whole, in both modes at SS, TT and FF. The lane ran on
+its layout after detailed routing and the ECO stage (0 router violations),
+the top on its layout after global routing (0 overflow), filled and
+streamed with the routed lane merged in. The lane was run a second time,
+whole, with ``--record``, after its pending rows were brought up to date.
+
+==================  ==============================================================  ===================
+Run                 Command                                                         Layout
+==================  ==============================================================  ===================
+Lane                ``signoff run signoff/sgw_lane.toml -j 4``                      detailed route, ECO
+Lane, record        ``signoff run signoff/sgw_lane.toml -j 4 --record``             the same
+                    (``--out build/signoff/sgw_lane_rec``)
+Top                 ``signoff run signoff/sgw.toml -j 4``                           after global route
+==================  ==============================================================  ===================
+
+The first lane run ended ``SIGNOFF FAIL`` with 23 checks passed: IR passed
+its limit and failed only on its pending row, under which nothing failed
+any more, and record failed on the figures of the previous layout (setup
+-97.4 ps and hold -40.1 ps recorded). With the row gone, the recording run
+ended ``SIGNOFF OPEN sgw_lane (not signed off): 24 passed; open: slack,
+clocks, electrical``: every check that fails is on the pending list.
