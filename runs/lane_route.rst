@@ -264,3 +264,10 @@ overshoots its goal has to be undone, which is for the next pass, as is a
 wider hold margin in the ECO stage. Four data pins in the bank exceed the
 320 ps slew limit at SS (worst 336.8 ps), against 33 (392 ps) before.
 ``runs/pictures/sgw_lane_route.png`` is this lane's M3 and M4.
+
+The wider straps have a cost that the lane's own sign-off run did not show:
+where they cross the parity macros' M4 supply bars, pdngen places V4 arrays
+(``via4_5_216_96_2_1``) whose M4 plates, 0.216 x 0.096 um, break M4.W.3.
+The top's DRC, whose windows fall on the lanes too, found 16,990 of them;
+the lane's run reported none in its 72 windows. The straps' width or those
+arrays have to change before the next build of the lane.

@@ -1,6 +1,6 @@
 name,figure,value
 sgw,bench_user_bytes_per_cycle,45.88
-sgw,cell_area_um2,10690.6
+sgw,cell_area_um2,10351.9
 sgw,core_area_um2,204351
 sgw,die_area_um2,206411
 sgw,synth_cells,43224

@@ -248,3 +248,59 @@ any more, and record failed on the figures of the previous layout (setup
 -97.4 ps and hold -40.1 ps recorded). With the row gone, the recording run
 ended ``SIGNOFF OPEN sgw_lane (not signed off): 24 passed; open: slack,
 clocks, electrical``: every check that fails is on the pending list.
+
+The top run ended ``SIGNOFF FAIL sgw (not signed off): 13 passed; failed:
+drc, record``. Record failed on the previous top's cell area, which was then
+recorded with ``--record --only size,bench,placement`` (``--out
+build/signoff/sgw_rec``). DRC failed on 16,990 M4.W.3 markers, all at the M4
+plates (0.216 x 0.096 um) of the V4 arrays where the lane's new 0.216 um M5
+straps meet its parity macros' M4 supply bars, in the windows over the
+lanes; the lane's own run reported none in its 72 windows. That row is now
+pending; the straps must change before the next build. Levels read the
+lane's recording run, which says OPEN.
+
+============  ==========================================  ==========================================
+Check         Lane (routed, ECO)                          Top (after global routing)
+============  ==========================================  ==========================================
+design        pass                                        pass
+bench         pass (45.88 bytes per cycle)                pass
+coverage      pass (100% lines, 98.7% branches)           pass (99.5% lines, 98.9% branches)
+mutants       pass (90% all, 100% control)                pass (90% all, 85% control)
+gatesim       pass (18 items)                             pass (18 items)
+size          pass                                        pass
+equiv         pass                                        pass
+rtl           pass (10 of 4,433 registers rest on         open: 243 of 16,014 registers differ,
+              random cycles)                              16 header-macro inputs
+structure     pass                                        pass
+crossings     pass                                        pass (5 items)
+placement     pass                                        pass
+macros        pass                                        pass (15 items)
+grid          pass                                        pass
+routing       pass: 0 router violations, 573,328 um       open: 62,569 of 62,651 signal nets open
+power         pass: 37.62 mW (22.73 mW macros)            open: no routed net to extract
+ir            pass: 0.428% VDD, 0.444% VSS (limit 0.5)    open: no routed net to extract
+drc           pass: no marker in the 72 of 360 windows    fail: 16,990 M4.W.3 markers in 418 of
+              that the deck ran                           2,088 windows (lane strap vias)
+lvs           pass                                        open: 62,569 nets open
+corners       pass                                        open: no routed net to extract
+parasitics    pass                                        open: no routed net to extract
+slack         open: setup +4.1 ps SS (met), hold -9.1     open: no routed net to extract
+              ps FF (86 of 10,964 endpoints)
+clocks        open: port registers up to 117.8 ps from    open: no routed net to extract
+              the mean (limit 50); clock slew 40.1 ps
+electrical    open: 4 pins over the 320 ps slew limit,    open: no routed net to extract
+              worst 336.8 ps
+sdc           pass                                        open: no routed net to extract
+constrained   pass                                        open: no routed net to extract
+exceptions    pass                                        open: no routed net to extract
+levels        not applicable                              open: the lane's run says OPEN
+record        fail, then recorded (whole run)             fail, then recorded (three checks)
+============  ==========================================  ==========================================
+
+The lane's hold misses run from the ``lin_data`` inputs into the input
+slots' registers (-9.1 ps at FF), which the flow's extraction after the ECO
+read as met (+2.1 ps). Its worst port register, ``u_stripe/extent_offset[3]``
+at 598.5 ps against a mean of 481.3 ps at SS, is behind the copy of the
+header gate that repair made, whose branch the tree step's balancing moved
+140.7 ps late. Its IR drop lies at clock buffers in the middle and east of
+the lane (3.11 mV at ``clkbuf_leaf_2_clk_core``).
