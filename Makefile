@@ -17,6 +17,11 @@ KIT_TCL  := $(abspath $(KIT)/kit.tcl)
 STAMP    := $(PYTHON) flow/stamp.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL      := $(sort $(wildcard rtl/*.sv))
+# The lane's hierarchy; its synthesis reads these alone (flow/lane_modules.py
+# checks the netlist against the list)
+LANE_RTL := $(addprefix rtl/,sgw_pkg.sv sgw_lane.sv sgw_lane_bank.sv sgw_lane_input.sv sgw_lane_output.sv \
+              sgw_lane_pack.sv sgw_lane_stripe.sv sgw_clock_gate.sv sgw_gf_mul.sv sgw_ram_64x256.sv \
+              sgw_select_copy.sv)
 
 # The platform's place on this machine, where the environment does not say
 FLOW_HOME ?= /opt/orfs/flow
@@ -58,8 +63,9 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	$(call run,$(LANE)/logs/1_synth.log,env DESIGN=sgw_lane RTL_DIR=rtl OUT_DIR=$(LANE) \
 	  BLACKBOXES= CLOCK_PS=1000 yosys -c flow/synth.tcl)
 	$(PYTHON) flow/cell_count.py $(LANE)/1_synth_stat.json sgw_lane | tee $(LANE)/1_synth_cells.txt
+	$(PYTHON) flow/lane_modules.py $(LANE)/1_synth.v $(LANE_RTL)
 
-$(LANE)/1_synth.stamp: $(RTL) flow/synth.tcl flow/cell_count.py $(KIT)/kit.stamp FORCE
+$(LANE)/1_synth.stamp: $(LANE_RTL) flow/synth.tcl flow/cell_count.py flow/lane_modules.py $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp $(KIT)/kit.tcl

@@ -83,19 +83,26 @@ module sgw_ingress
   // --------------------------------------------------------------------------
   // Skid register
   // --------------------------------------------------------------------------
+  // The pop comes from the lanes' ready late in the cycle, and a clock gate
+  // takes its enable a tree's depth before the registers' edge. The gate
+  // opens on a held pin register alone, and the pop selects at the
+  // registers' inputs whether the skid takes the pin register or keeps its
+  // word.
   assign skid_load = pin_valid & (skid_valid ? head_pop : !head_pop);
 
   sgw_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     (pin_valid),
     .reset      (1'b0),
     .test_enable(test_enable),
     .gated_clock(skid_clock)
   );
 
   always_ff @(posedge skid_clock) begin
-    skid_data    <= pin_data;
-    skid_control <= pin_control;
+    if (skid_load) begin
+      skid_data    <= pin_data;
+      skid_control <= pin_control;
+    end
   end
 
   // --------------------------------------------------------------------------
