@@ -746,10 +746,15 @@ ECO counts                           Banned instances, changed instances, moved 
 
 The RTL is frozen at commit ``f14a660``. A later change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
-Three have been made since, all for the lane's setup paths in sign-off and
+The first three were made for the lane's setup paths in sign-off and
 placement reports: the drain bus's select registers in copies with one word
 bus along the lane (``1c70280``), copies of the initialize gate's control
 beside each macro (``c3f2f28``), and the packer's load enable formed beside
 its registers from the stripe control's request and its own ready
 (``7e95b5d``), so that the ready signal crosses the lane once a cycle and
-not there and back. The last one keeps the packer's function as it was.
+not there and back. The third keeps the packer's function as it was. A
+fourth, for a top setup path after global routing, opens the ingress skid
+register's clock gate on the held pin register and lets the pop select at
+the registers' inputs (``fb934ef``), since the pop comes from the lanes'
+ready late in the cycle and a clock gate takes its enable a tree's depth
+before the registers' edge; the registers change on the same cycles.
