@@ -477,22 +477,63 @@ proc move_earlier {head offset} {
     }
   }
   sta::delays_invalid
+
+  # A move that leaves the branch no earlier is taken back. One that lands
+  # early is left to the delay stages that follow.
+  set after [expr {[pin_arrival $pin] - $target}]
+  if {$after >= $offset} {
+    set buffer [$input getInst]
+    $input disconnect
+    $input connect $old
+    remove_stage $buffer
+    ::est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [$tap getFirstOutput]]]]
+    sta::delays_invalid
+    return [format "tap %s undone (%.1f ps off)" [$tap getName] $after]
+  }
   return "tap [$tap getName]"
 }
 
-# Delay stages at the top of a branch until it is within half a stage
+# A stage put in by the balancing is taken out again: its loads go back to
+# the net that feeds it
+proc remove_stage {buffer} {
+  set input_net  [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  ::est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [$input_net getFirstOutput]]]]
+  sta::delays_invalid
+}
+
+# Delay stages at the top of a branch until it is within half a stage. Each
+# stage stands beside the pin that it drives. A stage that leaves the branch
+# further from its goal than before (the clone of the header gate went from
+# 35 ps early to 141 ps late on one stage in the third pass) is taken out,
+# and the branch stays as it was.
 proc move_later {branch goal} {
   set head [lindex $branch 2]
-  lassign [$head getAvgXY] found x y
   set stage $::stage_delay
   set stages 0
   set arrival [branch_arrival $branch]
   while {$stages < 6 && $goal - $arrival > $stage / 2} {
-    set top [iterm_name [branch_head $head]]
+    set top_iterm [branch_head $head]
+    set top [iterm_name $top_iterm]
+    lassign [$top_iterm getAvgXY] found x y
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $top] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
       -buffer_name clkbuf_branch -net_name clknet_branch
     set next [branch_arrival $branch]
+    if {abs($next - $goal) >= abs($goal - $arrival)} {
+      remove_stage [[[$top_iterm getNet] getFirstOutput] getInst]
+      utl::report [format "stage at %s undone: %.1f ps from the goal, was %.1f" $top \
+        [expr {$next - $goal}] [expr {$arrival - $goal}]]
+      break
+    }
     set stage [expr {$next - $arrival}]
     set arrival $next
     incr stages

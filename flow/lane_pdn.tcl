@@ -35,10 +35,16 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Parity macros
 # ----------------------------------------------------------------------------
-# Their supply pins are M4 bars across the macro, taken up by the M5 straps
+# Their supply pins are M4 bars across the macro, taken up by the M5 straps.
+# The bars are 0.096 um high and the macro is a black box in the GDS, so a
+# via's own M4 plate stands alone in the top's layout. The kit's rule for
+# vias under 0.216 um M5 straps sizes that plate to the crossing, 0.096 um
+# high, an even multiple of the minimum width that M4.W.3 forbids (16,990
+# markers at the top in the third pass). Arrays of the plain V4 via have
+# plates 0.024 um high.
 define_pdn_grid -name parity_macros -voltage_domains CORE -macro \
   -cells fakeram7_64x256 -halo {2 2 2 2}
-add_pdn_connect -grid parity_macros -layers {M4 M5}
+add_pdn_connect -grid parity_macros -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864
 
 pdngen
 

@@ -75,7 +75,10 @@ foreach inst [$block getInsts] {
 set_dont_touch $loop_nets
 utl::report "loop: [llength $loop_nets] nets held"
 
-repair_timing -hold -hold_margin 6
+# Hold came out up to 22 ps worse after detailed routing than here in the
+# third pass (margin 6, -16.1 ps at FF after routing), so the margin is
+# widened while buffers are still cheap to place and route
+repair_timing -hold -hold_margin 15
 unset_dont_touch $loop_nets
 detailed_placement
 
