@@ -86,6 +86,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# A buffer that breaks the slew limit on its routed net (BUFx3 and BUFx2 on
+# nets of 94 to 111 um in the bank, 4 pins at 324 to 337 ps in the third
+# pass) is sized up. The new master has other pins, so the cell is legalized
+# again and its nets are routed again below.
+set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
+                  BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
+                  BUFx24_ASAP7_75t}
+set resized [dict create]
+tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  set master [get_property $driver ref_name]
+  set name [get_full_name $driver]
+  if {[dict exists $resized $name]} continue
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(.)$} $master -> size flavor]} {
+    utl::warn FLW 402 "slew at $pin: driver $name ($master) is no buffer and keeps its size"
+    continue
+  }
+  set index [lsearch -exact $buffer_sizes $size]
+  if {$index < 0 || $index + 2 >= [llength $buffer_sizes]} {
+    utl::warn FLW 403 "slew at $pin: no larger buffer for $name ($master)"
+    continue
+  }
+  set bigger [lindex $buffer_sizes [expr {$index + 2}]]_$flavor
+  replace_cell $driver [lindex [get_lib_cells */$bigger] 0]
+  dict set resized $name $bigger
+  utl::report "slew at $pin: $name $master -> $bigger"
+}
+
 # No hold buffer goes into a read-modify-write loop (as at global routing)
 set loop_nets {}
 foreach inst [$block getInsts] {
@@ -104,7 +138,10 @@ foreach inst [$block getInsts] {
 if {[llength $loop_nets]} {
   set_dont_touch $loop_nets
 }
-repair_timing -hold -hold_margin 4
+# Sign-off read hold 11 ps worse than this stage at the lin_data inputs in
+# the third pass (-9.1 against +2.1 ps at FF), and flat timing at the top
+# reads a block's hold a few ps worse again
+repair_timing -hold -hold_margin 14
 if {[llength $loop_nets]} {
   unset_dont_touch $loop_nets
 }
@@ -119,7 +156,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $inst_before $name]} {
     incr new_cells
-  } elseif {[dict get $inst_before $name] ne [inst_key $inst]} {
+  } elseif {[dict get $inst_before $name] ne [inst_key $inst] || [dict exists $resized $name]} {
     incr changed_cells
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -139,7 +176,8 @@ check_placement -verbose
 set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst] ||
+      [dict exists $resized $name]} {
     dict set moved $name 1
   }
 }
@@ -257,6 +295,7 @@ foreach label {"setup WNS SS (ps)" "setup TNS SS (ps)" "hold WNS FF (ps)" "hold 
 }
 puts $report [format "%-22s %10d %10d" "slew misses" $slew_before [sta::max_slew_violation_count]]
 puts $report [format "threshold swaps        %d" $swapped]
+puts $report [format "buffers sized up       %d" [dict size $resized]]
 puts $report [format "new cells              %d" $new_cells]
 puts $report [format "moved                  %d" $changed_cells]
 puts $report [format "cells beside them      %d" $near]
