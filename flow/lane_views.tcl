@@ -61,6 +61,11 @@ source $kit_rc_tcl
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # extract_parasitics alone leaves the timer without wires on this build
+  # (a routed lane read 217.8 ps of insertion at SS against 408.6 ps from its
+  # SPEF), so the extraction is written and read back
+  write_spef $views_dir/sgw_lane_$corner.spef
+  read_spef $views_dir/sgw_lane_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -69,6 +74,17 @@ if {$routed} {
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name sgw_lane_$corner -cell_name sgw_lane $views_dir/sgw_lane_$corner.lib
+
+# The lane's mean register arrival at this corner, from the same parasitics,
+# which the top's tree leads each lane's clock pin by
+set insertion_file $views_dir/sgw_lane_insertion_$corner.txt
+file delete -force $insertion_file
+if {$tree_built} {
+  set handle [open $insertion_file w]
+  puts $handle [format "insertion delay %s %7.1f ps (%s)" $corner [mean_clock_arrival clk_core] \
+    [expr {$routed ? {routed, extracted} : {clock tree, placement estimate}}]]
+  close $handle
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/sgw_lane.lef
 }

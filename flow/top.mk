@@ -3,7 +3,10 @@
 # ============================================================================
 
 LANE_VIEWS   := $(LANE)/views
-LANE_VIEW_DB ?= $(LANE)/5_cts.odb
+# The views come from the finished lane. Views of the lane's tree stage let
+# the top start early, but their clock latency differs from the routed
+# lane's, and a top balanced to them misses hold on the final views.
+LANE_VIEW_DB ?= $(LANE)/8_final.odb
 CHECK        := openroad -no_init -no_splash -exit -python flow/check_floorplan.py
 LANE_INPUTS  := --lane $(LANE)/4_place.odb --lane-start $(LANE)/2_floorplan.odb
 
