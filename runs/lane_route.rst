@@ -271,3 +271,71 @@ where they cross the parity macros' M4 supply bars, pdngen places V4 arrays
 The top's DRC, whose windows fall on the lanes too, found 16,990 of them;
 the lane's run reported none in its 72 windows. The straps' width or those
 arrays have to change before the next build of the lane.
+
+6. Fourth pass: macro vias, balancing that cannot overshoot, wider margins
+=========================================================================
+
+The lane was built again from its power grid with four changes, each for a
+miss of the third pass.
+
+- The parity macros' M4 to M5 connection leaves out the kit's via rule for
+  0.216 um M5 straps (``M5_M4widePWR0p864``). That rule sizes the via's M4
+  plate to the crossing, 0.216 x 0.096 um, and since the macros are black
+  boxes in the GDS, the plate stands alone there and breaks M4.W.3 (an M4
+  height that is an even multiple of the minimum width). pdngen now uses
+  arrays of the plain V4 via (``VIA45_1_3``, 11,773 of them), whose plates
+  are 0.024 um high. With ``-max_rows 1`` instead, pdngen kept the 0.096 um
+  plate with one cut, so that option was dropped. The placed lane's static
+  drop is unchanged (0.24% VDD, 0.29% VSS in the flow's analysis).
+- The tree step's balancing takes back a move that does not help: a delay
+  stage that leaves its branch further from its goal than before, and a
+  retap that leaves the branch no earlier. A stage now stands beside the pin
+  that it drives, not beside the branch's first cell. A first version also
+  took back retaps that landed early, which the delay stages after them are
+  meant to correct; it undid 16 moves in its first pass and was stopped.
+- The global-route stage repairs hold with a 15 ps margin (6 before), since
+  hold came out up to 22 ps worse after detailed routing in the third pass.
+- The ECO stage repairs hold with a 14 ps margin (4 before), for the 11 ps
+  by which sign-off read the ``lin_data`` inputs worse than the flow, and
+  sizes up by two steps each buffer that drives a pin over the slew limit,
+  which is then legalized and routed again with its neighbours.
+
+==========================================  ==================  ==================
+Figure (flow's own reports)                 Third pass          Fourth pass
+==========================================  ==================  ==================
+Insertion delay SS / FF                     478.1 / 295.6 ps    428.1 / 264.2 ps
+Register skew SS (placement estimate)       170.3 ps            36.6 ps
+Port registers from the mean, SS            up to 117.8 ps      up to 23.5 ps
+Cloned header gate's branch                 +140.7 ps           -0.2 ps
+Hold buffers at the tree stage              2,632               2,359
+Global route: overflow, setup SS, hold FF   0, -67.5, -17.4 ps  0, -20.3, -19.5 ps
+Detailed route: violations, setup, hold     0, -26.6, -16.1 ps  0, -55.2, -14.0 ps
+Slew misses after detailed routing          4                   25
+After the ECO: setup SS, hold FF            +4.1, +2.1 ps       -8.1, -12.2 ps
+After the ECO: slew misses                  4                   0
+ECO: swaps, buffers sized, new cells        49, 0, 69           26, 2, 103
+Routed lane's insertion SS / TT / FF        n/r                 408.6 / 314.4 / 262.7 ps
+==========================================  ==================  ==================
+
+The ECO leaves one endpoint each way: setup at ``u_input/idle_count[12]``
+(-8.1 ps, from ``lin_valid``) and hold at ``u_input/idle_reached`` (-12.2
+ps, from ``cfg_timeout_cycles``). Both registers hang on the leaf net
+``clknet_leaf_2_clk_core_regs``, which the balancing retapped through a
+buffer beside an earlier tap (``clkbuf_branch9071``); on the routed wires
+that buffer takes 73 ps at FF, so these registers clock 63 ps after the
+reference register of the port budgets, and hold repair cannot add delay
+without breaking their setup. The retap's wire was estimated on placement
+parasitics only; a limit on the distance of a retap, or a stronger buffer
+there, is for the next pass.
+
+The lane's views are now written from its final database (``LANE_VIEW_DB``
+defaults to ``8_final.odb``), one corner a session, and each session
+measures the lane's mean register arrival on the same parasitics
+(``views/sgw_lane_insertion_CORNER.txt``), which the top's tree leads each
+lane's clock pin by. Writing them showed that ``extract_parasitics`` alone
+leaves the timer without wires in this OpenROAD build: the first views of
+the routed lane read 217.8 ps of insertion at SS, and 408.6 ps once the
+extraction was written as SPEF and read back. Every stage that times an
+extraction (the lane's and top's views, the top's routing, timing and ECO
+stages) now reads it back from SPEF; the lane's routing and ECO stages did
+so already.
