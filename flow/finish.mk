@@ -42,11 +42,11 @@ $(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp 
 top-final: $(TOP)/sgw.gds
 
 $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
-	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/7_route.odb \
+	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/7_eco.odb \
 	  OUT_DB=$(TOP)/8_final.odb LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/finish.tcl)
 	@cat $(TOP)/reports/8_final.txt
 
-$(TOP)/8_final.stamp: $(TOP)/7_route.odb $(LANE)/views/sgw_lane.lef flow/finish.tcl flow/setup.tcl \
+$(TOP)/8_final.stamp: $(TOP)/7_eco.odb $(LANE)/views/sgw_lane.lef flow/finish.tcl flow/setup.tcl \
                       $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

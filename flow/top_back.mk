@@ -2,9 +2,12 @@
 # top_back.mk : top clock trees, global and detailed routing
 # ============================================================================
 
-# Mean register arrival inside a lane, ps a corner, as the lane's tree stage
-# reports it
-LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }' $(LANE)/5_cts_timing.txt)
+# Mean register arrival inside a lane, ps a corner, as the lane's views
+# session measures it on the database that the views come from, else as the
+# lane's tree stage reports it
+INSERTION_FILES = $(wildcard $(LANE_VIEWS)/sgw_lane_insertion_*.txt)
+LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }' \
+  $(if $(INSERTION_FILES),$(INSERTION_FILES),$(LANE)/5_cts_timing.txt))
 
 .PHONY: top-cts top-groute top-route
 
@@ -20,7 +23,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp $(KIT)/kit.tcl
 	  LANE_INSERTION="$(LANE_INSERTION)" $(OPENROAD) flow/top_cts.tcl)
 	@head -n 16 $(TOP)/reports/5_cts.txt
 
-$(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.tcl flow/setup.tcl \
+$(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.tcl flow/top_bands.tcl flow/setup.tcl \
                     constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(wildcard $(LANE_VIEWS)/sgw_lane_*.lib) "LANE_INSERTION=$(LANE_INSERTION)"
 
@@ -34,6 +37,8 @@ $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.t
 $(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/6_groute.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute \
 	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/6_groute_repair.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute_repair \
+	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/6_groute_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=groute_timing \
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/6_groute_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=groute_timing \
@@ -41,7 +46,7 @@ $(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
 	@head -n 9 $(TOP)/reports/6_groute.txt
 	@head -n 2 $(TOP)/reports/6_groute_SS.txt $(TOP)/reports/6_groute_FF.txt
 
-$(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
+$(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/top_common.tcl flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \
                        constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -55,6 +60,25 @@ $(TOP)/7_route.odb: $(TOP)/7_route.stamp $(KIT)/kit.tcl
 	@head -n 8 $(TOP)/reports/7_route.txt
 	@head -n 2 $(TOP)/reports/7_route_SS.txt $(TOP)/reports/7_route_FF.txt
 
-$(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/setup.tcl constraints/sgw.sdc \
+$(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/top_common.tcl flow/setup.tcl constraints/sgw.sdc \
                       constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# Setup, slew and hold repaired on the routed top with its extracted wires,
+# the touched nets routed again
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/7_eco.log,env OUT_DIR=$(TOP) CORNERS="SS FF" $(OPENROAD) flow/top_eco.tcl)
+	$(call run,$(TOP)/logs/7_eco_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=eco_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/7_eco_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=eco_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 11 $(TOP)/reports/7_eco.txt
+	@head -n 2 $(TOP)/reports/7_eco_SS.txt $(TOP)/reports/7_eco_FF.txt
+
+$(TOP)/7_eco.stamp: $(TOP)/7_route.odb flow/top_eco.tcl flow/top_route.tcl flow/top_common.tcl \
+                    flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \
+                    constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

@@ -38,5 +38,9 @@ source constraints/sgw_scan.sdc
 source $kit_rc_tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# extract_parasitics alone leaves the timer without wires on this build, so
+# the extraction is written and read back
+write_spef $views_dir/sgw_$corner.spef
+read_spef $views_dir/sgw_$corner.spef
 write_timing_model -library_name sgw_$corner -cell_name sgw $views_dir/sgw_$corner.lib
 utl::info FLW 131 "top view for $corner from $::env(TOP_DB)"
