@@ -9,6 +9,10 @@ INSERTION_FILES = $(wildcard $(LANE_VIEWS)/sgw_lane_insertion_*.txt)
 LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }' \
   $(if $(INSERTION_FILES),$(INSERTION_FILES),$(LANE)/5_cts_timing.txt))
 
+# The fourth pass's detailed route fell by 2 to 3% an iteration from its
+# fifth on (9,417, 9,194, 8,951), and was run again to stop after four
+DROUTE_END_ITER ?= 4
+
 .PHONY: top-cts top-groute top-route
 
 top-cts: $(TOP)/5_cts.odb
@@ -52,7 +56,7 @@ $(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/top_common.tcl f
 
 $(TOP)/7_route.odb: $(TOP)/7_route.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/7_route.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=route \
-	  $(OPENROAD) flow/top_route.tcl)
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/7_route_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=route_timing \
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/7_route_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=route_timing \
@@ -62,7 +66,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.stamp $(KIT)/kit.tcl
 
 $(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/top_common.tcl flow/setup.tcl constraints/sgw.sdc \
                       constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "DROUTE_END_ITER=$(DROUTE_END_ITER)"
 
 # Setup, slew and hold repaired on the routed top with its extracted wires,
 # the touched nets routed again

@@ -348,7 +348,14 @@ if {$stage eq "groute"} {
   }
 
   set drc_report $out_dir/reports/7_route_drc.rpt
-  tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]
+  # DROUTE_END_ITER stops the router after that many iterations, for a run
+  # whose count has stopped falling; the violations left are reported
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+    utl::warn FLW 228 "detailed routing stops after $::env(DROUTE_END_ITER) iterations"
+  }
+  tee -variable route_log [list detailed_route {*}$route_args]
   write_db $out_dir/7_route.odb
 
   # --------------------------------------------------------------------------

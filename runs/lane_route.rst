@@ -273,7 +273,7 @@ the lane's run reported none in its 72 windows. The straps' width or those
 arrays have to change before the next build of the lane.
 
 6. Fourth pass: macro vias, balancing that cannot overshoot, wider margins
-=========================================================================
+==========================================================================
 
 The lane was built again from its power grid with four changes, each for a
 miss of the third pass.

@@ -64,9 +64,11 @@ sgw_lane  b, ECO by swaps            detailed route  +4.1      0          +2.1 F
 sgw       channels blocked           placement       -20.1     -25.0      +18.1                       n/r         top_route.rst
 sgw       strip trees                clock tree      -82.9     -510.7     -46.2 FF                    n/r         top_route.rst
 sgw       strip trees, route         global route    -103.7    -16,013    -84.2 FF   0                n/r         top_route.rst
-sgw_lane  macro vias, undone moves    clock tree      -0.0      -0.0       -11.1 FF                    n/r         lane_route.rst
+sgw_lane  macro vias, undone moves   clock tree      -0.0      -0.0       -11.1 FF                    n/r         lane_route.rst
 sgw_lane  hold margin 15 ps          global route    -20.3     -40.1      -19.5 FF   0                n/r         lane_route.rst
 sgw_lane  detailed route, c          detailed route  -55.2     -718.1     -14.0 FF             0      n/r         lane_route.rst
 sgw_lane  c, ECO, buffers sized up   detailed route  -8.1      -8.1       -12.2 FF             0      5,544       lane_route.rst
 sgw       old views, GR repair       global route    -71.6     -301.2     -79.2 FF   0                n/r         top_route.rst
+sgw       strips, repair on routes   global route    -69.3     -1,068.9   -9.9 FF    0                n/r         top_route.rst
+sgw       detailed route, stopped    detailed route                                            8,951  n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -304,3 +304,61 @@ at 598.5 ps against a mean of 481.3 ps at SS, is behind the copy of the
 header gate that repair made, whose branch the tree step's balancing moved
 140.7 ps late. Its IR drop lies at clock buffers in the middle and east of
 the lane (3.11 mV at ``clkbuf_leaf_2_clk_core``).
+
+7. Fourth pass
+==============
+
+The lane was built again from its power grid with the flow of commit
+``0ba3a40`` (``runs/lane_route.rst`` section 6) and run whole, in both
+modes at SS, TT and FF, on its layout after detailed routing and the ECO
+stage; then a second time, whole, with ``--record`` after its pending rows
+were brought up to date.
+
+==================  ==============================================================  ===================
+Run                 Command                                                         Layout
+==================  ==============================================================  ===================
+Lane                ``signoff run signoff/sgw_lane.toml -j 4``                      detailed route, ECO
+Lane, record        ``signoff run signoff/sgw_lane.toml -j 4 --record``             the same
+                    (``--out build/signoff/sgw_lane_rec``)
+==================  ==============================================================  ===================
+
+The first run ended ``SIGNOFF FAIL sgw_lane (not signed off): 24 passed;
+failed: clocks, electrical, record; open: slack``: clocks and electrical
+passed every limit and failed only on their pending rows, under which
+nothing failed any more, and record failed on the power figure (36.805 mW
+against 37.622 recorded, outside its 2% band). With those rows gone, the
+recording run ended ``SIGNOFF OPEN sgw_lane (not signed off): 26 passed;
+open: slack``.
+
+============  ===============================================================
+Check         Lane (routed, ECO), fourth pass
+============  ===============================================================
+design        pass
+bench         pass (45.88 bytes per cycle)
+coverage      pass (100% lines, 98.7% branches)
+mutants       pass (90% all, 100% control)
+gatesim       pass (18 items)
+equiv, rtl    pass (rtl: 4,423 of 4,433 registers proved, the rest on random
+              cycles; 2,120 of 2,120 macro inputs)
+routing       pass: 0 router violations, 0 opens, 574,858 um
+power         pass: 36.80 mW at TT on the workload (22.73 mW macros, 3.69 mW
+              clock)
+ir            pass: 0.372% VDD, 0.353% VSS (limit 0.5), worst at
+              ``clkbuf_leaf_2_clk_core``
+drc           pass: no marker in the 72 of 360 windows that the deck ran
+lvs           pass
+clocks        pass: port registers at most 30.7 ps from the mean (FF, limit
+              50), clock pin slew 41.9 ps (limit 60), insertion 431.7 ps SS
+electrical    pass: worst data slew 306.3 ps at SS (limit 320)
+slack         open: setup -4.2 ps at SS on ``u_input/idle_count[12]`` (from
+              ``lin_valid``), hold -11.1 ps at FF on ``u_input/idle_reached``
+              (from ``cfg_timeout_cycles``), one endpoint each
+record        fail on power, then recorded (whole run)
+============  ===============================================================
+
+The two slack misses sit on one leaf of the register tree, which the tree
+step's balancing retapped through a buffer (``clkbuf_branch9071``) that takes
+73 ps at FF on the routed wires: its registers clock 63 ps after the
+reference register of the port budgets, which costs hold on the
+``cfg_timeout_cycles`` inputs, while the ``lin_valid`` path to the idle
+counter still misses setup by 4.2 ps.

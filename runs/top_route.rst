@@ -435,3 +435,83 @@ that length.
 routing (``flow/layout_picture.py`` on a DEF written from
 ``build/sgw/6_groute.odb``): the logic in the two strips, and only
 repeaters in the channels, the clock trunk's along the middle one.
+
+8. Fourth pass: repair on global routes, lane leads there, routing
+==================================================================
+
+The third pass's top stopped at global routing without any repair there.
+This pass adds a repair session after global routing
+(``STAGE=groute_repair`` in ``flow/top_route.tcl``, from
+``6_1_groute.odb``): slew, setup with ``scan_en`` and ``test_mode`` held at
+0 and the lane chains' scan outputs left out, and hold with both free, with
+the router's incremental mode open, cells kept out of nets across the lanes
+(``flow/top_bands.tcl``), and the changes routed incrementally.
+
+A trial on the third pass's lane views (``make top-groute`` with
+``LANE_VIEW_DB`` set to the lane's tree database) took setup from -103.7 to
+-71.6 ps at SS: the long west-to-east nets into the status unit were
+rebuffered, and what was left was the ingress skid register's clock gate
+enable (``u_ingress/u_skid_gate/u_icg/ENA``, -71.6 ps). Its enable is the
+pop, which comes from the lanes' ``lin_ready`` through the steering logic
+late in the cycle, and a clock gate's clock arrives a tree's depth (225 ps
+here) before the registers' edge. The RTL change ``fb934ef`` opens that gate
+on the held pin register and selects at the registers' inputs, with the
+same cycles of change (bench, coverage, four-state and mutants as before).
+
+The run of record uses the routed lane's views (``runs/lane_route.rst``
+section 6), with the lane insertion that their sessions measure (408.6 ps
+at SS, 262.7 ps at FF). The tree step leads each lane's clock pin by that
+much on placement estimates; on the global routes the leads were off by
+-15.9, +73.1, +101.0 and +93.9 ps at SS, so the repair session first takes
+one stage out of lane 0's delay chain and puts 4, 6 and 6 stages ahead of
+the other lanes' pin buffers. ``insert_buffer`` stopped with a floating
+point exception in the legalizer at that point (``dpl::Opendp::pointOffMacro``),
+so those stages are made in the database beside the pin buffer and
+legalized with the repair's cells.
+
+==============================================  ======================  ======================
+Figure (SS unless named)                        Third pass              Fourth pass
+==============================================  ======================  ======================
+Lane views                                      lane's tree database    routed lane
+Cells at synthesis                              43,224                  44,493
+``clk_core`` insertion, skew after the tree     791.0 ps, 92.8 ps       789.3 ps, 88.9 ps
+``clk_core`` at FF                              535.7 ps, 105.1 ps      532.0 ps, 95.0 ps
+``clk_fabric`` insertion, skew                  364.2 ps, 17.4 ps       365.1 ps, 12.4 ps
+Lane lead errors after the tree                 -19.1 to +60.6 ps       +34.7 to +70.8 ps
+Hold buffers at the tree stage                  9,770                   9,458
+Setup / hold after the tree                     -82.9 / -46.2 ps        -100.8 / -9.2 ps
+Global routing                                  0 overflow, 1,011,114   0 overflow, 1,033,260
+                                                um                      um
+Setup / hold before repair (global routes)      -103.7 / -84.2 ps       -234.2 / -137.3 ps
+Cells added by the repair                       none                    3,395
+Setup after repair, scan held (failing)         (no repair)             -69.3 ps (28)
+Setup after repair, scan free                   (no repair)             -105.7 ps (58)
+Hold at FF after repair                         (no repair)             -9.9 ps
+Overflow after the incremental route            0                       0
+==============================================  ======================  ======================
+
+The worst setup paths after the repair run between the strips over the
+lanes: the header store's credit returns in the east strip into the
+steering's credit counters in the west (-69.3 ps, with one repeater stage of
+267 ps on about 250 um), and the steering's error events into the status
+unit's counters (-64.8 ps). The paths that fail only with scan free are
+scan shift paths into the merge's ``SI`` pins, which sign-off times in the
+shift mode at 100 MHz. The stage's gate (setup within -30 ps) is missed by
+39.3 ps; detailed routing now follows a global route without overflow that
+misses it by no more than 100 ps, with a warning, so that the top's
+wire-dependent checks read real wires and its ECO stage can run.
+
+The run was made as the stages of ``make top-groute`` define them, with one
+break: global routing ran in the stage's first session, whose repair part
+(then in the same session) stopped at the ``insert_buffer`` exception above;
+the repair session then ran by hand, on the saved ``6_1_groute.odb``, with
+the command that the Makefile gives, followed by the two timing sessions.
+
+Detailed routing of the repaired global routes (``make top-route``, 12
+threads) reported 58,139 violations after its first iteration, then 23,175,
+20,410, 10,349, 9,417, 9,194 and 8,951: from the fifth iteration on the
+count fell by 2 to 3% an iteration, at about four minutes each, which would
+have taken the run past the stage's 64 iterations for a few thousand
+markers. It was stopped after 1 h 27 min, before it wrote a database or a
+report, and run again to stop after four iterations (``DROUTE_END_ITER``,
+4 by default), so that the layout and its markers can be read and judged.

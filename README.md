@@ -21,50 +21,45 @@ west and east strips and repeaters in the channels, is in
 
 ## Status
 
-The design is **not signed off**. Both levels were built again from synthesis
-in this pass, with the flow of commit `ab3f118`; the figures below come from
+The design is **not signed off**. Both levels were built again in this pass
+(the lane from its power grid, the top from synthesis after the RTL change
+`fb934ef`), with the flow of commit `0ba3a40`; the figures below come from
 those builds and from the sign-off runs recorded in `runs/signoff.rst`,
-section 6. The lane is routed without a router violation, repaired by an
-ECO stage on its routed layout, and meets setup and the IR limit at sign-off;
-its whole run ends SIGNOFF OPEN (24 checks passed; slack, clocks and
-electrical pending). The top has a new clock tree and a global routing
-without overflow, but was not detail-routed, so its layout checks have no
-wires to read; its whole run ends SIGNOFF FAIL (13 checks passed; DRC failed on the lane's
-new M5 strap vias, and every other miss is pending). Every miss stands in
+section 7. The lane is routed without a router violation and repaired by its
+ECO stage; its whole run ends SIGNOFF OPEN (26 checks passed, slack pending
+on two endpoints). The top has a repair on its global routes and is being
+detail-routed; its state is in the table. Every miss stands in
 `signoff/pending` with its figure.
 
-The RTL is frozen at commit `f14a660`. Three later changes, each made for a
+The RTL is frozen at commit `f14a660`. Four later changes, each made for a
 reported path, are in these layouts: `1c70280` (the drain bus's select
 registers in 36 copies, and one word bus along the lane), `c3f2f28` (copies
-of the initialize gate's control beside each macro) and `7e95b5d` (the
-packer forms its load enable from the stripe control's request and its own
-ready, so that the ready crosses the lane once a cycle; same function).
+of the initialize gate's control beside each macro), `7e95b5d` (the packer
+forms its load enable from the stripe control's request and its own ready;
+same function) and `fb934ef` (the ingress skid register's clock gate opens
+on the held pin register and the pop selects at the registers' inputs,
+since the pop arrives late and a clock gate's clock a tree's depth early;
+same cycles of change).
 
 The main open items:
 
-- The lane misses hold by 9.1 ps at FF on 86 endpoints behind its `lin_data`
-  inputs, which the flow's own extraction reads as met; its port registers
-  lie up to 117.8 ps from the mean clock arrival (limit 50), the worst of
-  them behind a copy of the header gate whose branch the tree step's
-  balancing left 140.7 ps late;
-  and four data pins exceed the slew limit (336.8 ps against 320)
-  (`runs/lane_route.rst`, section 5).
-- The top misses setup by 103.7 ps at SS and hold by 84.2 ps at FF after
-  global routing. The new tree (one a strip, register and gate trees apart,
-  delay-only balancing) spreads `clk_core` registers by 92.8 ps instead of
-  247.8, and leaves the lanes' leads within -19.1 to +60.6 ps of their
-  insertion; the worst setup paths are the long nets from the west strip to
-  the status unit in the east strip (`runs/top_route.rst`, section 7).
-  Detailed routing waits for them.
-- The wider M5 straps of the lane (0.216 um) put V4 arrays with 0.216 x
-  0.096 um M4 plates on the parity macros' supply bars, which break M4.W.3:
-  the top's DRC found 16,990 of them in its 418 windows, the lane's own run
-  none in its 72. The straps' width has to change before the next build.
-- The top's rtl check finds 243 of 16,014 registers whose next states differ
-  from the RTL, the first in the header banks' queue heads, and 16
-  header-macro inputs; equiv and gatesim pass.
-- The own IR check reads 0.815% on the lane (sign-off reads 0.444%, within
-  the 0.5% limit) and 5.371% on the top, at default activity.
+- The lane misses setup by 4.2 ps at SS on one endpoint
+  (`u_input/idle_count[12]`, from `lin_valid`) and hold by 11.1 ps at FF on
+  one endpoint (`u_input/idle_reached`, from `cfg_timeout_cycles`). Both
+  registers hang on a leaf that the tree step retapped through a buffer that
+  takes 73 ps at FF on the routed wires (`runs/lane_route.rst`, section 6).
+  Its port registers (30.7 ps from the mean, limit 50), clock slew, data
+  slew, IR (0.372%), DRC, LVS and routing now pass.
+- The top's global routes, after repair, miss setup by 69.3 ps at SS on 28
+  endpoints, on nets between the strips over the lanes (the header store's
+  credit returns into the steering's counters, the steering's error events
+  into the status counters), and hold by 9.9 ps at FF
+  (`runs/top_route.rst`, section 8).
+- The top's rtl check found 243 of 16,014 registers whose next states differ
+  from the RTL in the previous pass, and 16 header-macro inputs; equiv and
+  gatesim pass.
+- The own IR check reads 0.817% on the lane at default activity (sign-off
+  reads 0.372%, within the 0.5% limit).
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
 
@@ -75,33 +70,33 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items, top 18 of 18 items | `signoff` gatesim | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (this pass), top 18 of 18 items (previous pass) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane and top proved | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top 243 registers and 16 macro inputs unmatched | `signoff` rtl | open at the top |
-| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% | `signoff` mutants, top | met |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles, this pass); top 243 registers and 16 macro inputs unmatched (previous pass) | `signoff` rtl | open at the top |
+| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `fb934ef`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% | `signoff` coverage | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `fb934ef`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,534) | `make scan-shift` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, final database of this pass), top 36 of 36 (longest 1,534, previous pass) | `tests/scan_shift.py` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,534 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.93%, top 1.51% (final databases) | `make slvt-share` | met |
+| SLVT share | at most 32% | lane 0.88% (this pass), top 1.51% (previous pass) | `flow/slvt_share.py` on the final databases | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 574.680 x 359.175 um (206,411 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | not run (setup -103.7 ps after global routing) | `runs/top_route.rst` | open |
-| Lane detailed routing | no violation | 0 | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +4.1 ps SS / -9.1 ps FF | `signoff` slack, lane | setup met, hold open |
-| Lane port registers from the mean clock arrival | at most 50 ps | 117.8 ps | `signoff` clocks, lane | open |
-| Lane clock pin slew | at most 60 ps | 40.1 ps | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 336.8 ps, 4 pins | `signoff` electrical, lane | open |
-| Top setup / hold | no violation | not timed: not routed (-103.7 / -84.2 ps after global routing) | `runs/top_route.rst` | open |
-| Top clock skew, `clk_core` | none set | 92.8 ps SS after the tree | `runs/top_route.rst` | figure only |
-| Lane clock insertion | planned 200 ps | 481.3 ps SS | `signoff` clocks, lane | plan exceeded |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.444%; top not measured | `signoff` ir | lane met, top open |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.815% lane, 5.371% top (final databases) | `make ir-share` | open |
-| DRC | clean | lane: no marker in the 72 of 360 windows that the deck ran; top: 16,990 M4.W.3 markers in 418 of 2,088 windows, all at the lane's M5 strap vias over its macros | `signoff` drc | open |
-| LVS | clean | lane clean; top not detail-routed, every signal net open | `signoff` lvs | lane met, top open |
+| Top detailed routing | no violation | a first run fell to 8,951 violations after 7 iterations, 2 to 3% an iteration, and was stopped; run again to stop after 4 | `runs/top_route.rst` | open |
+| Lane detailed routing | no violation | 0 (574,858 um) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | -4.2 ps SS (1 endpoint) / -11.1 ps FF (1 endpoint) | `signoff` slack, lane | open |
+| Lane port registers from the mean clock arrival | at most 50 ps | 30.7 ps (FF) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 41.9 ps | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 306.3 ps, no pin over | `signoff` electrical, lane | met |
+| Top setup / hold | no violation | not timed on routed wires; -69.3 ps SS (28 endpoints) / -9.9 ps FF after global routing and repair | `runs/top_route.rst` | open |
+| Top clock skew, `clk_core` | none set | 88.9 ps SS after the tree | `runs/top_route.rst` | figure only |
+| Lane clock insertion | planned 200 ps | 431.7 ps SS | `signoff` clocks, lane | plan exceeded |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.372%; top not measured | `signoff` ir | lane met, top open |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.817% lane (final database); top 5.371% in the previous pass | `make ir-share` | open |
+| DRC | clean | lane: no marker in the 72 of 360 windows that the deck ran; top: not run in this pass (the previous pass's 16,990 M4.W.3 markers came from the lane's macro vias, now plain V4 arrays) | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean; top not run in this pass | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | not run: the top has no extracted wires | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
@@ -127,7 +122,7 @@ run-time copies under `build/kit/`.
 | `make lane-place` | Lane synthesis, floorplan, power grid and placement into `build/sgw_lane/` |
 | `make lane-cts lane-groute lane-route lane-eco` | Lane clock tree, global routing with repair, detailed routing, ECO on the routed layout |
 | `make lane-final lane-views` | Lane fill, GDS, and its abstract and Liberty views (one corner a session) |
-| `make top-place top-cts top-groute top-route top-final` | The same stages at the top, with the lanes as hardened blocks |
+| `make top-place top-cts top-groute top-route top-eco top-final` | The same stages at the top, with the lanes as hardened blocks (global routing with a repair session, ECO on the routed top) |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
@@ -140,14 +135,13 @@ run-time copies under `build/kit/`.
 Stages rerun when the content of their inputs changes. `build/` is local and
 never committed.
 
-`make signoff` stops at the top's detailed routing while the gate of that
-stage (no overflow, setup within 30 ps at SS) is not met, as in this pass.
-The top's layout for the runs of this pass was filled and streamed from its
-global routing, by `flow/finish.tcl` with `IN_DB=build/sgw/6_groute.odb` and
-`flow/stream_gds.py` as in `flow/finish.mk`. The lane's views that the top
-reads are written from the lane's tree database (`LANE_VIEW_DB`), whose clock
-latency can differ from the routed lane's by tens of picoseconds; the top is
-not yet timed against views of the routed lane.
+The top's detailed routing follows a global route without overflow whose
+setup misses the stage's gate (-30 ps at SS) by no more than 100 ps, with a
+warning, and stops after `DROUTE_END_ITER` iterations (4 by default), since
+its first run in this pass fell by only 2 to 3% an iteration from its fifth
+on; what is left is reported and judged by sign-off. The lane's views that
+the top reads are written from the lane's final database (`LANE_VIEW_DB`),
+one corner a session, with the lane's insertion measured in each.
 
 ## Layout
 
