@@ -123,4 +123,4 @@ units (15,800) and the merge (12,300). The plan expected 17,000.
 ===================
 
 Clock tree, routing, extraction and the sign-off timing of the top are not
-done. The picture of this placement is no longer kept; ``runs/pictures/sgw_groute.png`` shows the third pass's top after global routing.
+done. The picture of this placement is no longer kept; the third pass's picture after global routing was replaced by ``runs/pictures/sgw_route.png``, the fourth pass's routed top.

@@ -431,10 +431,8 @@ repeaters closer together or a register stage, and the tree's insertion
 (791 ps, of which 325 ps of strip delay) leaves the lane paths the OCV of
 that length.
 
-``runs/pictures/sgw_groute.png`` shows the top's cells after global
-routing (``flow/layout_picture.py`` on a DEF written from
-``build/sgw/6_groute.odb``): the logic in the two strips, and only
-repeaters in the channels, the clock trunk's along the middle one.
+The third pass's picture after global routing is no longer kept;
+``runs/pictures/sgw_route.png`` shows the fourth pass's routed top (section 8).
 
 8. Fourth pass: repair on global routes, lane leads there, routing
 ==================================================================
@@ -513,5 +511,43 @@ threads) reported 58,139 violations after its first iteration, then 23,175,
 count fell by 2 to 3% an iteration, at about four minutes each, which would
 have taken the run past the stage's 64 iterations for a few thousand
 markers. It was stopped after 1 h 27 min, before it wrote a database or a
-report, and run again to stop after four iterations (``DROUTE_END_ITER``,
-4 by default), so that the layout and its markers can be read and judged.
+report, and run again with ``DROUTE_END_ITER=4`` (the default now), so that
+the layout and its markers can be read and judged. The router ran its
+iterations 0 to 4 and stopped at 9,417 markers (1 h 7 min).
+
+=======================================  ==========================================
+Detailed route, ``DROUTE_END_ITER=4``    Figure
+=======================================  ==========================================
+Router markers                           9,417: end-of-line keep-out 5,415, metal
+                                         spacing 1,026, rect only 830, shorts 824,
+                                         cut spacing 547, end-of-line spacing 466,
+                                         cut shorts 309
+Where                                    9,264 between x = 554 and 566 um (the
+                                         FIFO column and the band east of it), 122
+                                         elsewhere in the east strip, 31 in the
+                                         west strip
+Antenna violations, reserved M7          0 nets, 0 nets
+Setup SS, scan held (failing)            -109.8 ps (336 endpoints), TNS -10.1 ns
+Hold FF / SS                             -61.1 ps (TNS -11.1 ns) / -97.7 ps
+=======================================  ==========================================
+
+Nearly every marker lies at the FIFO column: its nine register files stand
+at the east edge turned ``MY``, with their pins facing east as the plan
+places them, so that the fabric side is short. That puts the write side's
+pins (core domain, 64 data bits and the address of each macro) on the same
+face, and those nets wrap around a column 270 um tall into a band of about
+12 um between the macros and the die edge, which also holds the fabric
+logic. Global routing, with its 0.25 adjustment, saw no overflow there; the
+detailed router cannot fit the pins' access. The band east of the column,
+or the side of the write pins, has to change before the top can route clean.
+
+The ECO stage of the top (``flow/top_eco.tcl``) was written in this pass and
+has not run: with 9,417 markers its detailed routing would rework the whole
+FIFO band. The layout that sign-off reads was filled and streamed from
+``7_route.odb`` by ``flow/finish.tcl`` (``IN_DB=build/sgw/7_route.odb``) and
+``flow/stream_gds.py``, as ``flow/finish.mk`` does from ``7_eco.odb``.
+
+``runs/pictures/sgw_route.png`` shows M3 and M4 of the top's GDS after this
+detailed route (``flow/gds_picture.py --layers 30/0,40/0``), with the four
+lanes merged in, the strips west and east of them, and the FIFO column at
+the east edge.

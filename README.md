@@ -15,9 +15,8 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 The picture shows one lane after detailed routing and its ECO stage (M3 and
 M4 from its GDS by `flow/gds_picture.py`): the eight parity macros along the
 south edge in four facing pairs, the word buses in the band north of them.
-The top level after global routing, with its four lanes, logic only in the
-west and east strips and repeaters in the channels, is in
-`runs/pictures/sgw_groute.png`.
+The top after detailed routing, M3 and M4 of its GDS with the four lanes
+merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
