@@ -40,8 +40,9 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # via's own M4 plate stands alone in the top's layout. The kit's rule for
 # vias under 0.216 um M5 straps sizes that plate to the crossing, 0.096 um
 # high, an even multiple of the minimum width that M4.W.3 forbids (16,990
-# markers at the top in the third pass). Arrays of the plain V4 via have
-# plates 0.024 um high.
+# markers at the top in the third pass). The rule is left out here, but
+# pdngen sizes the plain V4 arrays that it uses instead to the crossing too,
+# and the top's DRC of the fourth pass still found 9,382 such markers.
 define_pdn_grid -name parity_macros -voltage_domains CORE -macro \
   -cells fakeram7_64x256 -halo {2 2 2 2}
 add_pdn_connect -grid parity_macros -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864

@@ -283,10 +283,16 @@ miss of the third pass.
   plate to the crossing, 0.216 x 0.096 um, and since the macros are black
   boxes in the GDS, the plate stands alone there and breaks M4.W.3 (an M4
   height that is an even multiple of the minimum width). pdngen now uses
-  arrays of the plain V4 via (``VIA45_1_3``, 11,773 of them), whose plates
-  are 0.024 um high. With ``-max_rows 1`` instead, pdngen kept the 0.096 um
-  plate with one cut, so that option was dropped. The placed lane's static
-  drop is unchanged (0.24% VDD, 0.29% VSS in the flow's analysis).
+  arrays of the plain V4 via (``VIA45_1_3_58_58``, 11,773 of them). This
+  did not cure it: the DEF shows that pdngen sizes these arrays' M4 rectangle
+  to the crossing as well (``RECT M4 ( -108 -48 ) ( 108 48 )``), and the
+  top's DRC of this pass found 9,382 M4.W.3 markers at them
+  (``runs/signoff.rst`` section 7). A first check of the new grid read only
+  the vias whose names begin with ``via4`` and missed this one. With
+  ``-max_rows 1``, pdngen also kept the 0.096 um plate, with one cut. The
+  lane's own run merges the plates with the macros' LEF bars, which it takes
+  for the black boxes, and shows none. The placed lane's static drop is
+  unchanged (0.24% VDD, 0.29% VSS in the flow's analysis).
 - The tree step's balancing takes back a move that does not help: a delay
   stage that leaves its branch further from its goal than before, and a
   retap that leaves the branch no earlier. A stage now stands beside the pin

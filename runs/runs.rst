@@ -71,4 +71,5 @@ sgw_lane  c, ECO, buffers sized up   detailed route  -8.1      -8.1       -12.2 
 sgw       old views, GR repair       global route    -71.6     -301.2     -79.2 FF   0                n/r         top_route.rst
 sgw       strips, repair on routes   global route    -69.3     -1,068.9   -9.9 FF    0                n/r         top_route.rst
 sgw       detailed route, stopped    detailed route                                            8,951  n/r         top_route.rst
+sgw       detailed route, 5 iters    detailed route  -109.8    -10,130.8  -61.1 FF             9,417  10,793      signoff.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

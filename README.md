@@ -22,13 +22,15 @@ merged in, is in `runs/pictures/sgw_route.png`.
 
 The design is **not signed off**. Both levels were built again in this pass
 (the lane from its power grid, the top from synthesis after the RTL change
-`fb934ef`), with the flow of commit `0ba3a40`; the figures below come from
+`fb934ef`), with the flow of commit `b1858c0`; the figures below come from
 those builds and from the sign-off runs recorded in `runs/signoff.rst`,
 section 7. The lane is routed without a router violation and repaired by its
 ECO stage; its whole run ends SIGNOFF OPEN (26 checks passed, slack pending
-on two endpoints). The top has a repair on its global routes and is being
-detail-routed; its state is in the table. Every miss stands in
-`signoff/pending` with its figure.
+on two endpoints). The top is detail-routed for the first time, with its
+router stopped at 9,417 markers, and its ECO stage not run; its whole run
+ends SIGNOFF FAIL (13 checks passed; six more failed only on pending rows
+that the new wires made obsolete, and were run again; every other miss is
+pending). Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `f14a660`. Four later changes, each made for a
 reported path, are in these layouts: `1c70280` (the drain bus's select
@@ -49,16 +51,29 @@ The main open items:
   takes 73 ps at FF on the routed wires (`runs/lane_route.rst`, section 6).
   Its port registers (30.7 ps from the mean, limit 50), clock slew, data
   slew, IR (0.372%), DRC, LVS and routing now pass.
-- The top's global routes, after repair, miss setup by 69.3 ps at SS on 28
-  endpoints, on nets between the strips over the lanes (the header store's
-  credit returns into the steering's counters, the steering's error events
-  into the status counters), and hold by 9.9 ps at FF
-  (`runs/top_route.rst`, section 8).
-- The top's rtl check found 243 of 16,014 registers whose next states differ
-  from the RTL in the previous pass, and 16 header-macro inputs; equiv and
-  gatesim pass.
-- The own IR check reads 0.817% on the lane at default activity (sign-off
-  reads 0.372%, within the 0.5% limit).
+- The top's detailed route stopped at 9,417 markers, 9,264 of them at the
+  FIFO column, whose nine register files face east (as the plan places
+  them) so that their write-side nets wrap round the column into a 12 um
+  band; the column or the side of its write pins has to change
+  (`runs/top_route.rst`, section 8). Sign-off's DRC finds 9,382 M4.W.3
+  markers over the lanes as well: the lane grid's V4 arrays on its parity
+  macros still have 0.216 x 0.096 um M4 rectangles, which this pass's grid
+  change meant to remove and did not (`runs/lane_route.rst`, section 6).
+- The top misses setup by 55.9 ps at SS on 327 endpoints (the worst from the
+  core reset synchronizer into the merge's slot registers; after global
+  routing the worst were nets between the strips), and hold by 55.6 ps at SS
+  and 39.1 ps at FF; its port registers lie up to 66.5 ps from the mean clock arrival,
+  four clock pins exceed the 60 ps slew limit, and the static drop is 2.45%
+  against 1.5%, at the FIFO column's clock buffers. The top's ECO stage
+  (`flow/top_eco.tcl`, `make top-eco`) is written but has not run: the
+  layout of record was filled and streamed from `build/sgw/7_route.odb` by
+  `flow/finish.tcl` and `flow/stream_gds.py`, and `make top-final`, which
+  reads `7_eco.odb`, has not been run on it.
+- The top's rtl check finds 236 of 16,007 registers whose next states
+  differ from the RTL, the first in the header banks' queue heads, and 16
+  header-macro inputs; equiv and gatesim pass.
+- The own IR check reads 0.817% on the lane and 5.396% on the top at default
+  activity (sign-off reads 0.372% and 2.45%).
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
 
@@ -69,34 +84,35 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (this pass), top 18 of 18 items (previous pass) | `signoff` gatesim | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items, top 18 of 18 items | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane and top proved | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles, this pass); top 243 registers and 16 macro inputs unmatched (previous pass) | `signoff` rtl | open at the top |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top 236 of 16,007 registers and 16 macro inputs unmatched | `signoff` rtl | open at the top |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `fb934ef`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `fb934ef`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, final database of this pass), top 36 of 36 (longest 1,534, previous pass) | `tests/scan_shift.py` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,534) | `tests/scan_shift.py` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,534 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.88% (this pass), top 1.51% (previous pass) | `flow/slvt_share.py` on the final databases | met |
+| SLVT share | at most 32% | lane 0.88%, top 1.47% | `flow/slvt_share.py` on the final databases | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 574.680 x 359.175 um (206,411 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | a first run fell to 8,951 violations after 7 iterations, 2 to 3% an iteration, and was stopped; run again to stop after 4 | `runs/top_route.rst` | open |
+| Top detailed routing | no violation | 9,417 router markers after iterations 0 to 4, 9,264 of them at the FIFO column (a first run fell by only 2 to 3% an iteration from the fifth on and was stopped) | `runs/top_route.rst`, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (574,858 um) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | -4.2 ps SS (1 endpoint) / -11.1 ps FF (1 endpoint) | `signoff` slack, lane | open |
 | Lane port registers from the mean clock arrival | at most 50 ps | 30.7 ps (FF) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 41.9 ps | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 306.3 ps, no pin over | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | not timed on routed wires; -69.3 ps SS (28 endpoints) / -9.9 ps FF after global routing and repair | `runs/top_route.rst` | open |
-| Top clock skew, `clk_core` | none set | 88.9 ps SS after the tree | `runs/top_route.rst` | figure only |
+| Top setup / hold | no violation | -55.9 ps SS (327 endpoints) / -55.6 ps SS, -39.1 ps FF | `signoff` slack, top | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 66.5 ps SS (562 of 658 over) / 85.2 ps TT (4 pins) | `signoff` clocks, top | open |
 | Lane clock insertion | planned 200 ps | 431.7 ps SS | `signoff` clocks, lane | plan exceeded |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.372%; top not measured | `signoff` ir | lane met, top open |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.817% lane (final database); top 5.371% in the previous pass | `make ir-share` | open |
-| DRC | clean | lane: no marker in the 72 of 360 windows that the deck ran; top: not run in this pass (the previous pass's 16,990 M4.W.3 markers came from the lane's macro vias, now plain V4 arrays) | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top not run in this pass | `signoff` lvs | lane met, top open |
-| Flat timing across both levels | no violation | not run: the top has no extracted wires | `make flat-timing` | open |
+| Power at TT on the workload | figure | lane 36.80 mW, top 234.94 mW (lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.372%; top 2.446% VDD, 2.226% VSS (at the FIFO column) | `signoff` ir | lane met, top open |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.817% lane, 5.396% top (final databases) | `flow/ir_share.py` | open |
+| DRC | clean | lane: no marker in the 72 of 360 windows that the deck ran; top: 10,659 markers in 418 of 2,088 windows, 9,382 of them M4.W.3 at the lane's V4 arrays over its parity macros (the grid change of this pass did not cure them), 1,265 at the FIFO column | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean; top 320 shorts of the unfinished route, no open net | `signoff` lvs | lane met, top open |
+| Flat timing across both levels | no violation | 4 of 6 sessions fail: func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps (SS/TT/FF), shift hold -0.9 ps FF | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
