@@ -1,9 +1,14 @@
 name,figure,value
 sgw,bench_user_bytes_per_cycle,45.88
-sgw,cell_area_um2,10351.9
+sgw,cell_area_um2,10793.3
 sgw,core_area_um2,204351
 sgw,die_area_um2,206411
-sgw,synth_cells,43224
+sgw,excepted_endpoints,96
+sgw,exceptions,9
+sgw,max_delays_ns,1
+sgw,power_mw,234.936
+sgw,synth_cells,44493
+sgw,timed_endpoints,69641
 sgw,wire_length_um,0
 sgw_lane,bench_user_bytes_per_cycle,45.88
 sgw_lane,cell_area_um2,5544.34
