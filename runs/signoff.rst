@@ -385,7 +385,9 @@ the failures were pending rows under which nothing failed any more, since
 the layout now has wires; those rows were removed. Record failed on the
 previous top's figures (cell area 10,793 against 10,352 um2, 44,493 cells
 against 43,224, and the first wire length), and the checks it names were
-run again with ``--record``.
+run again with ``--record``, with the six removed rows' checks: that run
+ended ``SIGNOFF PARTIAL sgw (not signed off): 9 passed`` and wrote 10
+figures to ``runs/signoff.csv``.
 
 ============  ==============================================================
 Check         Top (detailed route stopped with 9,417 markers), fourth pass
