@@ -100,25 +100,30 @@ module sgw_header_bank
   // --------------------------------------------------------------------------
   // Macro access, writes first
   // --------------------------------------------------------------------------
-  logic [7:0]   tail [2];
-  logic [7:0]   head [2];
-  logic         write_turn;
-  logic         write_lane;
-  logic         do_write;
-  logic         read_issue;
-  logic         active;
-  logic         active_lane;
-  logic [7:0]   headers_left;
-  logic [1:0]   read_slot_index;
-  logic         beat_busy;
-  logic         closing;
-  logic         entries_filed;
+  // Packed, so that no front end takes the pointers for a memory
+  logic [1:0][7:0] tail;
+  logic [1:0][7:0] head;
+  logic            write_turn;
+  logic            write_lane;
+  logic            do_write;
+  logic            read_issue;
+  logic            active;
+  logic            active_lane;
+  logic [7:0]      headers_left;
+  logic [1:0]      read_slot_index;
+  logic            beat_busy;
+  logic            closing;
+  logic            entries_filed;
+  logic [7:0]      write_tail;
+  logic [7:0]      read_head;
 
   assign do_write   = |queue_busy;
   assign write_lane = (queue_busy == 2'b11) ? write_turn : queue_busy[1];
   assign queue_pop  = do_write ? (write_lane ? 2'b10 : 2'b01) : 2'b00;
 
-  assign entries_filed = tail[active_lane] != head[active_lane];
+  assign write_tail    = tail[write_lane];
+  assign read_head     = head[active_lane];
+  assign entries_filed = tail[active_lane] != read_head;
   assign read_issue    = active & (headers_left != 8'd0) & !beat_busy & entries_filed & !do_write;
   assign closing       = (read_slot_index == 2'(BEAT_SLOTS - 1)) | (headers_left == 8'd1);
 
@@ -126,8 +131,8 @@ module sgw_header_bank
     .clk         (clk),
     .enable      (do_write | read_issue),
     .write_enable(do_write),
-    .address     (do_write ? {write_lane, tail[write_lane][6:0]}
-                           : {active_lane, head[active_lane][6:0]}),
+    .address     (do_write ? {write_lane, write_tail[6:0]}
+                           : {active_lane, read_head[6:0]}),
     .write_data  (queue_header[write_lane][queue_read_slot[write_lane]]),
     .read_data   (header_data)
   );
