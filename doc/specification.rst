@@ -757,4 +757,8 @@ fourth, for a top setup path after global routing, opens the ingress skid
 register's clock gate on the held pin register and lets the pop select at
 the registers' inputs (``fb934ef``), since the pop comes from the lanes'
 ready late in the cycle and a clock gate takes its enable a tree's depth
-before the registers' edge; the registers change on the same cycles.
+before the registers' edge; the registers change on the same cycles. A
+fifth, for the top's sign-off rtl check, which could not match the header
+banks' queue registers and macro address to the RTL, declares the banks'
+head and tail pointers as packed arrays and forms the macro address from
+whole pointer words (``d651e1b``); the function is unchanged.

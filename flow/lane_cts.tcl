@@ -89,13 +89,46 @@ proc buffered_nets {root} {
   return $nets
 }
 
-# Register tree nets, down to the clock gates
-set tree_nets [buffered_nets $clock_net]
-
 # Names for the timer, which takes brackets without the database's escapes
 proc sta_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Long tree wires
+# ----------------------------------------------------------------------------
+# A tree buffer more than 60 um from the driver of its net gets a repeater
+# halfway along. In the fourth pass one leaf sat 125 um from its driver and
+# took 53 ps of wire at FF with a 161 ps edge on the routed wires. A wire's
+# delay does not scale with the corner as the cells' does, so that leaf,
+# balanced at SS, clocked 43 ps late at FF and its input registers missed
+# hold.
+set repeat_distance 60.0
+set repeaters {}
+foreach entry [buffered_nets $clock_net] {
+  lassign $entry net driver
+  lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $repeat_distance} {
+      lappend repeaters [list [sta_name [$iterm getInst]]/A [expr {($x0 + $x1) / 2.0 / $dbu}] \
+        [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    }
+  }
+}
+foreach repeater $repeaters {
+  lassign $repeater pin x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name clkbuf_repeat -net_name clknet_repeat
+}
+estimate_parasitics -placement
+utl::report "long tree wires: [llength $repeaters] repeaters"
+
+# Register tree nets, down to the clock gates
+set tree_nets [buffered_nets $clock_net]
 
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]

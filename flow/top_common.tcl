@@ -120,3 +120,147 @@ proc slack_line {label} {
     [expr {[sta::worst_slack_scene FF min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd FF min] * 1e12}]]
 }
 set test_ports [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Clock corrections on routed wires
+# ----------------------------------------------------------------------------
+# The tree stage balances the strips and leads the lanes on placement
+# estimates. The routing stages measure both again on their own parasitics
+# and correct them with delay stages of about 17 ps each (a BUFx12f into the
+# next at SS). Stages are made in the
+# database beside the pin that they feed, since insert_buffer stops with a
+# floating point exception in the legalizer in these sessions, and
+# legalization and the incremental route follow the repair.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set stage_delay  17.0
+
+proc clock_arrival_at {name corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk_core $corner]]
+}
+
+proc clock_driver {load_pin} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]]] {
+    if {[get_property $pin direction] eq "output"} {
+      return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+  }
+  error "top_common: no driver ahead of $load_pin"
+}
+
+# Stages ahead of a clock pin, made in the database
+proc add_stages {load_pin stages prefix} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set inst   [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load_pin]]]
+  set load   [$inst findITerm [get_property [get_pins $load_pin] lib_pin_name]]
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $stages} {incr k} {
+    set stage [odb::dbInst_create $block $master ${prefix}_$k]
+    $stage setLocation [expr {$x - ($k + 1) * [$master getWidth]}] $y
+    $stage setPlacementStatus PLACED
+    set feed [$load getNet]
+    set net [odb::dbNet_create $block clknet_${prefix}_$k]
+    $net setSigType CLOCK
+    $load disconnect
+    $load connect $net
+    [$stage findITerm Y] connect $net
+    [$stage findITerm A] connect $feed
+    set load [$stage findITerm A]
+  }
+}
+
+# Stages of a delay chain whose names match pattern, up from a clock pin,
+# taken out by the resizer so that the incremental route follows
+proc remove_stages {load_pin stages pattern} {
+  set names {}
+  set head $load_pin
+  while {[llength $names] < $stages} {
+    set stage [clock_driver $head]
+    set stage_name [string map {\\ {}} [$stage getName]]
+    if {![regexp $pattern $stage_name]} break
+    lappend names $stage_name
+    set head $stage_name/A
+  }
+  # One stage a call: given a list of several, remove_buffers found none of
+  # them and took out every buffer of the design
+  set block [ord::get_db_block]
+  foreach name $names {
+    set count [llength [$block getInsts]]
+    remove_buffers [get_cells $name]
+    if {[llength [$block getInsts]] != $count - 1} {
+      error "top_common: removing $name changed the cell count by [expr {[llength [$block getInsts]] - $count}]"
+    }
+  }
+  return [llength $names]
+}
+
+# Mean register arrival of clk_core at SS in each strip, by the side of the
+# die's middle on which the register stands
+proc strip_means {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set mid   [expr {([$die xMin] + [$die xMax]) / 2}]
+  set sums  [dict create west 0.0 east 0.0]
+  set counts [dict create west 0 east 0]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set side [expr {[lindex [$inst getLocation] 0] < $mid ? "west" : "east"}]
+    dict set sums $side [expr {[dict get $sums $side] + [sta::time_sta_ui [dict get $corners SS]]}]
+    dict incr counts $side
+  }
+  return [list [expr {[dict get $sums west] / [dict get $counts west]}] \
+               [expr {[dict get $sums east] / [dict get $counts east]}]]
+}
+
+# The strip roots of clk_core carry the tree stage's names with a number
+proc strip_root {side} {
+  foreach cell [get_cells strip_clk_core_${side}*] {
+    if {[regexp "^strip_clk_core_${side}\[0-9\]+\$" [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+  }
+  error "top_common: no strip root for clk_core $side"
+}
+
+# The earlier strip gains stages ahead of its root. Taking them from the
+# later strip's chain instead would move the mean register arrival, which
+# the lanes lead by their insertion, and lanes 2 and 3 have a stage or two
+# left to take out.
+proc balance_strips {label} {
+  lassign [strip_means] west east
+  set gap [expr {$west - $east}]
+  set stages [expr {int(round(abs($gap) / $::stage_delay))}]
+  set action "-"
+  if {abs($gap) > 10.0 && $stages} {
+    set early [expr {$gap > 0 ? "east" : "west"}]
+    add_stages [strip_root $early]/A $stages clkbuf_${label}_${early}
+    set action "+$stages $early"
+  }
+  return [format "clk_core strips, %s: west %.1f ps, east %.1f ps at SS (west %+.1f), stages %s" \
+    $label $west $east $gap $action]
+}
+
+# A lane that leads by too much gets stages ahead of its pin buffer, one that
+# leads by too little loses stages of its delay chain
+proc correct_lane_leads {label} {
+  set report {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sgw_lane"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set lane [string index $name end]
+    set pin_buffer [string map {\\ {}} [[clock_driver $name/clk_core] getName]]
+    set error [expr {[mean_clock_arrival clk_core SS] - [clock_arrival_at $name/clk_core SS] \
+      - $::lane_insertion(SS)}]
+    set stages [expr {int(round(abs($error) / $::stage_delay))}]
+    set action "-"
+    if {$error > 10.0 && $stages} {
+      add_stages $pin_buffer/A $stages clkbuf_lane${lane}_${label}
+      set action "+$stages"
+    } elseif {$error < -10.0 && $stages} {
+      set action "-[remove_stages $pin_buffer/A $stages {^clkbuf_lane[0-9]+_(delay|lead|groute|eco)}]"
+    }
+    lappend report [format "%-8s lead error SS %+6.1f ps, %s, stages %s" $name $error $label $action]
+  }
+  return $report
+}

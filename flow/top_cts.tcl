@@ -770,6 +770,32 @@ proc group_arrival {clock_pins} {
   return $arrival
 }
 
+# A FIFO group's buffers stand on the top grid's VDD strap nearest east of
+# the column's keep-out, the second strap for the fabric clock. Put beside
+# the pins, at the start of a row whose rails reach the first strap 4 um
+# away, the pair of buffers of each group took the top's worst static drop
+# in the fourth pass (2.45% at u_fabric_fifo/clkbuf_macro_6).
+proc fifo_strap_x {x y rank} {
+  set block [ord::get_db_block]
+  set limit [expr {$x + round(2.0 * [$block getDbUnitsPerMicron])}]
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] > $y || [$box yMax] < $y} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre > $limit} {
+        lappend straps $centre
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  if {[llength $straps] <= $rank} {
+    error "top_cts: no M5 strap east of the FIFO column at y [expr {$y / double([$block getDbUnitsPerMicron])}]"
+  }
+  return [lindex $straps $rank]
+}
+
 # Header macros one a group, the context table's two clocks together, and
 # the FIFO column in threes per clock, south to north
 set groups {}
@@ -842,6 +868,10 @@ foreach group $groups {
     connect_pin [$tap getName] $pin
   }
   estimate_parasitics -placement
+  set first_inst [lindex $entries 0 0]
+  if {[[$first_inst getMaster] getName] eq "fakeregfile_64x64" && ![string match *steer* [$first_inst getName]]} {
+    set x [fifo_strap_x $x $y [expr {$clock eq "clk_core" ? 0 : 1}]]
+  }
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $clock_pins] -location $location \
     -buffer_name clkbuf_macro_$group_index -net_name clknet_macro_$group_index

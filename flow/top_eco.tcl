@@ -55,6 +55,17 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Strips and lane leads on the extracted wires. In the fourth pass the
+# detailed routes left the west strip's registers 95.7 ps later than the
+# east strip's at SS (738.4 against 642.7 ps), which gave the 327 setup
+# misses from west to east and the ingress hold misses.
+set clock_report [list [balance_strips eco]]
+set clock_report [concat $clock_report [correct_lane_leads eco]]
+foreach line $clock_report {
+  utl::report $line
+}
+
 set_case_analysis 0 $test_ports
 set_false_path -to $lane_scan_outs
 repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
@@ -244,6 +255,9 @@ puts $report [format "nets routed again          %d (%d cells beside new or move
 puts $report [format "router retries             %d" $retries]
 puts $report [format "slew misses                %d before, %d after" $slew_before [sta::max_slew_violation_count]]
 puts $report $eco_before
+foreach line $clock_report {
+  puts $report "clock $line"
+}
 set_case_analysis 0 $test_ports
 puts $report [slack_line "after ECO, scan held at 0"]
 unset_case_analysis $test_ports

@@ -65,10 +65,11 @@ foreach inst [$block getInsts] {
 # buses have only M7 over the lanes (runs/top_route.rst). With 45 um in the
 # west and 60 um in the east, the overflow fell to 32,604 and moved to the
 # east strip, where the lanes' output buses meet the merge ahead of the
-# header macros. The strips now get at least 45 um in the west and 80 um in
-# the east, and the margins grow until the width holds them.
+# header macros. The strips now get at least 45 um in the west and 92 um in
+# the east (80 um until the FIFO column's band grew, see below), and the
+# margins grow until the width holds them.
 set west_min   [expr {round(45.0 * $dbu)}]
-set east_min   [expr {round(80.0 * $dbu)}]
+set east_min   [expr {round(92.0 * $dbu)}]
 set lanes_high [expr {4 * $lane_height + 3 * $channel}]
 set margin     [snap 5.0 0.192]
 if {abs($margin - 5 * $dbu) > abs($margin + $track_grid - 5 * $dbu)} {
@@ -169,10 +170,15 @@ $inst setLocation [snap 12.0 0.432] [snap [expr {($mid - [$master getHeight] / 2
 # the fabric side. The fab_ pins share the column's height. The column is
 # centred on the die, which keeps its end slices near bump rows of both
 # rails and leaves the north end of the edge to the sts_ pins.
+# All 205 signal pins of a slice sit on its east edge, and the band east of
+# the column also holds the fabric side and the write registers. With a
+# 12 um band, 9,253 of the 9,417 detailed-route markers of the fourth pass
+# lay on that pin edge, so the band is 24 um.
 set fifo_master [[$block findInst [lindex $fifo 0]] getMaster]
 set fifo_gap    [expr {round(2.112 * $dbu)}]
+set fifo_band   24.0
 set fifo_height [expr {[llength $fifo] * ([$fifo_master getHeight] + $fifo_gap) - $fifo_gap}]
-set fifo_x      [snap [expr {($die_width - [$fifo_master getWidth]) / double($dbu) - 12.0}] 0.432]
+set fifo_x      [snap [expr {($die_width - [$fifo_master getWidth]) / double($dbu) - $fifo_band}] 0.432]
 set fifo_bottom [snap [expr {($die_height - $fifo_height) / 2.0 / $dbu}] 0.192]
 set y $fifo_bottom
 foreach name $fifo {

@@ -75,80 +75,11 @@ if {$stage eq "groute"} {
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
 
-  # Lane leads on global routes. The tree step leads each lane's clock pin
-  # by the lane's insertion at SS on placement estimates; on global routes
-  # the trial of this pass found the leads 7 to 72 ps off. A lane that leads
-  # by too much gets delay stages ahead of its pin buffer, one that leads by
-  # too little loses stages of its delay chain.
-  set lane_report {}
-  set clock_buffer BUFx12f_ASAP7_75t_L
-  proc gr_arrival {name corner} {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $times clk_core $corner]]
-  }
-  proc gr_driver {load_pin} {
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]]] {
-      if {[get_property $pin direction] eq "output"} {
-        return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      }
-    }
-    error "top_route: no driver ahead of $load_pin"
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sgw_lane"} continue
-    set name [string map {\\ {}} [$inst getName]]
-    set pin_buffer [gr_driver $name/clk_core]
-    set buffer_name [string map {\\ {}} [$pin_buffer getName]]
-    set error [expr {[mean_clock_arrival clk_core SS] - [gr_arrival $name/clk_core SS] - $lane_insertion(SS)}]
-    set action "-"
-    if {$error > 10.0} {
-      # Stages of about 17 ps each (a BUFx12f into the next at SS), made in
-      # the database beside the pin buffer: insert_buffer stops with a
-      # floating point exception in the legalizer here. Legalization and
-      # the incremental route follow the repair below.
-      set stages [expr {int(round($error / 17.0))}]
-      set master [[ord::get_db] findMaster $clock_buffer]
-      lassign [$pin_buffer getLocation] x y
-      set load [$pin_buffer findITerm A]
-      for {set k 0} {$k < $stages} {incr k} {
-        set stage_name clkbuf_lane[string index $name end]_lead_$k
-        set stage [odb::dbInst_create $block $master $stage_name]
-        $stage setLocation [expr {$x - ($k + 1) * [$master getWidth]}] $y
-        $stage setPlacementStatus PLACED
-        set feed [$load getNet]
-        set net [odb::dbNet_create $block clknet_lane[string index $name end]_lead_$k]
-        $net setSigType CLOCK
-        $load disconnect
-        $load connect $net
-        [$stage findITerm Y] connect $net
-        [$stage findITerm A] connect $feed
-        set load [$stage findITerm A]
-      }
-      set action "+$stages"
-    } elseif {$error < -10.0} {
-      # Stages of the lane's delay chain next to its pin buffer, taken out
-      # by the resizer so that the incremental route follows
-      set names {}
-      set head $buffer_name/A
-      while {$error + 17.0 * [llength $names] < -10.0} {
-        set stage [gr_driver $head]
-        set stage_name [string map {\\ {}} [$stage getName]]
-        if {![string match "clkbuf_lane*_delay*" $stage_name]} break
-        lappend names $stage_name
-        set head $stage_name/A
-      }
-      if {[llength $names]} {
-        set cells [get_cells $names]
-        if {[llength $cells] != [llength $names]} {
-          error "top_route: [llength $cells] of the delay stages [join $names] found"
-        }
-        remove_buffers $cells
-      }
-      set action "-[llength $names]"
-    }
-    lappend lane_report [format "%-8s lead error SS %+6.1f ps on global routes, stages %s" $name $error $action]
-  }
-  foreach line $lane_report {
+  # Strips and lane leads on global routes. The tree stage's leads, set on
+  # placement estimates, came out 7 to 72 ps off here in the fourth pass.
+  set clock_report [list [balance_strips groute]]
+  set clock_report [concat $clock_report [correct_lane_leads groute]]
+  foreach line $clock_report {
     utl::report $line
   }
 
@@ -223,8 +154,8 @@ if {$stage eq "groute"} {
     $derated $original $reduction]
   puts $report [format "reserved M7 tracks         %d blocked, no wire on them, %d M7 guides" $blocked $m7_guides]
   puts $report $repair_before
-  foreach line $lane_report {
-    puts $report "lane $line"
+  foreach line $clock_report {
+    puts $report "clock $line"
   }
   puts $report [format "repair                     %d cells added, %d nets across the lanes moved out" \
     $repair_cells $crossing_repair]
