@@ -505,24 +505,29 @@ With margins of 5 um, the outline ratio and the lane stack fixed the die at
 Global routing then overflowed by 98,819 there, because the strip's vertical
 buses have only M7 over the lanes. The outline therefore keeps 1.6 to 1 and
 grows its north and south margins, in steps of 0.192 um, until the strips get
-at least 45 um in the west and 60 um in the east.
+at least 45 um in the west and 92 um in the east. The east strip ends in a
+band of 24 um east of the FIFO column, which holds the fabric side and the
+write registers in front of the column's pins. All 205 signal pins of each
+register file sit on that edge, and with a 12 um band the detailed route
+left 9,253 markers on it.
 
 =================================  ===================================  ==============  ==============
 Quantity                           Derivation                           Plan            Floorplan
 =================================  ===================================  ==============  ==============
 Lane height                        270 rows of 0.27 um, inset           72.9 um         73.284 um
-Lane width                         area at 53% utilization              about 418 um    445.824 um
+Lane width                         area at 53% utilization              about 418 um    447.552 um
 Channel between lanes              on the 0.192 um grid                 9.852 um        9.852 um
 Lane pitch                         lane height + channel                82.752 um       83.136 um
 Lane stack                         4 lanes + 3 channels                 321.156 um      322.692 um
-Margins, north and south           strips of at least 45 and 60 um      about 5 um      11.328 um
-Die height                         stack + margins                      331.156 um      345.350 um
-Die width                          1.6 x die height                     529.850 um      552.560 um
+Margins, north and south           strips of at least 45 and 92 um      about 5 um      21.888 um
+Die height                         stack + margins                      331.156 um      366.470 um
+Die width                          1.6 x die height                     529.850 um      586.352 um
 West strip                         ingress, steering, context           about 45 um     46.656 um
-East strip                         merge, header store, FIFO column     about 67 um     60.080 um
+East strip                         merge, header store, FIFO column     about 67 um     92.144 um
+Band east of the FIFO column       fabric side, FIFO write registers    not planned     24 um
 =================================  ===================================  ==============  ==============
 
-The die is 552.560 um by 345.350 um, 190,827 um2.
+The die is 586.352 um by 366.470 um, 214,880 um2.
 
 The grid of 0.192 um is the common multiple of the M4 (0.048 um) and M6
 (0.064 um) track pitches. With a lane pitch of 431 grid steps, every lane's

@@ -511,6 +511,55 @@ set balance_report {}
 foreach clock {clk_core clk_fabric} {
   set balance_root $port_net($clock)
   set latencies [register_latencies $clock]
+
+  # Sinks far from their leaf buffer. As in the lane, a sink more than 40 um
+  # from its buffer was put in a far cluster, and it moves to the nearest
+  # leaf net of its own gate or of its strip's register tree. In the fourth
+  # pass four header store registers hung 80 um from their leaf buffer and
+  # read a clock slew of 85 ps at TT against 60.
+  set roots {}
+  foreach side {west east} {
+    if {[info exists group_root($clock,$side,regs)]} {
+      lappend roots [[[sta::sta_to_db_inst [get_cells $group_root($clock,$side,regs)]] findITerm Y] getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend roots [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set moved_sinks 0
+  foreach root $roots {
+    set sinks {}
+    set leaves {}
+    foreach iterm [clock_loads $root] {
+      if {[dict exists $latencies [iterm_name $iterm]]} {
+        lappend sinks $iterm
+        dict set leaves [$iterm getNet] 1
+      }
+    }
+    foreach iterm $sinks {
+      set net [$iterm getNet]
+      if {[$net getFirstOutput] eq "NULL" || [distance $iterm [$net getFirstOutput]] <= 40.0} continue
+      set best $net
+      set best_distance [distance $iterm [$net getFirstOutput]]
+      foreach leaf [dict keys $leaves] {
+        set leaf_distance [distance $iterm [$leaf getFirstOutput]]
+        if {$leaf_distance < $best_distance} {
+          set best $leaf
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_sinks
+      }
+    }
+  }
+  lappend balance_report [format "%-10s %d sinks moved to a nearer leaf" $clock $moved_sinks]
+  estimate_parasitics -placement
+  set latencies [register_latencies $clock]
   set mean_before [mean_of $latencies [dict keys $latencies]]
   set spread_before [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
 
