@@ -125,7 +125,7 @@ $(LANE)/7_route.stamp: $(LANE)/6_groute.odb flow/lane_droute.tcl flow/setup.tcl 
 # Slew, setup and hold repaired on the routed lane, with its extracted
 # parasitics, and the touched nets routed again
 .PHONY: lane-eco
-lane-eco: $(LANE)/7_eco.odb
+lane-eco: $(LANE)/7_hold.odb
 
 $(LANE)/7_eco.odb: $(LANE)/7_eco.stamp $(KIT)/kit.tcl
 	$(call run,$(LANE)/logs/7_eco.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_eco.tcl)
@@ -133,6 +133,16 @@ $(LANE)/7_eco.odb: $(LANE)/7_eco.stamp $(KIT)/kit.tcl
 
 $(LANE)/7_eco.stamp: $(LANE)/7_route.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                      constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# A second round for hold alone, on the first round's layout and extraction
+$(LANE)/7_hold.odb: $(LANE)/7_hold.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/7_hold.log,env OUT_DIR=$(LANE) CORNERS="SS FF" ECO_INPUT=7_eco ECO_OUTPUT=7_hold \
+	  $(OPENROAD) flow/lane_eco.tcl)
+	@head -n 10 $(LANE)/7_hold_timing.txt
+
+$(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                      constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # ----------------------------------------------------------------------------

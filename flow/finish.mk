@@ -19,11 +19,11 @@ VIEW_CORNERS := SS TT FF
 lane-final: $(LANE)/sgw_lane.gds
 
 $(LANE)/8_final.odb $(LANE)/8_final.def $(LANE)/8_final.v $(LANE)/8_final.lef &: $(LANE)/8_final.stamp $(KIT)/kit.tcl
-	$(call run,$(LANE)/logs/8_final.log,env LEVEL=sgw_lane OUT_DIR=$(LANE) IN_DB=$(LANE)/7_eco.odb \
+	$(call run,$(LANE)/logs/8_final.log,env LEVEL=sgw_lane OUT_DIR=$(LANE) IN_DB=$(LANE)/7_hold.odb \
 	  OUT_DB=$(LANE)/8_final.odb $(OPENROAD) flow/finish.tcl)
 	@cat $(LANE)/reports/8_final.txt
 
-$(LANE)/8_final.stamp: $(LANE)/7_eco.odb flow/finish.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
+$(LANE)/8_final.stamp: $(LANE)/7_hold.odb flow/finish.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE)/sgw_lane.gds: $(LANE)/8_stream.stamp

@@ -18,7 +18,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/7_route.odb
+# The first round starts from the detailed route. A second round, for hold
+# alone, starts from the first one's layout and extraction: in the fifth
+# pass the first round's hold repair stopped at -10.2 ps at FF on two input
+# registers, and the same command on its result took both to positive slack.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+set first_round [expr {$eco_input eq "7_route"}]
+
+read_db $out_dir/$eco_input.odb
 set_dont_use $kit_dont_use
 source $kit_rc_tcl
 set ::clock_tree_built 1
@@ -36,9 +44,9 @@ proc slack_figures {} {
     [expr {[sta::worst_slack_scene FF min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd FF min] * 1e12}]]
 }
 
-# The extraction of the detailed route stage
+# The extraction of the stage before
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/7_route.spef
+  read_spef -corner $corner $out_dir/$eco_input.spef
 }
 set before [slack_figures]
 set slew_before [sta::max_slew_violation_count]
@@ -76,8 +84,10 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap
+if {$first_round} {
+  repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -97,7 +107,10 @@ set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_
                   BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
                   BUFx24_ASAP7_75t}
 set resized [dict create]
-tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+set slew_text ""
+if {$first_round} {
+  tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+}
 foreach line [split $slew_text "\n"] {
   if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
   set net [get_nets -of_objects [get_pins $pin]]
@@ -235,13 +248,15 @@ foreach net [$block getNets] {
 }
 utl::report "eco: $swapped threshold-voltage swaps, $new_cells new cells, $changed_cells moved, $near cells beside them, $rerouted nets to route again"
 
-global_route -end_incremental -verbose
-set drc_report $out_dir/7_eco_drc.rpt
+# A little overflow is left to the detailed router (one track in the fifth
+# pass, which stopped the stage)
+global_route -end_incremental -allow_congestion -verbose
+set drc_report $out_dir/${eco_output}_drc.rpt
 
 # A pin that still has no access point (DRT-1231) gets its cell's nets
 # routed again, and the router another try
 set retries 0
-set route_log $out_dir/7_eco_route.log
+set route_log $out_dir/${eco_output}_route.log
 file delete -force $drc_report
 while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
   set handle [open $route_log]
@@ -265,7 +280,7 @@ while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report
 }
 # New buffers get their supplies
 global_connect
-write_db $out_dir/7_eco.odb
+write_db $out_dir/$eco_output.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -280,15 +295,15 @@ close $handle
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/7_eco.spef
+write_spef $out_dir/$eco_output.spef
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/7_eco.spef
+  read_spef -corner $corner $out_dir/$eco_output.spef
 }
 set after [slack_figures]
 
-set timing_report $out_dir/7_eco_timing.txt
+set timing_report $out_dir/${eco_output}_timing.txt
 set report [open $timing_report w]
-puts $report [format "%-22s %10s %10s" "" "routed" "after ECO"]
+puts $report [format "%-22s %10s %10s" "" {*}[expr {$first_round ? {routed "after ECO"} : {"first ECO" "hold round"}}]]
 foreach label {"setup WNS SS (ps)" "setup TNS SS (ps)" "hold WNS FF (ps)" "hold TNS FF (ps)"} \
         old $before new $after {
   puts $report [format "%-22s %10.1f %10.1f" $label $old $new]

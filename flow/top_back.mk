@@ -10,8 +10,10 @@ LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }'
   $(if $(INSERTION_FILES),$(INSERTION_FILES),$(LANE)/5_cts_timing.txt))
 
 # The fourth pass's detailed route fell by 2 to 3% an iteration from its
-# fifth on (9,417, 9,194, 8,951), and was run again to stop after four
-DROUTE_END_ITER ?= 4
+# fifth on (9,417, 9,194, 8,951), and was run again to stop after four. With
+# the FIFO column's pins freed the router gets eight; it stops by itself at
+# no violation.
+DROUTE_END_ITER ?= 8
 
 .PHONY: top-cts top-groute top-route
 

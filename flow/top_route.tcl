@@ -75,6 +75,11 @@ if {$stage eq "groute"} {
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
 
+  # Slew and capacitance first: the resizer's first command after the clock
+  # stages below are made in the database stops with EST-0104 (inconsistent
+  # parasitics state), and after it they are taken up
+  repair_design -slew_margin 20 -cap_margin 20
+
   # Strips and lane leads on global routes. The tree stage's leads, set on
   # placement estimates, came out 7 to 72 ps off here in the fourth pass.
   set clock_report [list [balance_strips groute]]
@@ -83,7 +88,6 @@ if {$stage eq "groute"} {
     utl::report $line
   }
 
-  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_ports
   set_false_path -to $lane_scan_outs
   repair_timing -setup -setup_margin 20
