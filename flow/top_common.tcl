@@ -196,7 +196,7 @@ proc remove_stages {load_pin stages pattern} {
 }
 
 # Mean register arrival of clk_core at SS in each strip, by the side of the
-# die's middle on which the register stands
+# die's middle on which the register stands, and the number of registers
 proc strip_means {} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
@@ -210,7 +210,8 @@ proc strip_means {} {
     dict incr counts $side
   }
   return [list [expr {[dict get $sums west] / [dict get $counts west]}] \
-               [expr {[dict get $sums east] / [dict get $counts east]}]]
+               [expr {[dict get $sums east] / [dict get $counts east]}] \
+               [dict get $counts west] [dict get $counts east]]
 }
 
 # The strip roots of clk_core carry the tree stage's names with a number
@@ -223,44 +224,56 @@ proc strip_root {side} {
   error "top_common: no strip root for clk_core $side"
 }
 
-# The earlier strip gains stages ahead of its root. Taking them from the
-# later strip's chain instead would move the mean register arrival, which
-# the lanes lead by their insertion, and lanes 2 and 3 have a stage or two
-# left to take out.
-proc balance_strips {label} {
-  lassign [strip_means] west east
+# The corrections are all measured first, on parasitics that no edit has
+# touched, and made afterwards. The earlier strip gains stages ahead of its
+# root, which moves the mean register arrival that the lanes lead by their
+# insertion, so the lanes' errors count that move. A lane that leads by too
+# much gets stages ahead of its pin buffer, one that leads by too little
+# loses stages of its delay chain. In a trial of the fifth pass, measured
+# after the resizer's repair_design, one lane read 231.7 ps of lead error,
+# since nets that the resizer had touched read no wire, and got 14 stages.
+proc clock_plan {label} {
+  lassign [strip_means] west east west_count east_count
   set gap [expr {$west - $east}]
-  set stages [expr {int(round(abs($gap) / $::stage_delay))}]
-  set action "-"
-  if {abs($gap) > 10.0 && $stages} {
-    set early [expr {$gap > 0 ? "east" : "west"}]
-    add_stages [strip_root $early]/A $stages clkbuf_${label}_${early}
-    set action "+$stages $early"
+  set strip_stages [expr {abs($gap) > 10.0 ? int(round(abs($gap) / $::stage_delay)) : 0}]
+  set early [expr {$gap > 0 ? "east" : "west"}]
+  set early_count [expr {$early eq "east" ? $east_count : $west_count}]
+  set shift [expr {$strip_stages * $::stage_delay * $early_count / double($west_count + $east_count)}]
+  set mean [expr {[mean_clock_arrival clk_core SS] + $shift}]
+  set plan {}
+  set report [list [format "clk_core strips, %s: west %.1f ps, east %.1f ps at SS (west %+.1f), stages %s" \
+    $label $west $east $gap [expr {$strip_stages ? "+$strip_stages $early" : "-"}]]]
+  if {$strip_stages} {
+    lappend plan [list add [strip_root $early]/A $strip_stages clkbuf_${label}_${early}]
   }
-  return [format "clk_core strips, %s: west %.1f ps, east %.1f ps at SS (west %+.1f), stages %s" \
-    $label $west $east $gap $action]
-}
-
-# A lane that leads by too much gets stages ahead of its pin buffer, one that
-# leads by too little loses stages of its delay chain
-proc correct_lane_leads {label} {
-  set report {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sgw_lane"} continue
     set name [string map {\\ {}} [$inst getName]]
     set lane [string index $name end]
     set pin_buffer [string map {\\ {}} [[clock_driver $name/clk_core] getName]]
-    set error [expr {[mean_clock_arrival clk_core SS] - [clock_arrival_at $name/clk_core SS] \
-      - $::lane_insertion(SS)}]
+    set error [expr {$mean - [clock_arrival_at $name/clk_core SS] - $::lane_insertion(SS)}]
     set stages [expr {int(round(abs($error) / $::stage_delay))}]
     set action "-"
     if {$error > 10.0 && $stages} {
-      add_stages $pin_buffer/A $stages clkbuf_lane${lane}_${label}
+      lappend plan [list add $pin_buffer/A $stages clkbuf_lane${lane}_${label}]
       set action "+$stages"
     } elseif {$error < -10.0 && $stages} {
-      set action "-[remove_stages $pin_buffer/A $stages {^clkbuf_lane[0-9]+_(delay|lead|groute|eco)}]"
+      lappend plan [list remove $pin_buffer/A $stages {^clkbuf_lane[0-9]+_(delay|lead|groute|eco)}]
+      set action "-$stages at most"
     }
     lappend report [format "%-8s lead error SS %+6.1f ps, %s, stages %s" $name $error $label $action]
   }
-  return $report
+  return [list $plan $report]
+}
+
+proc apply_clock_plan {plan} {
+  foreach step $plan {
+    lassign $step kind pin stages name
+    if {$kind eq "add"} {
+      add_stages $pin $stages $name
+    } else {
+      set removed [remove_stages $pin $stages $name]
+      utl::report "$removed of $stages stages taken out ahead of $pin"
+    }
+  }
 }

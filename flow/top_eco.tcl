@@ -54,17 +54,16 @@ foreach net [$block getNets] {
   dict set net_before [$net getName] [net_key $net]
 }
 
-global_route -start_incremental
-
-# Strips and lane leads on the extracted wires. In the fourth pass the
-# detailed routes left the west strip's registers 95.7 ps later than the
-# east strip's at SS (738.4 against 642.7 ps), which gave the 327 setup
-# misses from west to east and the ingress hold misses.
-set clock_report [list [balance_strips eco]]
-set clock_report [concat $clock_report [correct_lane_leads eco]]
+# Strips and lane leads on the extracted wires, measured before any edit.
+# In the fourth pass the detailed routes left the west strip's registers
+# 95.7 ps later than the east strip's at SS (738.4 against 642.7 ps), which
+# gave the 327 setup misses from west to east and the ingress hold misses.
+lassign [clock_plan eco] clock_plan clock_report
 foreach line $clock_report {
   utl::report $line
 }
+global_route -start_incremental
+apply_clock_plan $clock_plan
 
 set_case_analysis 0 $test_ports
 set_false_path -to $lane_scan_outs

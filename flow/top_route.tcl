@@ -73,20 +73,21 @@ if {$stage eq "groute"} {
     lappend lane_scan_outs [get_ports "scan_out\[$k\]"]
   }
   set cells_before [llength [$block getInsts]]
-  global_route -start_incremental
 
-  # Slew and capacitance first: the resizer's first command after the clock
-  # stages below are made in the database stops with EST-0104 (inconsistent
-  # parasitics state), and after it they are taken up
-  repair_design -slew_margin 20 -cap_margin 20
-
-  # Strips and lane leads on global routes. The tree stage's leads, set on
-  # placement estimates, came out 7 to 72 ps off here in the fourth pass.
-  set clock_report [list [balance_strips groute]]
-  set clock_report [concat $clock_report [correct_lane_leads groute]]
+  # Strips and lane leads on global routes, measured before any edit. The
+  # tree stage's leads, set on placement estimates, came out 7 to 72 ps off
+  # here in the fourth pass.
+  lassign [clock_plan groute] clock_plan clock_report
   foreach line $clock_report {
     utl::report $line
   }
+  global_route -start_incremental
+
+  # Slew and capacitance come before the clock stages are made in the
+  # database: the resizer's first command after such edits stops with
+  # EST-0104 (inconsistent parasitics state), and after it they are taken up
+  repair_design -slew_margin 20 -cap_margin 20
+  apply_clock_plan $clock_plan
 
   set_case_analysis 0 $test_ports
   set_false_path -to $lane_scan_outs
