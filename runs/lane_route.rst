@@ -345,3 +345,63 @@ extraction was written as SPEF and read back. Every stage that times an
 extraction (the lane's and top's views, the top's routing, timing and ECO
 stages) now reads it back from SPEF; the lane's routing and ECO stages did
 so already.
+
+7. Fifth pass: via plates, tree repeaters, a hold round
+=======================================================
+
+The lane was built again from its power grid with three changes.
+
+- Every V4 array that pdngen puts on a parity macro's M4 bar gets a copy of
+  its via whose M4 plate is 0.120 um high (five minimum widths, and a width
+  of the layer's width table), from the bar's lower edge up, so that its
+  edges stay on the 24 nm grid (11,773 arrays, one via definition). The
+  0.096 um plates of the fourth pass gave 9,382 M4.W.3 markers at the top.
+- The tree step gives every tree buffer that stands more than 60 um from
+  its net's driver a repeater halfway along (42 repeaters). Section 6 put
+  the late input registers down to a retap; the tree stage's log shows that
+  ``clkbuf_branch9071`` was in fact a delay stage put in because the leaf
+  was 13.4 ps early at SS. What made it late at FF is the 125 um wire in
+  front of it, 53 ps at FF with a 161 ps edge on the routed wires, since a
+  wire's delay does not scale with the corner as the cells' does.
+- The ECO stage runs twice: the first round as before, and a second one on
+  its layout and extraction for hold alone. The first round's incremental
+  global route left one track of overflow, which stopped it (GRT-0116); it
+  now leaves that to the detailed router, as the global-route stage does.
+
+The trial of the second round was the first round's own hold command run
+again on its result: it put in two hold buffers and took
+``u_input/timeout_enabled`` from -10.2 to +10.4 ps at FF, where the first
+round had resized four cells and stopped (RSZ-0064). The first round's
+stamp was rewritten by hand after the script gained its second round,
+since with ``ECO_INPUT`` unset it runs the same commands on the same files
+and writes the same outputs.
+
+==========================================  ==================  ==================
+Figure (flow's own reports)                 Fourth pass         Fifth pass
+==========================================  ==================  ==================
+Insertion delay SS / FF                     428.1 / 264.2 ps    463.1 / 281.0 ps
+Register skew SS (placement estimate)       36.6 ps             39.6 ps
+Hold buffers at the tree stage              2,359               2,598
+Global route: overflow, setup SS, hold FF   0, -20.3, -19.5 ps  0, -29.2, -17.1 ps
+Detailed route: violations, setup, hold     0, -55.2, -14.0 ps  0, -89.2, -11.7 ps
+After the first ECO: setup SS, hold FF      -8.1, -12.2 ps      -0.3, -10.2 ps
+ECO: swaps, new cells                       26, 103             40, 92
+After the hold round: setup SS, hold FF     not run             -0.5, -0.9 ps
+Hold round: new cells, nets routed again    not run             16, 451
+Routed lane's insertion SS / TT / FF        408.6 / 314.4 /     446.7 / 341.2 /
+                                            262.7 ps            283.1 ps
+==========================================  ==================  ==================
+
+After the hold round the flow reads two setup endpoints at -0.5 and -0.4
+ps (``u_pack/held_release`` from ``u_input/read_pointer[0]``, and
+``u_input/slot[3].stored[163]``) and one hold endpoint at -0.9 ps
+(``u_input/idle_reached``). The repeaters did not cure the lateness of the
+west input registers at FF: ``u_input/timeout_enabled`` still clocks 63 ps
+after the reference register there, through ``clkbuf_2_1__f_clk_core_regs``
+and a balancing stage of 41 ps each, since the level-two net they share
+is long. Its inputs now carry the hold buffers instead.
+
+The lane views (``sgw_lane.lef`` and the Liberty of each corner) of record
+were written from the first ECO round's layout; the top of this pass was
+built on them. Those of the hold round differ in the arcs of the inputs
+that gained hold buffers.

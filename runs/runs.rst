@@ -72,4 +72,12 @@ sgw       old views, GR repair       global route    -71.6     -301.2     -79.2 
 sgw       strips, repair on routes   global route    -69.3     -1,068.9   -9.9 FF    0                n/r         top_route.rst
 sgw       detailed route, stopped    detailed route                                            8,951  n/r         top_route.rst
 sgw       detailed route, 5 iters    detailed route  -109.8    -10,130.8  -61.1 FF             9,417  10,793      signoff.rst
+sgw_lane  tree repeaters             clock tree      +6.5      0          -13.3 FF                    n/r         lane_route.rst
+sgw_lane  via plates, repeaters      global route    -29.2     -206.0     -17.1 FF   0                n/r         lane_route.rst
+sgw_lane  detailed route, d          detailed route  -89.2     -1,638.8   -11.7 FF             0      n/r         lane_route.rst
+sgw_lane  d, ECO                     detailed route  -0.3      -0.3       -10.2 FF             0      n/r         lane_route.rst
+sgw_lane  d, ECO and hold round      detailed route  -0.5      -0.8       -0.9 FF              0      5,570       signoff.rst
+sgw       wider FIFO band, tree      clock tree      -145.8    -5,890.9   -9.9 FF                     n/r         top_route.rst
+sgw       leads after repair_design  global route    -169.3    -119,718   -83.4 FF   0                n/r         top_route.rst
+sgw       leads measured first       global route    -145.5    -50,885.8  -2.5 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -452,3 +452,61 @@ boundary at FF, +3.9 ps inside the lanes), shift hold -0.9 ps at FF; shift
 setup passes. The own IR check reads the top at 5.396% (default activity,
 limit 1.5%), scan shift passes 36 of 36 chains (longest 1,534) and the SLVT
 share is 1.47%.
+
+8. Fifth pass
+=============
+
+The lane was built again from its power grid with the flow of commit
+``e56c436`` (``runs/lane_route.rst`` section 7) and run whole, in both
+modes at SS, TT and FF, on its layout after the two ECO rounds; then again,
+whole, with ``--record``.
+
+==================  ==============================================================  ===================
+Run                 Command                                                         Layout
+==================  ==============================================================  ===================
+Lane                ``signoff run signoff/sgw_lane.toml -j 4``                      detailed route, ECO
+                                                                                    and hold round
+Lane, record        ``signoff run signoff/sgw_lane.toml -j 4 --record``             the same
+                    (``--out build/signoff/sgw_lane_rec``)
+==================  ==============================================================  ===================
+
+The first run ended ``SIGNOFF OPEN sgw_lane (not signed off): 27 passed;
+open: slack``, the recording run ``SIGNOFF OPEN sgw_lane (not signed off):
+26 passed; open: slack``, with 13 figures written to ``runs/signoff.csv``.
+
+============  ===============================================================
+Check         Lane (routed, ECO and hold round), fifth pass
+============  ===============================================================
+bench,        pass (45.88 bytes per cycle; 100% lines, 98.7% branches; 90% of
+coverage,     mutants, 100% of control mutants)
+mutants
+gatesim,      pass (rtl: 4,423 of 4,433 registers proved, the rest on random
+equiv, rtl    cycles; 2,120 of 2,120 macro inputs)
+routing       pass: 0 router violations, 0 opens, 575,049 um
+power         pass: 36.65 mW at TT on the workload (22.73 mW macros, 3.57 mW
+              clock)
+ir            pass: 0.313% VDD, 0.367% VSS (limit 0.5), worst at
+              ``clkbuf_1_1_0_clk_core``
+drc           pass: 258 rules run, no marker outside the stock classes
+lvs           pass
+clocks        pass: port registers at most 44.3 ps from the mean (FF, limit
+              50), clock pin slew 40.1 ps (limit 60), insertion 471.0 ps SS
+electrical    pass: worst data slew 312.6 ps at SS (limit 320)
+slack         open: setup -10.7 ps at SS on 5 of 10,964 endpoints (worst
+              ``lin_data[150]`` to ``u_input/slot[3].stored[163]``); hold
+              passes at every corner (+7.1 ps at FF)
+============  ===============================================================
+
+Hold, which missed by 11.1 ps at FF in the fourth pass, now passes; setup
+misses by more (10.7 ps against 4.2). The worst endpoint's register clocks
+61 ps before the reference register of the port budgets at SS, while at FF
+the lane's west input registers clock late (``u_input/timeout_enabled`` 63
+ps after the reference, on the first ECO round's extraction). The hold
+buffers that FF needs on the ``lin_data`` inputs (``hold13703`` takes 195
+ps at SS) then cost setup at SS.
+
+The top was not run in this pass: its repair on global routes ended at
+-145.5 ps of setup at SS (``runs/top_route.rst`` section 9), and the flow
+stops before detailed routing. Its latest sign-off run is that of section
+7, on the fourth pass's layout, which the present RTL and flow no longer
+build.

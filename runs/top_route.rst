@@ -551,3 +551,71 @@ FIFO band. The layout that sign-off reads was filled and streamed from
 detailed route (``flow/gds_picture.py --layers 30/0,40/0``), with the four
 lanes merged in, the strips west and east of them, and the FIFO column at
 the east edge.
+
+9. Fifth pass: a wider FIFO band, clock corrections measured first
+==================================================================
+
+The top was built again from synthesis (RTL ``d651e1b``, 44,559 cells) on
+the lane of ``runs/lane_route.rst`` section 7, with these changes:
+
+- The east strip is at least 92 um (80 before) and the FIFO column stands
+  24 um from the east edge (12 before), which makes the die 586.352 x
+  366.470 um (574.680 x 359.175 before) with margins of 21.888 um.
+- The FIFO macros' clock buffers stand on the first VDD strap east of the
+  column's keep-out (the second for the fabric clock), away from the ends
+  of the rows where the fourth pass had its worst static drop.
+- A tree sink more than 40 um from its leaf buffer moves to the nearest leaf
+  of its own gate or strip (18 clk_core and one clk_fabric sink), for the
+  four header store registers that hung 80 um from their leaf.
+- The repair on global routes measures the strips and the lane leads on
+  the global routes and corrects both with delay stages; the ECO stage does
+  the same on the extracted routes (written, not yet run on a routed top).
+
+The clock tree gave an insertion of 765.8 ps at SS with registers from
+739.3 to 870.3 ps (131.0 ps; 88.9 ps in the fourth pass); the latest
+branch is the FIFO's write-data gate (``u_fabric_fifo/u_pending_gate``, 576
+registers, 45.7 ps after the mean), which the balancing does not pull in,
+since it only ever delays. The step put in 9,754 hold buffers.
+
+Two trials of the repair session went wrong before the one of record, and
+both are kept here. In the first, the clock stages were made in the
+database before the resizer's first command, and ``repair_design`` stopped
+with ``[ERROR EST-0104] inconsistent parasitics state``; a trial with the
+old views showed that the error is gone once a resizer command has run
+first. In the second, ``repair_design`` ran first and the strips and leads
+were measured after it: lane 3 read a lead error of +231.7 ps (against
+-9.2 ps at the tree stage) and got 14 stages, since the nets that the
+resizer had touched read no wire, and setup after repair came out at
+-169.3 ps with hold at -83.4 ps. All corrections are now measured before
+any edit, and the lanes' errors count the move of the mean that the strip
+stages make.
+
+===========================================  =================  =================
+Global route and repair (flow's reports)     Fourth pass        Fifth pass
+===========================================  =================  =================
+Overflow                                     0                  0
+Before repair: setup SS / hold FF            -234.2 / -137.3    -94.6 / -16.8 ps
+                                             ps
+Strips, west against east at SS              not measured       +20.0 ps, 1 stage
+Lane lead errors at SS                       -15.9, +73.1,      +48.1, +103.0,
+                                             +101.0, +93.9 ps   +50.9, +26.4 ps
+After repair: setup SS, scan held            -69.3 ps           -145.5 ps
+After repair: hold FF                        -9.9 ps            -2.5 ps
+Cells added by the repair                    3,395              4,387
+===========================================  =================  =================
+
+Setup got worse in the repair, where it had got better in the fourth pass.
+Its worst groups after repair, with scan held at SS on the global routes:
+580 endpoints from lane 2 into the ingress (worst -100.5 ps), 57 from the
+steering's error events into the status counters (-145.5 ps), 12 from
+``ext_bytes`` into the ingress pin registers (-108.9 ps), 7 from the header
+store into the steering (-51.8 ps) and 6 from lane 2 into the steering
+(-43.2 ps). The worst path crosses the die from ``u_steer/error_event[0]``
+to ``u_status/error_count[0][7]`` through repeaters whose nets run 100 to
+200 um on M2 and M3 only (``u_status/wire23741``: 180.6 ps), in a channel
+whose M4 and M6 tracks the lane buses take. The lane paths come from the
+lane's ready output (about 780 ps from its clock pin at SS) through the
+steering to the ingress skid registers, which the lead stages (three on lane
+2) make later. The setup gate (-30 ps, or -100 ps with a warning) stops the
+flow here, so detailed routing, the ECO stage, the final layout and the
+top's sign-off did not run in this pass.
