@@ -12,68 +12,59 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 ![Lane layout after routing](runs/pictures/sgw_lane_route.png)
 
-The picture shows one lane after detailed routing and its ECO stage (M3 and
-M4 from its GDS by `flow/gds_picture.py`): the eight parity macros along the
-south edge in four facing pairs, the word buses in the band north of them.
-The top after detailed routing, M3 and M4 of its GDS with the four lanes
-merged in, is in `runs/pictures/sgw_route.png`.
+The picture shows one lane after detailed routing and its two ECO rounds (M3
+and M4 from its GDS by `flow/gds_picture.py`): the eight parity macros along
+the south edge in four facing pairs, the word buses in the band north of
+them. The top of the fourth pass after detailed routing, M3 and M4 of its
+GDS with the four lanes merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels were built again in this pass
-(the lane from its power grid, the top from synthesis after the RTL change
-`fb934ef`), with the flow of commit `b1858c0`; the figures below come from
+The design is **not signed off**. In this pass the lane was built again
+from its power grid and the top from synthesis (after the RTL change
+`d651e1b`), with the flow of commit `296202d`; the figures below come from
 those builds and from the sign-off runs recorded in `runs/signoff.rst`,
-section 7. The lane is routed without a router violation and repaired by its
-ECO stage; its whole run ends SIGNOFF OPEN (26 checks passed, slack pending
-on two endpoints). The top is detail-routed for the first time, with its
-router stopped at 9,417 markers, and its ECO stage not run; its whole run
-ends SIGNOFF FAIL (13 checks passed; six more failed only on pending rows
-that the new wires made obsolete, and were run again; every other miss is
-pending). Every miss stands in `signoff/pending` with its figure.
+sections 7 and 8. The lane is routed without a router violation and
+repaired by two ECO rounds; its whole run ends SIGNOFF OPEN (27 checks
+passed, setup pending on five endpoints). The top of this pass stops after
+its repair on global routes, where setup misses the flow's gate, so it has
+no routed layout and no sign-off run of its own; the last routed top and
+its sign-off (SIGNOFF FAIL, 13 checks passed) are those of the fourth pass,
+which the present RTL and flow no longer build. Every miss stands in
+`signoff/pending` with its figure.
 
-The RTL is frozen at commit `f14a660`. Four later changes, each made for a
-reported path, are in these layouts: `1c70280` (the drain bus's select
-registers in 36 copies, and one word bus along the lane), `c3f2f28` (copies
-of the initialize gate's control beside each macro), `7e95b5d` (the packer
-forms its load enable from the stripe control's request and its own ready;
-same function) and `fb934ef` (the ingress skid register's clock gate opens
-on the held pin register and the pop selects at the registers' inputs,
-since the pop arrives late and a clock gate's clock a tree's depth early;
-same cycles of change).
+The RTL is frozen at commit `f14a660`. Five later changes, each made for a
+reported path or check, are in these layouts: `1c70280` (the drain bus's
+select registers in 36 copies, and one word bus along the lane), `c3f2f28`
+(copies of the initialize gate's control beside each macro), `7e95b5d` (the
+packer forms its load enable from the stripe control's request and its own
+ready; same function), `fb934ef` (the ingress skid register's clock gate
+opens on the held pin register and the pop selects at the registers'
+inputs, since the pop arrives late and a clock gate's clock a tree's depth
+early; same cycles of change) and `d651e1b` (the header banks' queue
+pointers are packed arrays and the macro address takes whole pointer words,
+for the top's rtl check, which could not match them; same function).
 
 The main open items:
 
-- The lane misses setup by 4.2 ps at SS on one endpoint
-  (`u_input/idle_count[12]`, from `lin_valid`) and hold by 11.1 ps at FF on
-  one endpoint (`u_input/idle_reached`, from `cfg_timeout_cycles`). Both
-  registers hang on a leaf that the tree step retapped through a buffer that
-  takes 73 ps at FF on the routed wires (`runs/lane_route.rst`, section 6).
-  Its port registers (30.7 ps from the mean, limit 50), clock slew, data
-  slew, IR (0.372%), DRC, LVS and routing now pass.
-- The top's detailed route stopped at 9,417 markers, 9,264 of them at the
-  FIFO column, whose nine register files face east (as the plan places
-  them) so that their write-side nets wrap round the column into a 12 um
-  band; the column or the side of its write pins has to change
-  (`runs/top_route.rst`, section 8). Sign-off's DRC finds 9,382 M4.W.3
-  markers over the lanes as well: the lane grid's V4 arrays on its parity
-  macros still have 0.216 x 0.096 um M4 rectangles, which this pass's grid
-  change meant to remove and did not (`runs/lane_route.rst`, section 6).
-- The top misses setup by 55.9 ps at SS on 327 endpoints (the worst from the
-  core reset synchronizer into the merge's slot registers; after global
-  routing the worst were nets between the strips), and hold by 55.6 ps at SS
-  and 39.1 ps at FF; its port registers lie up to 66.5 ps from the mean clock arrival,
-  four clock pins exceed the 60 ps slew limit, and the static drop is 2.45%
-  against 1.5%, at the FIFO column's clock buffers. The top's ECO stage
-  (`flow/top_eco.tcl`, `make top-eco`) is written but has not run: the
-  layout of record was filled and streamed from `build/sgw/7_route.odb` by
-  `flow/finish.tcl` and `flow/stream_gds.py`, and `make top-final`, which
-  reads `7_eco.odb`, has not been run on it.
-- The top's rtl check finds 236 of 16,007 registers whose next states
-  differ from the RTL, the first in the header banks' queue heads, and 16
-  header-macro inputs; equiv and gatesim pass.
-- The own IR check reads 0.817% on the lane and 5.396% on the top at default
-  activity (sign-off reads 0.372% and 2.45%).
+- The lane misses setup by 10.7 ps at SS on five endpoints (worst
+  `lin_data[150]` into `u_input/slot[3].stored[163]`); hold now passes at
+  every corner (+7.1 ps at FF). Its west input registers clock 61 ps before
+  the port reference register at SS and up to 63 ps after it at FF, behind
+  a long level-two tree net whose wire delay does not scale with the
+  corner, so the hold buffers that FF needs cost setup at SS
+  (`runs/lane_route.rst`, section 7). Every other lane check passes,
+  including DRC on all 258 rules and IR (0.367%).
+- The top's repair on global routes ends at -145.5 ps of setup at SS: nets
+  across the die in the channels run on M2 and M3 only (the steering's
+  error events into the status counters), and the lanes' ready outputs
+  reach the ingress skid registers late (`runs/top_route.rst`, section 9).
+  Hold there is -2.5 ps at FF. The FIFO column's band is now 24 um and the
+  lane's V4 plates over its parity macros are 0.120 um high, for the 9,264
+  router markers and the 9,382 M4.W.3 markers of the fourth pass; neither
+  has been through a routed top yet.
+- The top's clock corrections on routed wires (`flow/top_eco.tcl`) and the
+  top's ECO stage have not run on a routed top.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
 
@@ -84,35 +75,35 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items, top 18 of 18 items | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane and top proved | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top 236 of 16,007 registers and 16 macro inputs unmatched | `signoff` rtl | open at the top |
-| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `fb934ef`) | `signoff` mutants, top | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (this pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (this pass), top proved (fourth pass) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (fourth pass) 236 of 16,007 registers and 16 macro inputs unmatched, behind the header banks' pointers that `d651e1b` changes; not run on the present top | `signoff` rtl | open at the top |
+| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `d651e1b`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `fb934ef`) | `signoff` coverage | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `d651e1b`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,534) | `tests/scan_shift.py` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, this pass), top 36 of 36 (longest 1,534, fourth pass) | `tests/scan_shift.py` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,534 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.88%, top 1.47% | `flow/slvt_share.py` on the final databases | met |
+| SLVT share | at most 32% | lane 0.81% (this pass), top 1.47% (fourth pass) | `flow/slvt_share.py` on the final databases | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
-| Outline | 1.6:1 | 574.680 x 359.175 um (206,411 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | 0, reserved M7 tracks free | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 9,417 router markers after iterations 0 to 4, 9,264 of them at the FIFO column (a first run fell by only 2 to 3% an iteration from the fifth on and was stopped) | `runs/top_route.rst`, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (574,858 um) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | -4.2 ps SS (1 endpoint) / -11.1 ps FF (1 endpoint) | `signoff` slack, lane | open |
-| Lane port registers from the mean clock arrival | at most 50 ps | 30.7 ps (FF) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 41.9 ps | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 306.3 ps, no pin over | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | -55.9 ps SS (327 endpoints) / -55.6 ps SS, -39.1 ps FF | `signoff` slack, top | open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 66.5 ps SS (562 of 658 over) / 85.2 ps TT (4 pins) | `signoff` clocks, top | open |
-| Lane clock insertion | planned 200 ps | 431.7 ps SS | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.80 mW, top 234.94 mW (lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.372%; top 2.446% VDD, 2.226% VSS (at the FIFO column) | `signoff` ir | lane met, top open |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.817% lane, 5.396% top (final databases) | `flow/ir_share.py` | open |
-| DRC | clean | lane: no marker in the 72 of 360 windows that the deck ran; top: 10,659 markers in 418 of 2,088 windows, 9,382 of them M4.W.3 at the lane's V4 arrays over its parity macros (the grid change of this pass did not cure them), 1,265 at the FIFO column | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top 320 shorts of the unfinished route, no open net | `signoff` lvs | lane met, top open |
-| Flat timing across both levels | no violation | 4 of 6 sessions fail: func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps (SS/TT/FF), shift hold -0.9 ps FF | `make flat-timing` | open |
+| Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
+| Top global routing | no overflow | 0, reserved M7 tracks free (this pass) | `runs/top_route.rst` | met |
+| Top detailed routing | no violation | not run in this pass (setup gate); fourth pass 9,417 router markers, 9,264 of them at the FIFO column, whose band is now 24 um | `runs/top_route.rst`, `signoff` routing | open |
+| Lane detailed routing | no violation | 0 (575,049 um) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | -10.7 ps SS (5 endpoints) / +7.1 ps FF | `signoff` slack, lane | setup open, hold met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 44.3 ps (FF) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 40.1 ps | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 312.6 ps, no pin over | `signoff` electrical, lane | met |
+| Top setup / hold | no violation | this pass on global routes -145.5 ps SS / -2.5 ps FF (flow); fourth pass routed -55.9 ps SS / -55.6 ps SS, -39.1 ps FF (sign-off) | `runs/top_route.rst`, `signoff` slack, top | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | fourth pass: 66.5 ps SS (562 of 658 over) / 85.2 ps TT (4 pins) | `signoff` clocks, top | open |
+| Lane clock insertion | planned 200 ps | 471.0 ps SS | `signoff` clocks, lane | plan exceeded |
+| Power at TT on the workload | figure | lane 36.65 mW (this pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.313% VDD, 0.367% VSS; top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | lane met, top open |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.815% lane (this pass), 5.396% top (fourth pass) | `flow/ir_share.py` | open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run; top (fourth pass) 10,659 markers in 418 of 2,088 windows, 9,382 M4.W.3 at the lane's 0.096 um V4 plates (0.120 um in this pass's lane), 1,265 at the FIFO column | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean; top (fourth pass) 320 shorts of the unfinished route, no open net | `signoff` lvs | lane met, top open |
+| Flat timing across both levels | no violation | fourth pass: 4 of 6 sessions fail (func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps, shift hold -0.9 ps FF); not run on this pass, which has no routed top | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
@@ -135,7 +126,7 @@ run-time copies under `build/kit/`.
 |---|---|
 | `make ci` | The landing test: model tests, four-state reset runs, sign-off function checks with coverage and mutants at both levels, the lane through placement, early sign-off checks at both levels, the floorplan check |
 | `make lane-place` | Lane synthesis, floorplan, power grid and placement into `build/sgw_lane/` |
-| `make lane-cts lane-groute lane-route lane-eco` | Lane clock tree, global routing with repair, detailed routing, ECO on the routed layout |
+| `make lane-cts lane-groute lane-route lane-eco` | Lane clock tree, global routing with repair, detailed routing, ECO on the routed layout and a second ECO round for hold |
 | `make lane-final lane-views` | Lane fill, GDS, and its abstract and Liberty views (one corner a session) |
 | `make top-place top-cts top-groute top-route top-eco top-final` | The same stages at the top, with the lanes as hardened blocks (global routing with a repair session, ECO on the routed top) |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
