@@ -619,3 +619,8 @@ steering to the ingress skid registers, which the lead stages (three on lane
 2) make later. The setup gate (-30 ps, or -100 ps with a warning) stops the
 flow here, so detailed routing, the ECO stage, the final layout and the
 top's sign-off did not run in this pass.
+
+This top was built on the lane views written from the lane's first ECO
+round (``runs/lane_route.rst`` section 7); the views of its hold round
+differ in the arcs of the inputs that gained hold buffers, so make builds
+the top again from its tree stage once they are written.
