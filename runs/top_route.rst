@@ -620,6 +620,22 @@ steering to the ingress skid registers, which the lead stages (three on lane
 flow here, so detailed routing, the ECO stage, the final layout and the
 top's sign-off did not run in this pass.
 
+A detailed route of this global route was run as a trial outside the
+flow's gate, in a scratch folder, to see whether the wider band frees the
+FIFO column (``detailed_route -droute_end_iter 8`` on ``6_groute.odb``). It
+did not: the markers fell as in the fourth pass (48,208, 19,624, 17,597,
+10,268, 9,582, 9,304, 9,125, 8,970, 8,895), and 8,658 of the last 8,895
+lie on the column's pin edge (x = 562.18 to 562.20 um), 5,376 of them
+end-of-line keep-outs on M5, on the nets of the macros' read data (5,208)
+and write data (3,846). The register files' pins sit on the M5 tracks when
+a macro stands R0 with its origin on them; turned MY, its 8.36 um width puts
+every pin 16 nm off the tracks, and each access via lands on a track that
+overlaps its pin by 8 nm. The column and the context table (also MY) now
+move east by that much, so that the mirrored pins' centres are on the M5
+tracks (``flow/top_floorplan.tcl``, commit after this record); a floorplan
+made with it puts the FIFO pins at x = 562.188 um, on a track. It has not
+been routed yet.
+
 This top was built on the lane views written from the lane's first ECO
 round (``runs/lane_route.rst`` section 7); the views of its hold round
 differ in the arcs of the inputs that gained hold buffers, so make builds

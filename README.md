@@ -59,10 +59,13 @@ The main open items:
   across the die in the channels run on M2 and M3 only (the steering's
   error events into the status counters), and the lanes' ready outputs
   reach the ingress skid registers late (`runs/top_route.rst`, section 9).
-  Hold there is -2.5 ps at FF. The FIFO column's band is now 24 um and the
-  lane's V4 plates over its parity macros are 0.120 um high, for the 9,264
-  router markers and the 9,382 M4.W.3 markers of the fourth pass; neither
-  has been through a routed top yet.
+  Hold there is -2.5 ps at FF. A trial detailed route of this global route,
+  outside the flow's gate, still left 8,895 router markers, 8,658 of them
+  on the FIFO column's pin edge: the register files turned MY put their
+  pins 16 nm off the M5 tracks, which a 24 um band does not cure. The
+  column and the context table now move east by that much (floorplan
+  checked, not yet routed). The lane's 0.120 um V4 plates, for the 9,382
+  M4.W.3 markers of the fourth pass, have not been through a top DRC yet.
 - The top's clock corrections on routed wires (`flow/top_eco.tcl`) and the
   top's ECO stage have not run on a routed top.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
@@ -89,7 +92,7 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (this pass) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | not run in this pass (setup gate); fourth pass 9,417 router markers, 9,264 of them at the FIFO column, whose band is now 24 um | `runs/top_route.rst`, `signoff` routing | open |
+| Top detailed routing | no violation | not run by the flow in this pass (setup gate); a trial on its global route left 8,895 router markers, 8,658 on the FIFO column's pin edge, 16 nm off the M5 tracks (fourth pass 9,417) | `runs/top_route.rst` section 9, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (575,049 um) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | -10.7 ps SS (5 endpoints) / +7.1 ps FF | `signoff` slack, lane | setup open, hold met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 44.3 ps (FF) | `signoff` clocks, lane | met |
