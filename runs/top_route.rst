@@ -634,7 +634,12 @@ overlaps its pin by 8 nm. The column and the context table (also MY) now
 move east by that much, so that the mirrored pins' centres are on the M5
 tracks (``flow/top_floorplan.tcl``, commit after this record); a floorplan
 made with it puts the FIFO pins at x = 562.188 um, on a track. It has not
-been routed yet.
+been routed yet. A second trial moved the ten mirrored register files of
+the same global route by those 16 nm in the database and routed again on
+the old guides; iteration 0 stopped with ``[ERROR DRT-0255] Maze Route
+cannot find path`` for nets at the column's pin edge (``read_data[570]``
+among them), so it says nothing either way, and the change is judged by the
+next build from placement.
 
 This top was built on the lane views written from the lane's first ECO
 round (``runs/lane_route.rst`` section 7); the views of its hold round
