@@ -766,4 +766,10 @@ before the registers' edge; the registers change on the same cycles. A
 fifth, for the top's sign-off rtl check, which could not match the header
 banks' queue registers and macro address to the RTL, declares the banks'
 head and tail pointers as packed arrays and forms the macro address from
-whole pointer words (``d651e1b``); the function is unchanged.
+whole pointer words (``d651e1b``); the function is unchanged. A sixth, for
+the top's setup paths on global routes in three passes (the steering's error
+events into the status counters across the die, -145.5 ps at SS in the fifth
+pass), registers the error events and their stream in the status unit on
+entry, so that the wire across the lanes has a cycle of its own; a count
+rises one cycle after its event, which the interface leaves free (error
+records carry counts since the previous record, with no cycle given).

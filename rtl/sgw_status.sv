@@ -174,6 +174,25 @@ module sgw_status
   // --------------------------------------------------------------------------
   // Error counters
   // --------------------------------------------------------------------------
+  // The error events come from the steering in the west strip and the
+  // counters stand in the east strip, so the events cross the die. They are
+  // registered on entry, so that the wire has a cycle of its own; a count
+  // goes up one cycle after its event.
+  logic [ERROR_CODES-1:0] event_in;
+  logic [5:0]             stream_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_in <= '0;
+    end else begin
+      event_in <= error_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_in <= error_stream;
+  end
+
   logic [15:0]            error_count  [ERROR_CODES];
   logic [5:0]             error_latest [ERROR_CODES];
   logic [ERROR_CODES-1:0] error_pending;
@@ -214,8 +233,8 @@ module sgw_status
     end else begin
       for (int c = 0; c < ERROR_CODES; c++) begin
         if (send_error && error_choice == 3'(c)) begin
-          error_count[c] <= 16'(error_event[c]);
-        end else if (error_event[c] && error_count[c] != 16'hffff) begin
+          error_count[c] <= 16'(event_in[c]);
+        end else if (event_in[c] && error_count[c] != 16'hffff) begin
           error_count[c] <= error_count[c] + 16'd1;
         end
       end
@@ -227,8 +246,8 @@ module sgw_status
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < ERROR_CODES; c++) begin
-      if (error_event[c]) begin
-        error_latest[c] <= error_stream;
+      if (event_in[c]) begin
+        error_latest[c] <= stream_in;
       end
     end
   end
