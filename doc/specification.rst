@@ -772,4 +772,9 @@ events into the status counters across the die, -145.5 ps at SS in the fifth
 pass), registers the error events and their stream in the status unit on
 entry, so that the wire across the lanes has a cycle of its own; a count
 rises one cycle after its event, which the interface leaves free (error
-records carry counts since the previous record, with no cycle given).
+records carry counts since the previous record, with no cycle given). A
+seventh, for the next path of the same kind on the sixth pass's global
+routes (the header store's credit returns into the steering's credit
+counters, -68.8 ps at SS), registers the credit returns in the steering on
+entry; a credit comes back one cycle later, which can only hold a
+descriptor back a cycle when its lane has no credit left.

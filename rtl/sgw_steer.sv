@@ -226,13 +226,27 @@ module sgw_steer
   // --------------------------------------------------------------------------
   logic [7:0] credit_count [LANES];
 
+  // The returns come from the header store in the east strip and the
+  // counters stand in the west strip, so the returns cross the die. They are
+  // registered on entry, so that the wire has a cycle of its own; a credit
+  // comes back one cycle later, which can only hold a descriptor back.
+  logic [LANES-1:0] return_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_in <= '0;
+    end else begin
+      return_in <= credit_return;
+    end
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : gen_credit
     logic       take;
     logic [7:0] credit_kept;
     logic [7:0] credit_taken;
 
     assign take         = lane_go[k] & takes_credit;
-    assign credit_kept  = credit_count[k] + 8'(credit_return[k]);
+    assign credit_kept  = credit_count[k] + 8'(return_in[k]);
     assign credit_taken = credit_kept - 8'd1;
 
     always_ff @(posedge clk) begin
