@@ -30,6 +30,14 @@ read_db $out_dir/$eco_input.odb
 set_dont_use $kit_dont_use
 source $kit_rc_tcl
 set ::clock_tree_built 1
+# The extraction of the stage before is read ahead of the constraints: their
+# port delays take as reference the register nearest the mean clock arrival
+# at the time they are read, and without wires that was another register
+# than sign-off's, 10 ps earlier at SS (the fifth pass: setup -0.5 ps here
+# against -10.7 ps at sign-off, the same register, the same path).
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/$eco_input.spef
+}
 read_sdc constraints/sgw_lane.sdc
 read_sdc constraints/sgw_lane_scan.sdc
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -44,10 +52,6 @@ proc slack_figures {} {
     [expr {[sta::worst_slack_scene FF min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd FF min] * 1e12}]]
 }
 
-# The extraction of the stage before
-foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/$eco_input.spef
-}
 set before [slack_figures]
 set slew_before [sta::max_slew_violation_count]
 
@@ -152,9 +156,19 @@ if {[llength $loop_nets]} {
   set_dont_touch $loop_nets
 }
 # Sign-off read hold 11 ps worse than this stage at the lin_data inputs in
-# the third pass (-9.1 against +2.1 ps at FF), and flat timing at the top
-# reads a block's hold a few ps worse again
-repair_timing -hold -hold_margin 14
+# the third pass (-9.1 against +2.1 ps at FF), which the port reference
+# read before the wires explains (see the constraints above); flat timing at
+# the top reads a block's hold a few ps worse again.
+# Hold buffers come from the SLVT flavour alone: its FF delay is the largest
+# share of its SS delay (HB4xp67: 0.61, against 0.57 LVT and 0.50 RVT), so a
+# ps of hold at FF costs the least setup at SS on the input registers, whose
+# clocks come early at SS and late at FF.
+set hold_other_flavours [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L */BUF*_ASAP7_75t_R
+                                        */BUF*_ASAP7_75t_L}]
+set_dont_use $hold_other_flavours
+repair_timing -hold -hold_margin 8
+unset_dont_use $hold_other_flavours
+set_dont_use $kit_dont_use
 if {[llength $loop_nets]} {
   unset_dont_touch $loop_nets
 }

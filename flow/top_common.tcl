@@ -21,10 +21,34 @@ close $handle
 read_db $out_dir/$input_db.odb
 set_dont_use $kit_dont_use
 source $kit_rc_tcl
-set ::clock_tree_built 1
-source constraints/sgw.sdc
-source constraints/sgw_scan.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The constraints are read by each stage once its wires are in the timer:
+# their port delays take as reference the register nearest the mean clock
+# arrival at the time they are read, as sign-off picks it on its
+# extraction. Read without wires, the lane's ECO stage took another register
+# than sign-off did, 10 ps apart at SS (runs/lane_route.rst section 8).
+# Hold repair on routed estimates and wires takes its buffers from the SLVT
+# flavour alone, whose FF delay is the largest share of its SS delay (HB4xp67:
+# 0.61, against 0.57 LVT and 0.50 RVT), so that a ps of hold at FF costs the
+# least setup at SS. RVT hold buffers on the lanes' ready outputs and on
+# ext_bytes (140 and 168 ps at SS in the fifth pass) cost those paths their
+# setup on global routes.
+proc repair_hold_slvt {margin} {
+  set others [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L */BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+  set_dont_use $others
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $others
+  set_dont_use $::kit_dont_use
+}
+
+proc top_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 {
+    source constraints/sgw.sdc
+    source constraints/sgw_scan.sdc
+  }
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

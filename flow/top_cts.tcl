@@ -964,12 +964,13 @@ utl::info FLW 205 "$crossing_tree nets across the lanes after the trees, $crossi
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Port budgets now count from the mean register arrival
+# Port budgets now count from the mean register arrival, measured with the
+# tree's wires in the timer (see top_constraints in flow/top_common.tcl)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source constraints/sgw.sdc
 source constraints/sgw_scan.sdc
 
-estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -989,9 +990,19 @@ if {!$folded_views} {
   utl::warn FLW 208 "setup repair left out, the lane views hold no clock tree"
 }
 
-# Hold at FF, with both free so that shift paths are repaired too
+# Hold at FF, with both free so that shift paths are repaired too. The
+# buffers come from the SLVT flavour alone, as in the routing stages
+# (repair_hold_slvt in flow/top_common.tcl): its FF delay is the largest
+# share of its SS delay. RVT hold buffers (115 ps at SS each, two on one
+# path) stood on the ext_bytes paths that missed setup by 51.5 ps after the
+# sixth pass's first global routing. The leakage of an SLVT HB4xp67 is 3.6
+# nW at TT.
 set cells_before [llength [$block getInsts]]
+set hold_others [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L */BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+set_dont_use $hold_others
 repair_timing -hold -hold_margin 5
+unset_dont_use $hold_others
+set_dont_use $kit_dont_use
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 # ----------------------------------------------------------------------------

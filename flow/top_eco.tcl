@@ -24,6 +24,7 @@ write_spef $out_dir/7_route.spef
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/7_route.spef
 }
+top_constraints
 set lane_scan_outs {}
 for {set k 0} {$k < 24} {incr k} {
   lappend lane_scan_outs [get_ports "scan_out\[$k\]"]
@@ -109,7 +110,7 @@ foreach line [split $slew_text "\n"] {
 }
 
 # Hold with scan enable and test mode free, so that shift paths count
-repair_timing -hold -hold_margin 8
+repair_hold_slvt 8
 
 # Legalization of new and resized cells, the others locked
 set new_cells 0

@@ -70,6 +70,42 @@ utl::info FLW 301 "$bands soft blockages over the channels and margins"
 global_placement -timing_driven -density 0.60
 
 # ----------------------------------------------------------------------------
+# Entry registers of nets across the die
+# ----------------------------------------------------------------------------
+# The status unit registers the steering's error events on entry, and the
+# steering the header store's credit returns, so that their wires across the
+# lanes have a cycle of their own. Wire length alone does
+# not say at which end such a register stands (one net in, one net out), and
+# in the west it would leave the counters' logic behind the wire, as on the
+# fifth pass's global routes (setup -145.5 ps, runs/top_route.rst section 9).
+# Each one moves to the mean position of its loads; legalization follows.
+set entry_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_status[./](event_in|stream_in)|u_steer[./]return_in)} [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  incr entry_moved
+}
+if {$entry_moved != 17} {
+  utl::error FLW 302 "$entry_moved entry registers moved to their loads, 17 expected"
+}
+utl::info FLW 303 "$entry_moved entry registers moved to their loads"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Ten core chains and two fabric chains, stitched by location. Lane chains

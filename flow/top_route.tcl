@@ -38,7 +38,11 @@ if {$stage eq "groute"} {
   }
   set congestion_report $out_dir/reports/6_groute_congestion.rpt
   file delete -force $congestion_report
-  tee -variable route_log [list global_route -congestion_iterations 30 \
+  # Layers are assigned with their resistance counted. On the sixth pass's
+  # placement it put 723 guides on M7 against 152, and after repair setup
+  # read -61.2 ps (TNS -2,205 ps) against -68.8 ps (-3,114 ps), overflow 0
+  # both (a trial beside the flow, runs/top_route.rst section 10).
+  tee -variable route_log [list global_route -resistance_aware -congestion_iterations 30 \
     -congestion_report_file $congestion_report -allow_congestion -verbose]
   write_db $out_dir/6_1_groute.odb
   set handle [open $out_dir/reports/6_1_groute_route.log w]
@@ -67,6 +71,7 @@ if {$stage eq "groute"} {
   # shift paths are repaired too. The router keeps its state, so that the
   # nets of new, moved and resized cells are routed incrementally.
   estimate_parasitics -global_routing
+  top_constraints
   set repair_before [slack_line "before repair"]
   set lane_scan_outs {}
   for {set k 0} {$k < 24} {incr k} {
@@ -94,7 +99,7 @@ if {$stage eq "groute"} {
   repair_timing -setup -setup_margin 20
   unset_path_exceptions -to $lane_scan_outs
   unset_case_analysis $test_ports
-  repair_timing -hold -hold_margin 10
+  repair_hold_slvt 10
   set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
   # New cells in a lane channel or margin join no net across the lanes
@@ -224,6 +229,7 @@ if {$stage eq "groute"} {
     write_spef $spef
     read_spef $spef
   }
+  top_constraints
 
   set timing_report $out_dir/reports/[dict get $inputs $stage]_$corner.txt
   set report [open $timing_report w]
@@ -314,6 +320,7 @@ if {$stage eq "groute"} {
   foreach corner $flow_corners {
     read_spef -corner $corner $out_dir/7_route.spef
   }
+  top_constraints
 
   set timing_report $out_dir/reports/7_route.txt
   set report [open $timing_report w]
