@@ -14,6 +14,9 @@ LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }'
 # the FIFO column's pins freed the router gets eight; it stops by itself at
 # no violation.
 DROUTE_END_ITER ?= 8
+# The ECO's router starts from the detailed route's markers as well; three
+# iterations bound its time on a layout that the router left unfinished
+ECO_DROUTE_END_ITER ?= 3
 
 .PHONY: top-cts top-groute top-route
 
@@ -76,7 +79,8 @@ $(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/top_common.tcl
 top-eco: $(TOP)/7_eco.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp $(KIT)/kit.tcl
-	$(call run,$(TOP)/logs/7_eco.log,env OUT_DIR=$(TOP) CORNERS="SS FF" $(OPENROAD) flow/top_eco.tcl)
+	$(call run,$(TOP)/logs/7_eco.log,env OUT_DIR=$(TOP) CORNERS="SS FF" ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
+	  $(OPENROAD) flow/top_eco.tcl)
 	$(call run,$(TOP)/logs/7_eco_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=eco_timing \
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/7_eco_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=eco_timing \
@@ -87,4 +91,4 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp $(KIT)/kit.tcl
 $(TOP)/7_eco.stamp: $(TOP)/7_route.odb flow/top_eco.tcl flow/top_route.tcl flow/top_common.tcl \
                     flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \
                     constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)"

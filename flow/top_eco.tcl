@@ -207,8 +207,16 @@ global_route -end_incremental -allow_congestion -verbose
 set drc_report $out_dir/reports/7_eco_drc.rpt
 set route_log  $out_dir/reports/7_eco_route.log
 file delete -force $drc_report
+# The router goes over every marker that the detailed route left as well as
+# the new nets, so it stops after ECO_DROUTE_END_ITER iterations, as the
+# detailed route stage does after DROUTE_END_ITER
+set eco_route_args [list -output_drc $drc_report -verbose 1]
+if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  lappend eco_route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
+  utl::warn FLW 229 "ECO detailed routing stops after $::env(ECO_DROUTE_END_ITER) iterations"
+}
 set retries 0
-while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+while {[catch {tee -file $route_log [list detailed_route {*}$eco_route_args]} message]} {
   set handle [open $route_log]
   set text [read $handle]
   close $handle

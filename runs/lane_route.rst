@@ -405,3 +405,50 @@ The lane views (``sgw_lane.lef`` and the Liberty of each corner) of record
 were written from the first ECO round's layout; the top of this pass was
 built on them. Those of the hold round differ in the arcs of the inputs
 that gained hold buffers.
+
+8. Sixth pass: port references read with the wires, SLVT hold buffers
+=====================================================================
+
+The fifth pass's lane missed setup at sign-off by 10.7 ps on five endpoints
+while its own ECO stage read -0.5 ps on the same path. The two timers
+differed in one place: the reference register of the port delays. The
+constraints take as reference the register nearest the mean clock arrival
+at the moment they are read (``at_mean_arrival`` of the sign-off's SDC
+helper). The ECO stage read them before its extraction, so it measured the
+mean without wires and took ``u_pack/holding[120]`` (496.7 ps at SS); sign-off
+reads them on its extraction and took ``u_bank/drain_segment[12]`` (507.0
+ps). Every input path was thus 10.3 ps easier in the flow, and every hold
+check at an input 10 ps harder, which is the 11 ps gap that the third pass
+found at the ``lin_data`` inputs and that set the hold margin at 14 ps. The
+extractions themselves agree: both SPEF files hold 20,428,473 ohms on the
+42,736 nets they share.
+
+The ECO stage now reads the extraction of the stage before ahead of the
+constraints. Its hold repair takes buffers of the SLVT flavour alone: the
+FF delay of an SLVT HB4xp67 is 0.61 of its SS delay, against 0.57 for LVT
+and 0.50 for RVT, so a ps of hold bought at FF costs the least setup at SS
+on the west input registers, which clock early at SS and late at FF. The
+hold margin falls from 14 to 8 ps. The earlier stages are unchanged, and the
+lane was repaired again from its detailed route of section 7.
+
+==========================================  ==================  ==================
+Figure (flow's own reports)                 Fifth pass          Sixth pass
+==========================================  ==================  ==================
+Routed lane as the ECO reads it: setup SS,  -89.2, -11.7 ps     -89.2, -3.6 ps
+hold FF (the same layout)
+After the first ECO: setup SS, hold FF      -0.3, -10.2 ps      +0.1, +7.1 ps
+ECO: swaps, new cells, nets routed again    40, 92, n/r         40, 22, 583
+After the hold round: setup SS, hold FF     -0.5, -0.9 ps       +0.1, +8.0 ps
+Hold round: new cells, nets routed again    16, 451             1, 35
+Routed lane's insertion SS / TT / FF        446.7 / 341.2 /     446.4 / 341.0 /
+                                            283.1 ps            282.9 ps
+==========================================  ==================  ==================
+
+The layout of the detailed route is the fifth pass's; the ECO stage now
+reads its hold at -3.6 ps at FF where the detailed route stage's own report,
+which still reads the constraints before its extraction, says -11.7 ps. The setup repair (45 cells: 39
+threshold swaps and 6 sized up, 40 cells changed in the end) took the
+repair's own estimate to +5.1 ps; after the incremental route of 583 nets
+it read +0.1 ps. That route left 367 router markers, and the hold round's
+route of 35 nets and their regions ended at none. The 22 new hold buffers
+are SLVT (HB4xp67_ASAP7_75t_SL among them).

@@ -510,3 +510,54 @@ The top was not run in this pass: its repair on global routes ended at
 stops before detailed routing. Its latest sign-off run is that of section
 7, on the fourth pass's layout, which the present RTL and flow no longer
 build.
+
+9. Sixth pass: the lane signed off
+==================================
+
+The lane's two ECO rounds were run again from the detailed route of the
+fifth pass (section 8), with the flow of commit ``096428c`` (``runs/lane_route.rst``
+section 8: the port references read with the wires, SLVT hold buffers),
+then its final layout, GDS and views. The run was whole, in both modes at
+SS, TT and FF.
+
+A first whole run failed DRC and LVS with "45099 wires, vias or pins of the
+database are missing from the GDS" and "879 cells differ between the GDS
+and the database": ``make lane-views`` had rebuilt the final database but
+not the GDS, which ``make lane-final`` streams. Its slack check read setup
++0.1 ps and hold +8.0 ps and failed only on the pending row that no longer
+matched ("nothing fails under the pending row sgw_lane:slack: remove the
+row"). After ``make lane-final`` and with the row removed, the run of record
+(``signoff run signoff/sgw_lane.toml -j 4 --out build/signoff/sgw_lane``)
+ended::
+
+    SIGNOFF PASS sgw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The check lines are in ``runs/excerpts/sgw_lane_signoff.txt``.
+
+============  ===============================================================
+Check         Lane (routed, ECO and hold round), sixth pass
+============  ===============================================================
+slack         pass: setup +0.1 ps at SS (+47.9 TT, +65.4 FF), hold +8.0 ps
+              at FF (+14.6 SS, +13.0 TT), func mode; shift mode setup
+              +7.0 ns, hold the same as func
+clocks        pass: port registers at most 43.0 ps from the mean (FF, limit
+              50; 38.4 SS), clock pin slew 40.0 ps (limit 60), insertion
+              470.5 ps SS, 355.7 TT, 292.6 FF
+electrical    pass: worst data slew 312.6 ps at SS (limit 320)
+routing       pass: 0 router violations, 0 opens of 44,195 nets, 574,755 um
+drc, lvs      pass: 258 rules run, no marker outside the stock classes; LVS
+              clean
+ir            pass: 0.313% VDD, 0.367% VSS (limit 0.5)
+power         pass: 36.65 mW at TT on the workload (22.73 mW macros)
+rtl, equiv,   pass (rtl: 4,423 of 4,433 registers proved, the rest on random
+gatesim       cycles; 2,120 of 2,120 macro inputs)
+bench,        pass (45.88 bytes per cycle; 100% lines, 98.7% branches; 90% of
+coverage,     mutants, 100% of control mutants)
+mutants
+record        pass: the main figures within 2% of ``runs/signoff.csv``
+============  ===============================================================
+
+The setup margin is thin: 0.1 ps at SS from ``u_input/read_pointer[0]`` to
+``u_pack/held_release``, then 3.4 and 6.9 ps on the next paths; the fifth
+pass's worst input path (``lin_data[150]``) no longer leads. The flow's ECO
+stage read the same +0.1 ps.
