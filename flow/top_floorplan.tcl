@@ -159,37 +159,18 @@ if {[llength $context] != 1 || [llength $fifo] != 9 || [llength $headers] != 2} 
 
 set halo [expr {round(2.0 * $dbu)}]
 
-# A register file's pins sit at its west edge, on the M5 tracks when its
-# origin is on them. Turned MY, an 8.36 um macro puts them 16 nm off the
-# tracks, and the detailed router left 8,658 of its 8,895 markers on the
-# FIFO column's pin edge in the fifth pass (a 24 um band had not cured it).
-# A mirrored macro therefore moves east until its pins' centres are on the
-# M5 tracks again.
-set m5      [$tech findLayer M5]
-set m5_grid [$block findTrackGrid $m5]
-set m5_x0   [lindex [$m5_grid getGridX] 0]
-set m5_step [$m5 getPitchX]
-proc mirrored_pin_shift {master x} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set centre [expr {$x + [$master getWidth] - ([$box xMin] + [$box xMax]) / 2}]
-        return [expr {(($::m5_x0 - $centre) % $::m5_step + $::m5_step) % $::m5_step}]
-      }
-    }
-  }
-  error "top_floorplan: [$master getName] has no signal pin"
-}
+# The mirrored register files stand where the 0.432 um grid puts them, their
+# pins 16 nm west of the M5 tracks. Moved east until the pins' centres were
+# on the tracks, the detailed route stopped in its first iteration with
+# DRT-0255 (no path) for nets at the FIFO column's pin edge, on a new
+# placement as on a trial with old guides (runs/top_route.rst section 10).
 
 # Context table in the west strip at mid height, pins facing east
 set inst   [$block findInst [lindex $context 0]]
 set master [$inst getMaster]
 set mid    [expr {[lindex $lane_y 1] - $channel / 2}]
-set context_x [snap 12.0 0.432]
 $inst setOrient MY
-$inst setLocation [expr {$context_x + [mirrored_pin_shift $master $context_x]}] \
-  [snap [expr {($mid - [$master getHeight] / 2) / double($dbu)}] 0.192]
+$inst setLocation [snap 12.0 0.432] [snap [expr {($mid - [$master getHeight] / 2) / double($dbu)}] 0.192]
 
 # FIFO column at the east edge, slice 0 at the south, pins facing east to
 # the fabric side. The fab_ pins share the column's height. The column is
@@ -204,7 +185,6 @@ set fifo_gap    [expr {round(2.112 * $dbu)}]
 set fifo_band   24.0
 set fifo_height [expr {[llength $fifo] * ([$fifo_master getHeight] + $fifo_gap) - $fifo_gap}]
 set fifo_x      [snap [expr {($die_width - [$fifo_master getWidth]) / double($dbu) - $fifo_band}] 0.432]
-set fifo_x      [expr {$fifo_x + [mirrored_pin_shift $fifo_master $fifo_x]}]
 set fifo_bottom [snap [expr {($die_height - $fifo_height) / 2.0 / $dbu}] 0.192]
 set y $fifo_bottom
 foreach name $fifo {

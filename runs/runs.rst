@@ -80,4 +80,12 @@ sgw_lane  d, ECO and hold round      detailed route  -0.5      -0.8       -0.9 F
 sgw       wider FIFO band, tree      clock tree      -145.8    -5,890.9   -9.9 FF                     n/r         top_route.rst
 sgw       leads after repair_design  global route    -169.3    -119,718   -83.4 FF   0                n/r         top_route.rst
 sgw       leads measured first       global route    -145.5    -50,885.8  -2.5 FF    0                n/r         top_route.rst
+sgw_lane  reference with wires, ECO  detailed route  +0.1      0          +7.1 FF              0      n/r         lane_route.rst
+sgw_lane  same, hold round           detailed route  +0.1      0          +8.0 FF              0      5,561       signoff.rst
+sgw       A: error event registers   global route    -68.8     -3,114.3   -1.8 FF    0                n/r         top_route.rst
+sgw       A, resistance-aware trial  global route    -61.2     -2,205.1   -8.1 FF    0                n/r         top_route.rst
+sgw       B: credit registers, SLVT  clock tree      -10.8     -10.8      -12.6 FF                    n/r         top_route.rst
+sgw       B, global route            global route    -56.1     -1,054.7   -2.3 FF    0                n/r         top_route.rst
+sgw       B, same, one corner        global route    -83.4     -1,457.8   +3.4 FF    0                n/r         top_route.rst
+sgw       B, detailed route          detailed route                                            stop   n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -645,3 +645,80 @@ This top was built on the lane views written from the lane's first ECO
 round (``runs/lane_route.rst`` section 7); the views of its hold round
 differ in the arcs of the inputs that gained hold buffers, so make builds
 the top again from its tree stage once they are written.
+
+10. Sixth pass: entry registers, SLVT hold buffers, references with wires
+=========================================================================
+
+Three builds of the top ran in this pass, each from the stage that its
+change touched.
+
+Build A (RTL ``0ef0989``: the status unit registers the steering's error
+events on entry; the fifth pass's lane views) placed the 13 entry
+registers at the mean of their loads (``FLW-0303``) and took the error
+events out of the worst paths: setup after the tree stage read -9.4 ps
+(-197.6 ps on the same tree stage without the registers, earlier in this
+pass). Its global route read before repair -143.0 / -107.6 ps (setup SS /
+hold FF) and after repair -68.8 / -1.8 ps, 3,792 cells added. The worst
+groups after repair, on the global routes at SS with scan held: the header
+store's credit returns into the steering's credit counters (13 endpoints,
+-68.8 ps; 430 ps of repeated wire from the east strip to the west strip,
+then the counters' logic), ``ext_bytes`` into the ingress pin registers (9,
+-51.5 ps; two RVT hold buffers of 115 ps each on the path), lanes 1 and 2
+into the steering (5 and 3, -44.2 and -35.9 ps) and lane 1 into the ingress
+skid registers (273, -35.0 ps).
+
+A trial beside the flow routed the same tree with ``global_route
+-resistance_aware``: 723 guides on M7 against 152, and after the same repair
+setup -61.2 ps (TNS -2,205 ps) against -68.8 ps (TNS -3,114 ps), hold -8.1
+against -1.8 ps, overflow 0. The flow takes the option.
+
+Build B (RTL ``a94b65d``: the steering registers the credit returns on
+entry; flow ``096428c``: constraints read after the parasitics, SLVT hold
+buffers in the tree, global-route and ECO stages, resistance-aware layer
+assignment; the lane views of ``runs/lane_route.rst`` section 8):
+
+===========================================  =================================
+Figure (flow's reports)                      Build B
+===========================================  =================================
+Tree: insertion SS, register spread          750.6 ps, 726.5 to 811.9 ps
+Tree: hold buffers (SLVT)                    10,231
+Tree: setup SS / hold FF, scan held          -10.8 / -12.6 ps
+Global route: overflow, M7 guides            0, 644
+Before repair: setup SS (scan free)          -414.8 ps
+Strips at SS, west against east              -52.5 ps, 3 stages west
+Lane lead errors at SS                       +54.7, +87.3, +61.3, +48.0 ps
+                                             (3, 5, 4, 3 stages)
+Repair: cells added                          8,418 (8,307 hold buffers)
+After repair, both corners loaded: setup     -56.1 ps (TNS -1,054.7), -2.3 ps
+SS scan held, hold FF
+After repair, one corner a session: setup    -83.4 ps (130 endpoints), +3.4 ps
+SS scan held, hold FF
+===========================================  =================================
+
+The one-corner sessions read setup 27 ps worse than the session with both
+corners, since the port reference is the register nearest the mean at every
+corner loaded, and sign-off times one corner a run. Their worst groups: 13
+endpoints from ``ext_bytes`` into the ingress pin registers (-83.4 ps: 400
+ps of input delay from a reference register that clocks 109 ps later at SS
+than the capturing one under the derates, with no common path to credit,
+then five gates and two SLVT hold buffers of 115 and 68 ps), 108 from lane
+1 into the ingress skid registers (-30.6 ps) and 9 lane scan inputs (-20.1
+ps at worst). The gate passed detailed routing with its warning (-56.1 ps,
+within 100 ps).
+
+Build B's detailed route stopped in its first iteration, at 20% with 4,611
+markers::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net read_data\[512\] in worker of routeBox ( 558600 287280 ) ( 562590 291270 ).
+
+with 22 such nets (``read_data``, write masks, read addresses and macro
+outputs of the FIFO slices), every worker between x = 558.6 and 562.59 um,
+the FIFO column's pin edge. The same error had stopped the fifth pass's
+second trial, which moved the mirrored register files by the same 16 nm on
+old guides. Moving the pins' centres onto the M5 tracks (``3c7fe40``) thus
+makes the pins unreachable where the fifth pass's position left them
+reachable with end-of-line markers; the move is undone, and the flow is back
+at the column of the fifth pass's trial (8,895 markers after 8 iterations,
+section 9). The pins are 24 nm squares on M4 at the macro's edge, the
+macro's M4 obstruction stops 0.1 um short of that edge, and M1 to M3 are
+closed over the whole macro; what the router needs there is still open.
