@@ -41,12 +41,17 @@ $(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp 
 # placed with
 top-final: $(TOP)/sgw.gds
 
+# The top finishes from its ECO stage; TOP_FINAL_INPUT=7_route finishes the
+# detailed route itself, for a layout whose ECO stage did not finish (the
+# sixth pass, runs/top_route.rst section 10), and the stamp records which
+TOP_FINAL_INPUT ?= 7_eco
+
 $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
-	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/7_eco.odb \
+	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/$(TOP_FINAL_INPUT).odb \
 	  OUT_DB=$(TOP)/8_final.odb LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/finish.tcl)
 	@cat $(TOP)/reports/8_final.txt
 
-$(TOP)/8_final.stamp: $(TOP)/7_eco.odb $(LANE)/views/sgw_lane.lef flow/finish.tcl flow/setup.tcl \
+$(TOP)/8_final.stamp: $(TOP)/$(TOP_FINAL_INPUT).odb $(LANE)/views/sgw_lane.lef flow/finish.tcl flow/setup.tcl \
                       $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -63,8 +63,14 @@ lassign [clock_plan eco] clock_plan clock_report
 foreach line $clock_report {
   utl::report $line
 }
+# The clock corrections are measured and reported, not applied: on a
+# routed top, stages made or removed while the incremental route runs
+# stopped this stage with GRT-0703 (no segment of the routing connects to the
+# pin position), also when the wires of the nets concerned were destroyed
+# first (trials on the fourth pass's routed top, runs/top_route.rst section
+# 10). The corrections of the global-route stage stand.
 global_route -start_incremental
-apply_clock_plan $clock_plan
+
 
 set_case_analysis 0 $test_ports
 set_false_path -to $lane_scan_outs

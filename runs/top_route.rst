@@ -722,3 +722,58 @@ at the column of the fifth pass's trial (8,895 markers after 8 iterations,
 section 9). The pins are 24 nm squares on M4 at the macro's edge, the
 macro's M4 obstruction stops 0.1 um short of that edge, and M1 to M3 are
 closed over the whole macro; what the router needs there is still open.
+
+Build C (the FIFO column back at the fifth pass's position, ``2f463b1``)
+was built again from its floorplan, 12 threads:
+
+===========================================  =================================
+Figure (flow's reports)                      Build C
+===========================================  =================================
+Tree: hold buffers (SLVT), setup / hold      11,094; -8.7 / -54.9 ps
+Global route: overflow, M7 guides            0, 794
+Before repair: setup SS / hold FF            -70.7 / -62.4 ps
+Strips at SS, west against east              -54.8 ps, 3 stages west
+Lane lead errors at SS                       +96.3, +89.6, +106.7, +92.6 ps
+                                             (6, 5, 6, 5 stages)
+Repair: cells added                          3,676
+After repair, both corners: setup SS, hold   -6.8 ps, -42.3 ps; gate passed
+FF                                           without warning
+After repair, one corner a session           -42.0 ps (13 endpoints) at SS,
+                                             -42.3 ps hold at FF
+Detailed route, 8 iterations: markers        50,509, 21,139, 19,844, 10,236,
+                                             ..., 8,849, 8,718
+Detailed route: setup SS / hold FF (flow)    -92.9 ps (69 endpoints) /
+                                             -41.9 ps (TNS -9,137.9 ps)
+SLVT share after global routing              23.55% (15,499 of 65,807 cells)
+===========================================  =================================
+
+The 8,718 markers left are end-of-line keep-outs (5,250), shorts (907),
+metal spacing (840), cut spacing (558) and others, on the FIFO column's pin
+edge at x = 562.17 to 562.21 um as in the fifth pass's trial. The worst
+setup paths after detailed routing are the error events and their stream
+on their way to the status unit's entry registers (``u_status/event_in[6]``
+-92.0 ps, ``u_steer/error_stream[3]`` -92.9 ps), so the entry registers
+moved the miss but the wire across the die still takes most of the cycle.
+
+The ECO stage (``flow/top_eco.tcl``) ran here for the first time on a
+routed top, and did not finish:
+
+- Trials on the fourth pass's routed top (scratch folder, 3 threads, one
+  router iteration) stopped with ``[ERROR GRT-0703] No segment was found
+  in the routing that connects to the pin position.`` while the clock
+  corrections made or removed stages with the incremental route running,
+  the first time also when the wires of the nets concerned were destroyed
+  beforehand. The stage now measures and reports the corrections and leaves
+  them out.
+- On build C's detailed route the stage then ran: 112 threshold swaps, 2
+  buffers sized up, 538 hold buffers (1,777 new cells in all), 25,680 nets
+  to route again with the 14,248 cells beside the new and moved ones. Its
+  router reported 405,841 markers at 20% of its first iteration and 956,962
+  at 40%, and was stopped. Routing again every net within 1.5 um of a new
+  cell is affordable in the lane, not among the top's hold buffers.
+
+The top's final layout of this pass is therefore made from the detailed
+route itself (``make top-final TOP_FINAL_INPUT=7_route``): fill, taps
+and decaps, 65,823 instances, and the GDS with the lanes' layouts merged
+in. Its timing is that of the detailed route above, hold unrepaired on the
+routed wires.
