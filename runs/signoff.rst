@@ -561,3 +561,49 @@ The setup margin is thin: 0.1 ps at SS from ``u_input/read_pointer[0]`` to
 ``u_pack/held_release``, then 3.4 and 6.9 ps on the next paths; the fifth
 pass's worst input path (``lin_data[150]``) no longer leads. The flow's ECO
 stage read the same +0.1 ps.
+
+10. Sixth pass: the top routed without its ECO stage
+====================================================
+
+The top's build C (``runs/top_route.rst`` section 10), finished from its
+detailed route because its ECO stage did not finish, was run whole in both
+modes at SS, TT and FF (``signoff run signoff/sgw.toml -j 12 --out
+build/signoff/sgw``), after the lane's run of record of section 9. It
+ended::
+
+    SIGNOFF FAIL sgw (not signed off): 19 passed; failed: ir, levels, record; open: rtl, routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The check lines are in ``runs/excerpts/sgw_signoff.txt``. IR and levels
+failed only on their pending rows, which no longer matched: IR now passes
+(1.261% VDD at ``clkbuf_lane1``, 0.710% VSS, limit 1.5%, against 2.446% in
+the fourth pass, with the FIFO macros' clock buffers on the grid's straps),
+and levels passes with the lane signed off. Both rows are removed. Record
+failed on figures that the new layout moved; its recording run has not run.
+
+============  ===============================================================
+Check         Top, sixth pass, build C without its ECO stage
+============  ===============================================================
+slack         open: setup -92.9 ps at SS (66 endpoints, the error events'
+              wire into the status unit's entry registers); hold -41.9 ps
+              FF, -29.9 SS, -37.5 TT (732 endpoints at FF), unrepaired
+clocks        open: port registers 87.3 ps from the mean at SS (590 of
+              657 over, limit 50), 56.2 ps at TT; clock pin slew 34.6 ps
+electrical    open: 6 pins over 320 ps, the lanes' first clock delay stages
+              (638.9 ps at SS)
+ir            pass: 1.261% VDD, 0.710% VSS
+routing       open: 8,723 router violations, 783 shorts, FIFO column pin
+              edge and ingress; 883,548 um
+drc, lvs      open: 1,365 markers outside the stock classes; 347 shorts
+rtl           open: 192 of 16,040 registers differ, ``u_status.error_count``
+              among them, not yet understood
+power         pass: 234.96 mW at TT on the workload
+bench, cover- pass
+age, mutants,
+gatesim,
+equiv
+goals         open: 45.88 bytes per cycle (48); steering latency not
+              measurable by the bench (tool row)
+============  ===============================================================
+
+Flat timing and the top's own checks (scan shift, SLVT share, IR share) were
+not run on this layout in this pass.

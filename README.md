@@ -28,11 +28,11 @@ The top of this pass (RTL `a94b65d`, floorplan of `2f463b1`) is routed to
 GDS: its detailed route left 8,718 router markers at the FIFO column's pin
 edge and setup -92.9 ps at SS, hold -41.9 ps at FF in the flow's reports,
 and its ECO stage did not finish, so its final layout is made from the
-detailed route itself (`runs/top_route.rst` section 10). The top's whole
-sign-off run on that layout had not finished when these records were
-written; its latest recorded run is the fourth pass's (SIGNOFF FAIL, 13
-checks passed, `runs/signoff.rst` section 7), on a layout that the present
-RTL and flow no longer build. Every known miss stands in `signoff/pending`
+detailed route itself (`runs/top_route.rst` section 10). Its whole sign-off run ends
+SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
+`runs/excerpts/sgw_signoff.txt`): IR now passes (1.261%), slack, clocks,
+electrical, routing, DRC, LVS, rtl and the goals stay open, and the record
+check fails until a recording run on this layout. Every known miss stands in `signoff/pending`
 with its figure.
 
 The RTL is frozen at commit `f14a660`. Seven later changes, each made for a
@@ -116,14 +116,14 @@ The table compares each target with its measured figure.
 | Lane port registers from the mean clock arrival | at most 50 ps | 43.0 ps (FF) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 40.0 ps | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 312.6 ps, no pin over | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | sixth pass, detailed route (flow): -92.9 ps SS / -41.9 ps FF; fourth pass routed -55.9 ps SS / -55.6 ps SS, -39.1 ps FF (sign-off) | `runs/top_route.rst`, `signoff` slack, top | open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | fourth pass: 66.5 ps SS (562 of 658 over) / 85.2 ps TT (4 pins) | `signoff` clocks, top | open |
+| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage | `signoff` slack, top | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | sixth pass: 87.3 ps SS (590 of 657 over) / 34.6 ps | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.65 mW (sixth pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.313% VDD, 0.367% VSS; top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | lane met, top open |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.313% VDD, 0.367% VSS; top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | met (top 1.261% VDD / 0.710% VSS, sixth pass) |
 | Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.815% lane (sixth pass), 5.396% top (fourth pass) | `flow/ir_share.py` | open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (sixth pass); top (fourth pass) 10,659 markers in 418 of 2,088 windows, 9,382 M4.W.3 at the lane's 0.096 um V4 plates (0.120 um in the lane since the fifth pass), 1,265 at the FIFO column | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top (fourth pass) 320 shorts of the unfinished route, no open net | `signoff` lvs | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (sixth pass); top (sixth pass) 1,365 markers outside the stock classes, at the FIFO column's pin edge and in the ingress | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean; top (sixth pass) 347 shorts of the unfinished route | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | fourth pass: 4 of 6 sessions fail (func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps, shift hold -0.9 ps FF); not run on the sixth pass, whose top sign-off extraction was not yet written | `make flat-timing` | open |
 | Kit-update ECO | all limits | not started | | open |
 
