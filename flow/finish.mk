@@ -41,10 +41,13 @@ $(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp 
 # placed with
 top-final: $(TOP)/sgw.gds
 
-# The top finishes from its ECO stage; TOP_FINAL_INPUT=7_route finishes the
-# detailed route itself, for a layout whose ECO stage did not finish (the
-# sixth pass, runs/top_route.rst section 10), and the stamp records which
-TOP_FINAL_INPUT ?= 7_eco
+# The top finishes from its detailed route, whose layout the sign-off of
+# runs/signoff.rst section 10 read. TOP_FINAL_INPUT=7_eco finishes the
+# threshold-voltage ECO's database instead; on the sixth pass's layout its
+# GDS stream stops at the stream's own via count (1,551,356 vias in the DEF
+# against 1,664,057 in the layout, runs/top_route.rst section 11), not yet
+# understood. The stamp records which input was used.
+TOP_FINAL_INPUT ?= 7_route
 
 $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/$(TOP_FINAL_INPUT).odb \

@@ -14,9 +14,6 @@ LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }'
 # the FIFO column's pins freed the router gets eight; it stops by itself at
 # no violation.
 DROUTE_END_ITER ?= 8
-# The ECO's router starts from the detailed route's markers as well; three
-# iterations bound its time on a layout that the router left unfinished
-ECO_DROUTE_END_ITER ?= 3
 
 .PHONY: top-cts top-groute top-route
 
@@ -73,22 +70,21 @@ $(TOP)/7_route.stamp: $(TOP)/6_groute.odb flow/top_route.tcl flow/top_common.tcl
                       constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) "DROUTE_END_ITER=$(DROUTE_END_ITER)"
 
-# Setup, slew and hold repaired on the routed top with its extracted wires,
-# the touched nets routed again
+# Setup and hold repaired on the routed top with its extracted wires, by
+# threshold-voltage swaps alone: no wire changes
 .PHONY: top-eco
 top-eco: $(TOP)/7_eco.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp $(KIT)/kit.tcl
-	$(call run,$(TOP)/logs/7_eco.log,env OUT_DIR=$(TOP) CORNERS="SS FF" ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
-	  $(OPENROAD) flow/top_eco.tcl)
+	$(call run,$(TOP)/logs/7_eco.log,env OUT_DIR=$(TOP) CORNERS="SS FF" $(OPENROAD) flow/top_eco.tcl)
 	$(call run,$(TOP)/logs/7_eco_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=eco_timing \
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/7_eco_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=eco_timing \
 	  $(OPENROAD) flow/top_route.tcl)
-	@head -n 11 $(TOP)/reports/7_eco.txt
+	@head -n 8 $(TOP)/reports/7_eco.txt
 	@head -n 2 $(TOP)/reports/7_eco_SS.txt $(TOP)/reports/7_eco_FF.txt
 
 $(TOP)/7_eco.stamp: $(TOP)/7_route.odb flow/top_eco.tcl flow/top_route.tcl flow/top_common.tcl \
                     flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \
                     constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) "ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)"
+	@$(STAMP) $@ $(filter-out FORCE,$^)

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_eco.tcl : top repair on the routed layout
+# top_eco.tcl : threshold-voltage ECO on the routed top
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,15 +9,19 @@ file mkdir $out_dir/reports
 source [file join [file dirname [info script]] top_common.tcl]
 
 # --------------------------------------------------------------------------
-# ECO on the routed top
+# Metal-free ECO on the routed top
 # --------------------------------------------------------------------------
-# As in the lane's ECO stage (flow/lane_eco.tcl): the routed wires are
-# extracted and read back for each corner, setup is repaired by
-# threshold-voltage swaps alone, which keep each cell's footprint and pins,
-# buffers that break the slew limit are sized up, and hold buffers are
-# placed between the cells that were there before, which stay where they
-# are. The nets of new, moved and resized cells and of the cells beside
-# them are routed again.
+# A routing ECO on this top failed twice in the sixth pass: clock stages made
+# while the incremental route ran stopped it with GRT-0703, and hold buffers
+# with their neighbours' nets (25,680 nets) left 956,962 router markers at 40%
+# of its first iteration (runs/top_route.rst section 10). This stage changes
+# no wire and moves no cell: it only swaps cells between the kit's RVT, LVT
+# and SLVT flavours, whose layouts differ in the threshold implant layers
+# alone (same size, same pins, same obstructions). Setup is repaired by
+# speeding cells on the failing paths (RVT to LVT to SLVT) where their hold
+# slack allows it, hold by slowing them (SLVT to LVT to RVT) where their
+# setup slack allows it. The routed wires
+# are extracted and read for each corner; they stay valid after the swaps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out_dir/7_route.spef
@@ -32,16 +36,12 @@ for {set k 0} {$k < 24} {incr k} {
 set_case_analysis 0 $test_ports
 set eco_before [slack_line "routed, scan held at 0"]
 unset_case_analysis $test_ports
+set eco_before_free [slack_line "routed, scan free"]
 set slew_before [sta::max_slew_violation_count]
 
 proc inst_key {inst} {
   set master [$inst getMaster]
   return [list [$master getWidth] [$master getHeight] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_key {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
 }
 set inst_before [dict create]
 set masters_before [dict create]
@@ -49,226 +49,173 @@ foreach inst [$block getInsts] {
   dict set inst_before [$inst getName] [inst_key $inst]
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set net_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set net_before [$net getName] [net_key $net]
-}
+set nets_before [llength [$block getNets]]
 
-# Strips and lane leads on the extracted wires, measured before any edit.
-# In the fourth pass the detailed routes left the west strip's registers
-# 95.7 ps later than the east strip's at SS (738.4 against 642.7 ps), which
-# gave the 327 setup misses from west to east and the ingress hold misses.
+# Strips and lane leads on the extracted wires, measured and reported. The
+# corrections need new or removed stages, which a routed top does not take
+# (above); they stay for the next layout's global-route stage.
 lassign [clock_plan eco] clock_plan clock_report
 foreach line $clock_report {
   utl::report $line
 }
-# The clock corrections are measured and reported, not applied: on a
-# routed top, stages made or removed while the incremental route runs
-# stopped this stage with GRT-0703 (no segment of the routing connects to the
-# pin position), also when the wires of the nets concerned were destroyed
-# first (trials on the fourth pass's routed top, runs/top_route.rst section
-# 10). The corrections of the global-route stage stand.
-global_route -start_incremental
 
-
+# ----------------------------------------------------------------------------
+# Setup: faster flavours on the failing paths
+# ----------------------------------------------------------------------------
+# The resizer's own threshold swaps (repair_timing -sequence vt_swap) stop
+# this session with a segmentation fault in the global router's callback
+# (grt::GlobalRouter::addDirtyNet under dbInst::swapMaster), since the router
+# holds no routes here; replace_cell does not. Each round takes the failing
+# setup paths, one an endpoint, with scan enable and test mode held at 0 and
+# the lane chains' scan outputs left out, and speeds the slowest cell of each
+# (RVT to LVT to SLVT) that keeps at least swap_hold_guard ps of hold slack
+# at its output.
+set swap_hold_guard 20.0
+proc faster_master {name} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match "*_ASAP7_75t$from" $name]} {
+      return "[string range $name 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+proc path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $cell is_hierarchical]} {
+        lappend cells [list [get_full_name $cell] [get_full_name $pin] [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return $cells
+}
 set_case_analysis 0 $test_ports
 set_false_path -to $lane_scan_outs
-repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap
+set setup_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set swapped_now [dict create]
+  # The paths are read out in full before any swap, which leaves the
+  # timer's path objects stale
+  set paths [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 \
+    -endpoint_path_count 1] { path_cells $path }]
+  set failing [llength $paths]
+  foreach cells $paths {
+    set best ""
+    set best_delay -1
+    foreach item $cells {
+      lassign $item name pin_name delay
+      set cell [get_cells $name]
+      set pin  [get_pins $pin_name]
+      if {[dict exists $swapped_now $name]} {
+        set best ""
+        break
+      }
+      set faster [faster_master [get_property $cell ref_name]]
+      if {$faster eq "" || $delay <= $best_delay} continue
+      if {[get_property $pin slack_min] < $swap_hold_guard} continue
+      if {![llength [get_lib_cells -quiet */$faster]]} continue
+      set best [list $cell $faster]
+      set best_delay $delay
+    }
+    if {$best eq ""} continue
+    lassign $best cell faster
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    dict set swapped_now [get_full_name $cell] 1
+  }
+  utl::report "setup round $round: $failing failing endpoints, [dict size $swapped_now] cells sped up"
+  incr setup_swaps [dict size $swapped_now]
+  if {![dict size $swapped_now]} break
+}
 unset_path_exceptions -to $lane_scan_outs
 unset_case_analysis $test_ports
+set eco_setup [slack_line "after setup swaps, scan free"]
+
+# ----------------------------------------------------------------------------
+# Hold: slower flavours on the failing paths
+# ----------------------------------------------------------------------------
+# Each round takes the failing hold paths of both corners, one a endpoint,
+# and slows one cell of each, the one nearest the endpoint that has a slower
+# flavour and at least hold_setup_guard ps of setup slack at its output in
+# every corner and mode. An SLVT hold buffer swapped to RVT gave 13 ps of
+# hold at FF on a merge shift path, for 47 ps of its 842 ps of setup slack.
+set hold_setup_guard 60.0
+proc slower_master {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match "*_ASAP7_75t$from" $name]} {
+      return "[string range $name 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+set hold_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set swapped_now [dict create]
+  set paths [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 \
+    -endpoint_path_count 1] { path_cells $path }]
+  set failing [llength $paths]
+  foreach cells $paths {
+    foreach item [lreverse $cells] {
+      lassign $item name pin_name
+      set cell [get_cells $name]
+      set pin  [get_pins $pin_name]
+      if {[dict exists $swapped_now $name]} break
+      set master [get_property $cell ref_name]
+      set slower [slower_master $master]
+      if {$slower eq ""} continue
+      if {[get_property $pin slack_max] < $hold_setup_guard} continue
+      set lib_cells [get_lib_cells -quiet */$slower]
+      if {![llength $lib_cells]} continue
+      replace_cell $cell [lindex $lib_cells 0]
+      dict set swapped_now $name 1
+      break
+    }
+  }
+  utl::report "hold round $round: $failing failing endpoints, [dict size $swapped_now] cells slowed"
+  incr hold_swaps [dict size $swapped_now]
+  if {![dict size $swapped_now]} break
+}
+
+# Every cell keeps its size, place and orientation; only its master's
+# flavour may change
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $inst_before $name]} {
+    error "top_eco: new cell $name"
+  }
+  if {[dict get $inst_before $name] ne [inst_key $inst]} {
+    error "top_eco: $name changed its size or place"
+  }
+  set before [dict get $masters_before $name]
+  set after  [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
+      error "top_eco: $name changed from $before to $after"
+    }
     incr swapped
   }
 }
-
-# Buffers over the slew limit on their routed nets are sized up
-set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
-                  BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
-                  BUFx24_ASAP7_75t}
-set resized [dict create]
-tee -quiet -variable slew_text {report_check_types -max_slew -violators}
-foreach line [split $slew_text "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-  if {[llength [get_pins -quiet $pin]] != 1} continue
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
-  if {![llength $driver]} continue
-  set master [get_property $driver ref_name]
-  set name [get_full_name $driver]
-  if {[dict exists $resized $name]} continue
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(.)$} $master -> size flavor]} {
-    utl::warn FLW 224 "slew at $pin: driver $name ($master) is no buffer and keeps its size"
-    continue
-  }
-  set index [lsearch -exact $buffer_sizes $size]
-  if {$index < 0 || $index + 2 >= [llength $buffer_sizes]} {
-    utl::warn FLW 225 "slew at $pin: no larger buffer for $name ($master)"
-    continue
-  }
-  set bigger [lindex $buffer_sizes [expr {$index + 2}]]_$flavor
-  replace_cell $driver [lindex [get_lib_cells */$bigger] 0]
-  dict set resized $name $bigger
-}
-
-# Hold with scan enable and test mode free, so that shift paths count
-repair_hold_slvt 8
-
-# Legalization of new and resized cells, the others locked
-set new_cells 0
-set changed_cells 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $inst_before $name]} {
-    incr new_cells
-  } elseif {[dict get $inst_before $name] ne [inst_key $inst] || [dict exists $resized $name]} {
-    incr changed_cells
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-source [file join [file dirname [info script]] top_bands.tcl]
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sgw_lane"} {
-    lappend lanes $inst
-  }
-}
-band_setup $lanes
-set crossing [separate_bands $block 0]
-if {$crossing} {
-  error "top_eco: $crossing nets cross a lane after the ECO's legalization"
-}
-
-# Nets whose pins changed, or one of whose cells moved or was resized, and
-# those of the cells within 1.5 um of such a cell (DRT-1231 in the lane)
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst] ||
-      [dict exists $resized $name]} {
-    dict set moved $name 1
-  }
-}
-set changed_names [dict keys $moved]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach      [expr {round(1.5 * $dbu)}]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-  dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-}
-set near 0
-foreach name $changed_names {
-  set box [[$block findInst $name] getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-    if {![dict exists $by_row $r]} continue
-    foreach other [dict get $by_row $r] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-        if {![dict exists $moved [$other getName]]} {
-          dict set moved [$other getName] 1
-          incr near
-        }
-      }
-    }
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_key $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-utl::report "eco: $swapped swaps, [dict size $resized] buffers sized up, $new_cells new cells, $changed_cells moved, $near cells beside them, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -verbose
-
-set drc_report $out_dir/reports/7_eco_drc.rpt
-set route_log  $out_dir/reports/7_eco_route.log
-file delete -force $drc_report
-# The router goes over every marker that the detailed route left as well as
-# the new nets, so it stops after ECO_DROUTE_END_ITER iterations, as the
-# detailed route stage does after DROUTE_END_ITER
-set eco_route_args [list -output_drc $drc_report -verbose 1]
-if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
-  lappend eco_route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
-  utl::warn FLW 229 "ECO detailed routing stops after $::env(ECO_DROUTE_END_ITER) iterations"
-}
-set retries 0
-while {[catch {tee -file $route_log [list detailed_route {*}$eco_route_args]} message]} {
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {$retries >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> cell pin]} {
-    error "top_eco: ECO detailed routing failed: $message"
-  }
-  set inst [$block findInst $cell]
-  if {$inst eq "NULL"} {
-    error "top_eco: no cell $cell behind DRT-1231"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 226 "no access point on $cell/$pin, its nets routed again"
-  incr retries
+if {[llength [$block getInsts]] != [dict size $inst_before] || [llength [$block getNets]] != $nets_before} {
+  error "top_eco: the cell or net count changed"
 }
 global_connect
 write_db $out_dir/7_eco.odb
-
-if {![file exists $drc_report]} {
-  error "top_eco: the router wrote no report $drc_report"
-}
-set handle [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
 set hits [reserved_wires $block $m7]
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/7_eco.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/7_eco.spef
-}
 set timing_report $out_dir/reports/7_eco.txt
 set report [open $timing_report w]
-puts $report [format "router violations          %d" $violations]
+puts $report [format "cells swapped              %d (swaps: %d for setup, %d for hold)" $swapped $setup_swaps $hold_swaps]
 puts $report [format "nets on reserved M7        %d" [llength $hits]]
-puts $report [format "threshold swaps            %d" $swapped]
-puts $report [format "buffers sized up           %d" [dict size $resized]]
-puts $report [format "new cells                  %d" $new_cells]
-puts $report [format "nets routed again          %d (%d cells beside new or moved ones)" $rerouted $near]
-puts $report [format "router retries             %d" $retries]
 puts $report [format "slew misses                %d before, %d after" $slew_before [sta::max_slew_violation_count]]
 puts $report $eco_before
+puts $report $eco_before_free
+puts $report $eco_setup
 foreach line $clock_report {
   puts $report "clock $line"
 }
@@ -278,6 +225,7 @@ unset_case_analysis $test_ports
 puts $report [slack_line "after ECO, scan free"]
 close $report
 tee -quiet -append -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -append -file $timing_report {report_checks -path_delay min -group_path_count 5 -format end -digits 1}
 if {[llength $hits]} {
   error "top_eco: [llength $hits] nets on reserved M7 tracks after the ECO"
 }

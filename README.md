@@ -32,7 +32,13 @@ detailed route itself (`runs/top_route.rst` section 10). Its whole sign-off run 
 SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
 `runs/excerpts/sgw_signoff.txt`): IR now passes (1.261%), slack, clocks,
 electrical, routing, DRC, LVS, rtl and the goals stay open, and the record
-check fails until a recording run on this layout. Every known miss stands in `signoff/pending`
+check fails until a recording run on this layout. A later ECO stage that
+only swaps cells between threshold flavours, no wire changed, took the
+same routed top to setup -21.4 ps at SS and hold -28.8 ps at FF in the
+flow (`runs/top_route.rst` section 11, `runs/excerpts/sgw_eco.txt`); its
+GDS stream stops at the stream's own via count check (1,551,356 vias in
+the DEF against 1,664,057 in the layout, cause not yet known), so it is not
+signed off and the final layout stays the detailed route's. Every known miss stands in `signoff/pending`
 with its figure.
 
 The RTL is frozen at commit `f14a660`. Seven later changes, each made for a
@@ -98,7 +104,7 @@ The table compares each target with its measured figure.
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (sixth pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane proved (sixth pass), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (fourth pass) 236 of 16,007 registers and 16 macro inputs unmatched, behind the header banks' pointers that `d651e1b` changes; not yet read on the sixth pass's top | `signoff` rtl | open at the top |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (sixth pass) 192 of 16,040 registers differ, all through u_status's head and release pointers, whose copies as the slot-state memory's read addresses synthesis leaves without names (`u_status._4820_` to `_4823_`); packed slot states need a new layout | `signoff` rtl | open at the top |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `a94b65d`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `d651e1b`; the sixth pass's RTL passes the same check) | `signoff` coverage | met |
@@ -116,7 +122,7 @@ The table compares each target with its measured figure.
 | Lane port registers from the mean clock arrival | at most 50 ps | 43.0 ps (FF) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 40.0 ps | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 312.6 ps, no pin over | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage | `signoff` slack, top | open |
+| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage; the threshold-voltage ECO stage reached -21.4 ps SS / -28.8 ps FF in the flow (not signed off: its GDS stream stops at the via count check) | `signoff` slack, top; `runs/top_route.rst` section 11 | open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | sixth pass: 87.3 ps SS (590 of 657 over) / 34.6 ps | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.65 mW (sixth pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
