@@ -37,7 +37,10 @@ only swaps cells between threshold flavours, no wire changed, took the
 same routed top to setup -21.4 ps at SS and hold -28.8 ps at FF in the
 flow (`runs/top_route.rst` section 11, `runs/excerpts/sgw_eco.txt`); its
 GDS stream stops at the stream's own via count check (1,551,356 vias in
-the DEF against 1,664,057 in the layout, cause not yet known), so it is not
+the DEF against 1,664,057 in the layout), and its database written as DEF
+holds 156,508 signal route statements against the detailed route's
+1,620,346 (cause not yet known; the figures above are those timed on the
+detailed route's own extraction), so it is not
 signed off and the final layout stays the detailed route's. Every known miss stands in `signoff/pending`
 with its figure.
 
