@@ -88,5 +88,5 @@ sgw       B: credit registers, SLVT  clock tree      -10.8     -10.8      -12.6 
 sgw       B, global route            global route    -56.1     -1,054.7   -2.3 FF    0                n/r         top_route.rst
 sgw       B, same, one corner        global route    -83.4     -1,457.8   +3.4 FF    0                n/r         top_route.rst
 sgw       B, detailed route          detailed route                                            stop   n/r         top_route.rst
-sgw       C: threshold-voltage ECO   detailed route  -21.4     -90.4      -28.8 FF                    n/r         top_route.rst
+sgw       C: threshold-voltage ECO   detailed route  -22.3     -107.7     -28.8 FF                    n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

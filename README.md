@@ -34,7 +34,7 @@ SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
 electrical, routing, DRC, LVS, rtl and the goals stay open, and the record
 check fails until a recording run on this layout. A later ECO stage that
 only swaps cells between threshold flavours, no wire changed, took the
-same routed top to setup -21.4 ps at SS and hold -28.8 ps at FF in the
+same routed top to setup -22.3 ps at SS and hold -28.8 ps at FF in the
 flow (`runs/top_route.rst` section 11, `runs/excerpts/sgw_eco.txt`); its
 GDS stream stops at the stream's own via count check (1,551,356 vias in
 the DEF against 1,664,057 in the layout), and its database written as DEF
@@ -125,7 +125,7 @@ The table compares each target with its measured figure.
 | Lane port registers from the mean clock arrival | at most 50 ps | 43.0 ps (FF) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 40.0 ps | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 312.6 ps, no pin over | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage; the threshold-voltage ECO stage reached -21.4 ps SS / -28.8 ps FF in the flow (not signed off: its GDS stream stops at the via count check) | `signoff` slack, top; `runs/top_route.rst` section 11 | open |
+| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage; the threshold-voltage ECO stage reached -22.3 ps SS / -28.8 ps FF in the flow, timed on the detailed route's extraction (not signed off: its GDS stream stops at the via count check) | `signoff` slack, top; `runs/top_route.rst` section 11 | open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | sixth pass: 87.3 ps SS (590 of 657 over) / 34.6 ps | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.65 mW (sixth pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
