@@ -59,7 +59,7 @@ lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
 
-$(LANE)/1_synth.v: $(LANE)/1_synth.stamp
+$(LANE)/1_synth.v: $(LANE)/1_synth.stamp $(KIT)/kit.tcl
 	$(call run,$(LANE)/logs/1_synth.log,env DESIGN=sgw_lane RTL_DIR=rtl OUT_DIR=$(LANE) \
 	  BLACKBOXES= CLOCK_PS=1000 yosys -c flow/synth.tcl)
 	$(PYTHON) flow/cell_count.py $(LANE)/1_synth_stat.json sgw_lane | tee $(LANE)/1_synth_cells.txt
@@ -151,7 +151,7 @@ $(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/setup.tcl constra
 # The lanes are black boxes here, and hardened blocks in the top's layout
 top-synth: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/1_synth.log,env DESIGN=sgw RTL_DIR=rtl OUT_DIR=$(TOP) \
 	  BLACKBOXES=sgw_lane KEEP_REGISTERS=1 CLOCK_PS=1000 yosys -c flow/synth.tcl)
 	$(PYTHON) flow/cell_count.py $(TOP)/1_synth_stat.json sgw | tee $(TOP)/1_synth_cells.txt
@@ -230,3 +230,4 @@ endif
 -include flow/finish.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/kit_eco.mk

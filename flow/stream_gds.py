@@ -54,11 +54,49 @@ def lef_contents(lef_files):
     return vias, sizes
 
 
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+TOKEN = re.compile(r"[()]|[^\s()]+")
+NAME = re.compile(r"[A-Za-z_]")
+
+
+def via_names(line):
+    # The via placements in one line of routing. A via follows a point, or
+    # another via (a stack at one point, as the database writes wires that
+    # have been ordered for extraction), each with an optional orientation
+    # or mask; anything in parentheses is a point or a connection.
+    names, after, depth = [], None, 0
+    tokens = TOKEN.findall(line)
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token == "(":
+            depth += 1
+            continue
+        if token == ")":
+            depth -= 1
+            if depth == 0:
+                after = "point"
+            continue
+        if depth:
+            continue
+        if after in ("point", "via") and token == "MASK" and index < len(tokens):
+            index += 1
+            continue
+        if after == "via" and token in ORIENTS:
+            continue
+        if after in ("point", "via") and NAME.match(token) and token not in ROUTE_WORDS:
+            names.append(token)
+            after = "via"
+            continue
+        after = None
+    return names
+
+
 def def_contents(def_path, lef_vias):
     # Design name, generated vias and the number of via placements in routing
     design, vias, placements = None, set(), 0
-    section = None
-    pattern = re.compile(r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z_][^\s()]*)")
+    section, statement = None, []
     with open(def_path) as handle:
         for line in handle:
             words = line.split()
@@ -73,12 +111,16 @@ def def_contents(def_path, lef_vias):
             elif section == "VIAS" and words[0] == "-":
                 vias.add(words[1])
             elif section in ("NETS", "SPECIALNETS"):
-                for name in pattern.findall(line):
-                    if name in ROUTE_WORDS:
-                        continue
+                # A route can run on over several lines, and a line can
+                # begin with a via, so each statement is read whole
+                statement.append(line)
+                if ";" not in line:
+                    continue
+                for name in via_names(" ".join(statement)):
                     if name not in vias and name not in lef_vias:
                         fail(f"{def_path}: via {name} is neither in the DEF nor in a LEF")
                     placements += 1
+                statement = []
     if design is None:
         fail(f"{def_path} names no design")
     return design, placements

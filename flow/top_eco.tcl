@@ -20,11 +20,14 @@ source [file join [file dirname [info script]] top_common.tcl]
 # alone (same size, same pins, same obstructions). Setup is repaired by
 # speeding cells on the failing paths (RVT to LVT to SLVT) where their hold
 # slack allows it, hold by slowing them (SLVT to LVT to RVT) where their
-# setup slack allows it. The routed wires
-# are extracted and read for each corner; they stay valid after the swaps.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/7_route.spef
+# setup slack allows it. The routed wires are read for each corner from the
+# detailed route's own extraction; they stay valid after the swaps.
+# A database written after extract_parasitics in this session came out as
+# DEF with a tenth of the route statements, and its GDS stream stopped at the
+# via count check, so the extraction is not run again here.
+if {![file exists $out_dir/7_route.spef]} {
+  error "top_eco: no extraction $out_dir/7_route.spef from the detailed route"
+}
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/7_route.spef
 }

@@ -180,10 +180,17 @@ $inst setLocation [snap 12.0 0.432] [snap [expr {($mid - [$master getHeight] / 2
 # the column also holds the fabric side and the write registers. With a
 # 12 um band, 9,253 of the 9,417 detailed-route markers of the fourth pass
 # lay on that pin edge, so the band is 24 um.
+# The register file is 28 um tall, which is not a whole number of M4
+# tracks (48 nm), and its pins sit on its own 48 nm grid. With a gap of
+# 2.112 um the slices stepped 30.112 um, so that two slices in three had
+# every pin 16 or 32 nm off the M4 tracks. The slices now step a whole
+# number of tracks (30.096 um) from a bottom on the grid.
 set fifo_master [[$block findInst [lindex $fifo 0]] getMaster]
-set fifo_gap    [expr {round(2.112 * $dbu)}]
+set m4_pitch    [expr {round(0.048 * $dbu)}]
+set fifo_step   [expr {(([$fifo_master getHeight] + round(2.08 * $dbu) + $m4_pitch - 1) / $m4_pitch) * $m4_pitch}]
+set fifo_gap    [expr {$fifo_step - [$fifo_master getHeight]}]
 set fifo_band   24.0
-set fifo_height [expr {[llength $fifo] * ([$fifo_master getHeight] + $fifo_gap) - $fifo_gap}]
+set fifo_height [expr {[llength $fifo] * $fifo_step - $fifo_gap}]
 set fifo_x      [snap [expr {($die_width - [$fifo_master getWidth]) / double($dbu) - $fifo_band}] 0.432]
 set fifo_bottom [snap [expr {($die_height - $fifo_height) / 2.0 / $dbu}] 0.192]
 set y $fifo_bottom
@@ -191,7 +198,7 @@ foreach name $fifo {
   set inst [$block findInst $name]
   $inst setOrient MY
   $inst setLocation $fifo_x $y
-  incr y [expr {[$fifo_master getHeight] + $fifo_gap}]
+  incr y $fifo_step
 }
 set fifo_top [expr {$y - $fifo_gap}]
 

@@ -73,7 +73,9 @@ module sgw_status
   // Record slots
   // --------------------------------------------------------------------------
   segment_record_t  slot_record [SLOTS];
-  logic [1:0]       slot_state  [SLOTS];
+  // Packed, so that synthesis keeps the states as registers: as a memory its
+  // read addresses became cloned registers without a name in the netlist
+  logic [SLOTS-1:0][1:0] slot_state;
   logic [SLOTS-1:0] slot_aborted;
   logic [1:0]       tail;
   logic [1:0]       release_pointer;
