@@ -125,7 +125,7 @@ $(LANE)/7_route.stamp: $(LANE)/6_groute.odb flow/lane_droute.tcl flow/setup.tcl 
 # Slew, setup and hold repaired on the routed lane, with its extracted
 # parasitics, and the touched nets routed again
 .PHONY: lane-eco
-lane-eco: $(LANE)/7_hold.odb
+lane-eco: $(LANE)/7_vt.odb
 
 $(LANE)/7_eco.odb: $(LANE)/7_eco.stamp $(KIT)/kit.tcl
 	$(call run,$(LANE)/logs/7_eco.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_eco.tcl)
@@ -143,6 +143,25 @@ $(LANE)/7_hold.odb: $(LANE)/7_hold.stamp $(KIT)/kit.tcl
 
 $(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                       constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# A third round for slew on the hold round's layout, then threshold swaps
+# alone for setup, clock gate enables among the paths
+$(LANE)/7_fix.odb: $(LANE)/7_fix.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/7_fix.log,env OUT_DIR=$(LANE) CORNERS="SS FF" \
+	  $(OPENROAD) flow/lane_fix.tcl)
+	@head -n 10 $(LANE)/7_fix_timing.txt
+
+$(LANE)/7_fix.stamp: $(LANE)/7_hold.odb flow/lane_fix.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                     constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/7_vt.odb: $(LANE)/7_vt.stamp $(KIT)/kit.tcl
+	$(call run,$(LANE)/logs/7_vt.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_vt.tcl)
+	@head -n 5 $(LANE)/7_vt_timing.txt
+
+$(LANE)/7_vt.stamp: $(LANE)/7_fix.odb flow/lane_vt.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                    constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # ----------------------------------------------------------------------------

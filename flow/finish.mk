@@ -19,11 +19,11 @@ VIEW_CORNERS := SS TT FF
 lane-final: $(LANE)/sgw_lane.gds
 
 $(LANE)/8_final.odb $(LANE)/8_final.def $(LANE)/8_final.v $(LANE)/8_final.lef &: $(LANE)/8_final.stamp $(KIT)/kit.tcl
-	$(call run,$(LANE)/logs/8_final.log,env LEVEL=sgw_lane OUT_DIR=$(LANE) IN_DB=$(LANE)/7_hold.odb \
+	$(call run,$(LANE)/logs/8_final.log,env LEVEL=sgw_lane OUT_DIR=$(LANE) IN_DB=$(LANE)/7_vt.odb \
 	  OUT_DB=$(LANE)/8_final.odb $(OPENROAD) flow/finish.tcl)
 	@cat $(LANE)/reports/8_final.txt
 
-$(LANE)/8_final.stamp: $(LANE)/7_hold.odb flow/finish.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
+$(LANE)/8_final.stamp: $(LANE)/7_vt.odb flow/finish.tcl flow/setup.tcl $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE)/sgw_lane.gds: $(LANE)/8_stream.stamp
@@ -41,13 +41,10 @@ $(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp 
 # placed with
 top-final: $(TOP)/sgw.gds
 
-# The top finishes from its detailed route, whose layout the sign-off of
-# runs/signoff.rst section 10 read. TOP_FINAL_INPUT=7_eco finishes the
-# threshold-voltage ECO's database instead; on the sixth pass's layout its
-# GDS stream stops at the stream's own via count (1,551,356 vias in the DEF
-# against 1,664,057 in the layout, runs/top_route.rst section 11), not yet
-# understood. The stamp records which input was used.
-TOP_FINAL_INPUT ?= 7_route
+# The top finishes from its threshold-voltage ECO, which changes no wire.
+# TOP_FINAL_INPUT=7_route finishes the detailed route itself. The stamp
+# records which input was used.
+TOP_FINAL_INPUT ?= 7_eco
 
 $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/$(TOP_FINAL_INPUT).odb \

@@ -1,0 +1,17 @@
+# ============================================================================
+# lane_kit_rc.tcl : frozen routed lane extracted with the release's rules
+# ============================================================================
+#
+# A session of its own, as the lane's own ECO reads an extraction made in an
+# earlier session. With the extraction in the ECO's session, its detailed
+# router reported 771,517 violations at 30% of the first iteration.
+
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(KIT_UPDATE_TCL)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+read_db $::env(IN_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_update_rules
+write_spef $out_dir/7_kit_start.spef

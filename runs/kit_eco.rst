@@ -1,0 +1,155 @@
+.. ============================================================================
+.. kit_eco.rst : lane ECO for the late kit release
+.. ============================================================================
+
+=================================
+Lane ECO for the late kit release
+=================================
+
+1. Stage
+========
+
+The late kit release bans every xp33 cell, the 333 AOI, OAI, AO and OA gates
+and the xp5 two-input XOR and XNOR in all three threshold voltages, and
+raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The lane
+takes it as an ECO on its frozen routed database, ``build/sgw_lane/7_vt.odb``
+(the input of its finish stage), which its own flow keeps building
+unchanged.
+
+``flow/kit_update.py`` writes the release's run-time files into
+``build/kit_update``. In the OpenRCX rules every coupling and fringe term of
+the M1 to M3 tables is scaled by 1.10 and of the M4 to M7 tables by 1.06. A
+table belongs to the layer of the wire being extracted, so a capacitance
+between two layers takes that layer's factor. The estimation file scales
+``set_layer_rc`` by layer and the averaged ``set_wire_rc`` values by 1.10.
+The banned list holds the 108 cells of the installed kit (of 606 in the
+three threshold voltages) that the release names.
+
+``flow/lane_kit_rc.tcl`` extracts the frozen lane with the new rules in a
+session of its own. ``flow/lane_kit_eco.tcl`` then reads that extraction for
+SS and FF, replaces banned cells (``flow/kit_swap.tcl``: a cell of the same
+function and footprint, else the nearest larger drive, else a small
+decomposition into allowed gates), repairs setup at SS by threshold-voltage
+swaps and size-ups, sizes up buffers that break the slew or capacitance
+limit, and repairs hold at FF with SLVT hold buffers. Only new and resized
+cells are legalized. The nets of changed cells and of their neighbours
+within 1.5 um are routed again, and the result is written to
+``build/sgw_lane_kit/7_kit.odb``. The lane's own finish stage and GDS stream
+then run into ``build/sgw_lane_kit``.
+
+2. Runs
+=======
+
+The runs below were made in this order on the lane of the seventh build,
+whose finish stage read ``build/sgw_lane/7_hold.odb``.
+
+=====  ==============================  ================================================
+Run    Command                         Result
+=====  ==============================  ================================================
+K1     ``make kit-update``             108 banned cells, rules and estimation scaled
+K2     ``make lane-kit-eco``           stopped by hand in detailed routing (section 3)
+K3     ``make lane-kit-eco``           repaired, then stopped after 29.6 minutes of
+                                       detailed routing (section 5)
+K4     ``make eco-counts-bad``         frozen lane against itself PASS, with
+                                       ``tests/cases/kit_banned_bad.txt`` FAIL
+K5     ``make lane-kit-eco``, then     stopped two minutes into detailed routing
+       ``lane-kit-final``,             (section 5), so nothing after it ran
+       ``eco-counts`` and ``signoff
+       run signoff/sgw_lane_eco.toml
+       run signoff/sgw_lane_eco.toml
+       -j 3``
+=====  ==============================  ================================================
+
+Run K4 printed these lines. The bad list bans ``NAND2x1_ASAP7_75t_R``, which
+the frozen lane uses.
+
+::
+
+    eco_counts sgw_lane: PASS 0 banned cells, 0.00% changed (0 of 42,163 cells: ...)
+    eco_counts sgw_lane: FAIL 4,775 banned cells, 0.00% changed (0 of 42,163 cells: ...)
+    eco_counts sgw_lane: 4,775 banned cells (first u_bank/_08200_, u_bank/_08224_, u_bank/_08249_)
+
+3. Extraction in the ECO session
+================================
+
+Run K2 extracted the routed lane inside the ECO's own session, ahead of the
+repair. Its detailed router then reported these lines in the first
+iteration, and the marker warning 158 times on one net:
+
+::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 771517 violations.
+    Warning: marker bloat 4x width but could not find two grids to add marker cost
+      marker -- src: net2261
+
+The lane's own ECO never routes in a session that has extracted, since it
+reads an extraction written by the stage before. The extraction was moved to
+``flow/lane_kit_rc.tcl``, and the ECO reads its SPEF. Run K3 started from the
+same slack as K2 (-34.251 ps at SS before repair), and its router reported
+1,029 violations at the same point of the first iteration.
+
+Run K2 also sized no SLVT buffer, because the driver's flavour was matched
+to one letter. Run K3 has the fix and sized up two buffers against one.
+
+4. Results
+==========
+
+The frozen lane holds no banned cell (run K4 with the release's list), since
+the kit's existing dont-use list already bars every xp cell but the hold
+buffers, and synthesis maps no 333 gate. The ECO is therefore a timing
+repair for the new wire capacitance. The table gives the figures of the
+frozen lane's own hold round (``build/sgw_lane/7_hold_timing.txt``, flow
+extraction with the kit's rules) and those printed by run K3 before it was
+stopped, which rest on the new extraction and, after repair, on
+estimates for the changed nets before routing.
+
+=============================  ===================  ====================  =====================
+Figure                         Frozen (7_hold)      K3, new RC            K3, after repair,
+                                                                          before routing
+=============================  ===================  ====================  =====================
+Banned instances               0 (K4)               0                     0
+Cells changed (flow count)     n/a                  n/a                   103 of 42,163 (0.24%)
+Setup WNS SS (ps)              +1.4                 -34.3 (270            +5.2
+                                                    endpoints to repair)
+Hold WNS FF (ps)               +8.1                 3 endpoints to        +8.4
+                                                    repair
+Slew and capacitance pins      17 slew misses       25 pins               not measured
+Router violations              0                    n/a                   not measured
+DRC markers                    not run here         n/a                   not measured
+Sign-off verdict               not run here         n/a                   not measured
+=============================  ===================  ====================  =====================
+
+The setup repair printed ``Resized 106 instances: 21 up, 0 up match, 0
+down, 85 VT``. Two buffers were sized up for slew (BUFx2 to BUFx4f and
+BUFx12f to BUFx24), and three SLVT hold buffers were added. Legalization
+placed 26 cells and moved none by more than 1.1 um, and 614 nets were set to
+be routed again. Of the 25 pins over the slew or capacitance limit, 23 are
+driven by a flip-flop (``u_pack/rotated[173]_reg``) or a BUFx24
+(``u_pack/place6316``), which the stage does not resize further.
+
+5. Open items
+=============
+
+- Runs K3 and K5 were stopped (SIGTERM), K3 at 29.6 minutes of detailed
+  routing with the router at 18.7 GB and K5 two minutes into it, since the
+  top's detailed route and the frozen lane's slew round were routing on the
+  same machine and the three routers together would have needed more than
+  its 47 GB. No ECO database was written, so
+  the lane's finish and GDS stream, ``make eco-counts`` and the sign-off run
+  of ``signoff/sgw_lane_eco.toml`` did not run, and the after figures of
+  section 4 are not measured.
+- On three threads the router reached 70% of its first iteration in 29.6
+  minutes (K3).
+- The cloned header clock gate's net (``clonenet_1_u_stripe/header_clock``)
+  is not found when an extraction is read back (STA-1650, 46 lines in K3),
+  in this stage as in the lane's own ECO rounds (82 and 92 lines), so the
+  flow times it without its wires. Sign-off extracts for itself.
+- The decompositions of ``flow/kit_swap.tcl`` were exercised only on a
+  scratch copy of the placed lane with planted banned cells, since the frozen
+  lane holds none.
+- The 17 slew misses of the frozen lane are left as they were by this
+  stage. After these runs the lane's own flow gained a slew round and a
+  threshold-swap stage (``7_fix``, ``7_vt``), which its finish stage now
+  reads, so the ECO starts from ``build/sgw_lane/7_vt.odb`` and its runs
+  have to be made again from there.
