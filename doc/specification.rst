@@ -777,4 +777,8 @@ seventh, for the next path of the same kind on the sixth pass's global
 routes (the header store's credit returns into the steering's credit
 counters, -68.8 ps at SS), registers the credit returns in the steering on
 entry; a credit comes back one cycle later, which can only hold a
-descriptor back a cycle when its lane has no credit left.
+descriptor back a cycle when its lane has no credit left. An eighth, for
+the top's sign-off rtl check, which found no partner for 14 registers
+because synthesis kept the status unit's slot states as a memory whose read
+addresses were cloned registers without names, declares the slot states as
+a packed array (``5e0ace0``); the function is unchanged.

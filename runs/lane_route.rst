@@ -452,3 +452,72 @@ repair's own estimate to +5.1 ps; after the incremental route of 583 nets
 it read +0.1 ps. That route left 367 router markers, and the hold round's
 route of 35 nets and their regions ended at none. The 22 new hold buffers
 are SLVT (HB4xp67_ASAP7_75t_SL among them).
+
+9. Seventh pass: the lane built again, a slew round and threshold swaps
+=======================================================================
+
+The lane was built again from the checkout (RTL and flow unchanged since the
+sixth pass, 12 threads, ``make lane-final lane-views``) on a machine whose
+build folder was empty. Synthesis gave the same 34,697 cells and the tree
+the same 2,598 hold buffers, but global routing read setup -30.6 ps and hold
+-21.6 ps (the sixth pass's layout came from a build with another thread
+count), and the layout differs from there on.
+
+==========================================  ==================================
+Figure (flow's own reports)                 Seventh pass
+==========================================  ==================================
+Global route: overflow, setup SS, hold FF   0, -30.6, -21.6 ps
+Detailed route: violations, setup, hold     0, -80.6, -17.8 ps
+After the first ECO: setup SS, hold FF      +1.3, +7.6 ps (92 swaps, 2 sized
+                                            up, 25 new cells)
+After the hold round: setup SS, hold FF     +1.4, +8.1 ps; 17 slew misses
+==========================================  ==================================
+
+A sign-off run on that layout (``signoff run signoff/sgw_lane.toml -j 3``,
+stopped after its timing checks, since it had failed) passed placement,
+design, size, structure, grid, crossings, LVS, equivalence, macros,
+parasitics, corners and coverage, and failed two checks::
+
+    FAIL  electrical   11 of 13 items passed, 592 s
+            fail slew/func/FF: 17 pins over; worst u_pack/_09285_/B 0.3308 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 595 s
+            fail setup/func/SS: -0.004323 ns (at least 0), u_stripe/mode[0]_reg/QN to
+            clone_1_u_stripe/u_header_gate/u_icg/ENA; 1 of 10964 endpoints miss
+
+Two nets carry the slew misses: ``u_pack/net6316`` (74 loads behind a
+BUFx24) and ``u_output/net6334`` (76 loads behind an SLVT BUFx12f). The ECO's
+buffer sizing skipped both, the first since no larger buffer exists, the
+second since its flavour match took one letter and read ``SL`` as no buffer.
+The setup miss is a clock gate that gate cloning made at the top of the
+hierarchy under a name with slashes. The timer reads such a name as a path
+through ``u_stripe``, which does not hold it, so every extraction read back
+in the flow dropped that cell's nets (``STA-1650`` warnings), and the flow
+timed its enable at +13.7 ps where sign-off, which extracts for itself,
+read -4.3 ps.
+
+Two stages now follow the hold round. ``flow/lane_fix.tcl`` (``7_fix``)
+renames such cells and nets without their slashes, then sizes up the
+drivers of nets over the slew limit or, for the largest buffers and any
+driver of more than 24 loads, moves the farther half of the loads behind a
+new SLVT BUFx12f at their centre, legalizes the new and changed cells and
+routes their nets and their neighbours' again. ``flow/lane_vt.tcl``
+(``7_vt``) then speeds cells by threshold swaps alone on paths under 10 ps
+of setup slack at SS. A first version of the slew round sized the SLVT
+BUFx12f up to a BUFx24, which legalization moved; its loads then read up to
+336.3 ps, and 23 pins missed. With the clone renamed, that round's flow
+timing read the enable at -4.3 ps, as sign-off did, and the swap stage took
+setup to +10.6 ps with 17 swaps. The version in the flow splits both nets
+(a third buffer came out behind the second split, since the report's later
+pins had moved to the new net).
+
+==========================================  ==================================
+Figure (flow's own reports)                 Seventh pass, in the flow
+==========================================  ==================================
+Slew round: setup SS, hold FF, slew misses  -4.3, +8.0 ps, 0 (17 before)
+Slew round: new cells, sized, nets routed   3, 3, 127; router violations 0
+Threshold swaps: setup SS, hold FF          +10.7, +8.0 ps (17 swaps)
+==========================================  ==================================
+
+The lane's whole sign-off run on this layout ends SIGNOFF PASS with 28
+checks passed, setup +7.6 ps at SS and hold +7.3 ps at FF
+(``runs/signoff.rst`` section 11).

@@ -607,3 +607,43 @@ goals         open: 45.88 bytes per cycle (48); steering latency not
 
 Flat timing and the top's own checks (scan shift, SLVT share, IR share) were
 not run on this layout in this pass.
+
+11. Seventh pass: the lane signed off again on its rebuilt layout
+=================================================================
+
+The lane was built again from the checkout (``runs/lane_route.rst``
+section 9), and its layout differs from the sixth pass's from global
+routing on. A first run on its hold round's layout failed electrical (17
+pins over the 320 ps slew limit at FF, worst ``u_pack/_09285_/B`` 330.8 ps)
+and slack (setup -4.3 ps at SS on the enable of the cloned clock gate
+``clone_1_u_stripe/u_header_gate/u_icg``) and was stopped after its timing
+checks. With the slew round and the threshold swaps that now follow the hold
+round (commit ``40288cd``), the whole run of record (``signoff run
+signoff/sgw_lane.toml -j 8 --out build/signoff/sgw_lane``) ended::
+
+    SIGNOFF PASS sgw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The check lines are in ``runs/excerpts/sgw_lane_signoff.txt``.
+
+============  ===============================================================
+Check         Lane (hold round, slew round, threshold swaps), seventh pass
+============  ===============================================================
+slack         pass: setup +7.6 ps at SS (``lin_data[92]`` into the input
+              slots; +116.2 TT, +164.9 FF), hold +7.3 ps at FF (+17.4 SS,
+              +13.2 TT), func mode; shift mode setup +7.0 ns
+clocks        pass: port registers at most 35.2 ps from the mean (SS,
+              limit 50); clock pin slew 39.0 ps (limit 60)
+electrical    pass: worst data slew 319.0 ps at SS (limit 320)
+ir            pass: 0.311% VDD, 0.371% VSS (limit 0.5%)
+routing       pass: 0 violations, 0 opens of 44,269 nets, 576,400 um
+drc, lvs      pass: 258 rules, no marker outside the stock classes; clean
+power         pass: 36.68 mW at TT on the workload
+bench, cover- pass
+age, mutants,
+gatesim,
+equiv, rtl
+============  ===============================================================
+
+The top was not built on these views in this pass (``runs/top_route.rst``
+section 12), and the lane's own checks (scan shift, SLVT share, IR share)
+and flat timing were not run on this layout.

@@ -12,40 +12,60 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 ![Lane layout after routing](runs/pictures/sgw_lane_route.png)
 
-The picture shows one lane after detailed routing and its two ECO rounds (M3
-and M4 from its GDS by `flow/gds_picture.py`): the eight parity macros along
+The picture shows one lane after detailed routing, its ECO rounds, slew
+round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
+seventh pass): the eight parity macros along
 the south edge in four facing pairs, the word buses in the band north of
 them. The top of the sixth pass after detailed routing (build C), M3 and M4
 of its GDS with the four lanes merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is: its whole sign-off run in
-both modes at SS, TT and FF ends SIGNOFF PASS with 28 checks passed
-(`runs/signoff.rst` section 9, `runs/excerpts/sgw_lane_signoff.txt`), on
-its layout repaired by two ECO rounds with the flow of commit `096428c`.
-The top of this pass (RTL `a94b65d`, floorplan of `2f463b1`) is routed to
-GDS: its detailed route left 8,718 router markers at the FIFO column's pin
-edge and setup -92.9 ps at SS, hold -41.9 ps at FF in the flow's reports,
-and its ECO stage did not finish, so its final layout is made from the
-detailed route itself (`runs/top_route.rst` section 10). Its whole sign-off run ends
-SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
-`runs/excerpts/sgw_signoff.txt`): IR now passes (1.261%), slack, clocks,
-electrical, routing, DRC, LVS, rtl and the goals stay open, and the record
-check fails until a recording run on this layout. A later ECO stage that
-only swaps cells between threshold flavours, no wire changed, took the
-same routed top to setup -22.3 ps at SS and hold -28.8 ps at FF in the
-flow (`runs/top_route.rst` section 11, `runs/excerpts/sgw_eco.txt`); its
-GDS stream stops at the stream's own via count check (1,551,356 vias in
-the DEF against 1,664,057 in the layout), and its database written as DEF
-holds 156,508 signal route statements against the detailed route's
-1,620,346 (cause not yet known; the figures above are those timed on the
-detailed route's own extraction), so it is not
-signed off and the final layout stays the detailed route's. Every known miss stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. The lane is: built again from the
+checkout in this pass, with a slew round and threshold swaps after its two
+ECO rounds (commit `40288cd`), its whole sign-off run in both modes at SS,
+TT and FF ends SIGNOFF PASS with 28 checks passed, setup +7.6 ps at SS and
+hold +7.3 ps at FF (`runs/signoff.rst` section 11,
+`runs/excerpts/sgw_lane_signoff.txt`).
 
-The RTL is frozen at commit `f14a660`. Seven later changes, each made for a
-reported path or check, are in these layouts: `1c70280` (the drain bus's
+The top's last whole sign-off run is still that of the sixth pass (RTL
+`a94b65d`, floorplan of `2f463b1`, routed to GDS from its detailed route):
+SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
+`runs/excerpts/sgw_signoff.txt`), with slack, clocks, electrical, routing,
+DRC, LVS, rtl and the goals open and the record check failing until a
+recording run. In this pass the top was built again from synthesis with two
+fixes and stopped in its second detailed-route iteration, so none of its
+sign-off figures moved (`runs/top_route.rst` section 12):
+
+- The FIFO column's register files are 28 um tall, not a whole number of
+  M4 tracks, and stepped 30.112 um, so that two slices in three had every
+  pin off the M4 tracks; they now step 30.096 um on the grid. The router's
+  first iteration left 41,553 markers against 50,509 on the sixth pass's
+  build; whether the pin edge now routes clean is not yet known.
+- The status unit's slot states are a packed array (`5e0ace0`), so that
+  synthesis keeps them as named registers instead of a memory with cloned
+  read-address registers, which the rtl check could not match.
+
+The threshold-voltage ECO stage's GDS stream failure of the sixth pass is
+understood: a database written after extraction chains stacked vias and
+continues a route over several lines in its DEF, which the stream's own via
+count missed. The stream now counts whole statements (563,563 vias on the
+lane's detailed route before and after extraction), and the stage reads the
+detailed route's extraction instead of extracting again. The top finishes
+from that stage's database; it has not yet run on a routed top since.
+
+The late kit release is taken by a scripted ECO stage on the lane's routed
+database (`flow/kit_eco.mk`, `signoff/sgw_lane_eco.toml`, own counts by
+`flow/eco_counts.py`, `runs/kit_eco.rst`). The frozen lane holds no banned
+cell, so the stage is a timing repair for the new wire capacitance (setup
+-34.3 ps at SS with the new extraction, +5.2 ps after repair before
+routing); its runs were stopped in detailed routing, so it has no routed
+database, GDS or sign-off yet. The top's ECO stage is not written.
+
+Every known miss stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `f14a660`. Eight later changes, each made for a
+reported path or check, are in the RTL: `1c70280` (the drain bus's
 select registers in 36 copies, and one word bus along the lane), `c3f2f28`
 (copies of the initialize gate's control beside each macro), `7e95b5d` (the
 packer forms its load enable from the stripe control's request and its own
@@ -56,47 +76,27 @@ early; same cycles of change), `d651e1b` (the header banks' queue
 pointers are packed arrays and the macro address takes whole pointer words,
 for the top's rtl check, which could not match them; same function),
 `0ef0989` (the status unit registers the error events on entry, for the
-top's setup on global routes, -145.5 ps; a count rises one cycle later)
-and `a94b65d` (the steering registers the header credit returns on entry,
-for the next such path, -68.8 ps; a credit comes back one cycle later).
-Top bench, coverage and mutants are unchanged by the last two (13 of 13
-runs, 90% / 85% of mutants, 45.88 bytes per cycle).
-
-What this pass found and changed in the flow:
-
-- The port delays take as reference the register nearest the mean clock
-  arrival when the constraints are read. The lane's ECO stage read them
-  before its extraction and took another register than sign-off, 10.3 ps
-  apart; that was the whole of the lane's 10.7 ps setup miss at sign-off
-  and of the hold gap that had set a 14 ps margin. The ECO and the top's
-  routing stages now read the constraints after their parasitics.
-- Hold buffers are SLVT in the lane's ECO and in the top's tree, routing and
-  ECO stages (FF/SS delay 0.61 against 0.50 for RVT), which raised the
-  top's SLVT share to 23.55% of cells after global routing (limit 32%).
-- The top's global route assigns layers with their resistance counted.
-- Moving the mirrored FIFO register files so that their pins' centres sit
-  on the M5 tracks made the pins unreachable (DRT-0255 in the first router
-  iteration); the move is undone.
+top's setup on global routes, -145.5 ps; a count rises one cycle later),
+`a94b65d` (the steering registers the header credit returns on entry,
+for the next such path, -68.8 ps; a credit comes back one cycle later) and
+`5e0ace0` (the status unit's slot states as a packed array, for the top's
+rtl check; same function). Top bench, coverage and mutants pass on the
+last (13 of 13 runs, 45.88 bytes per cycle).
 
 The main open items:
 
-- Top DRC: 8,718 router markers on the FIFO column's pin edge (end-of-line
-  keep-outs, shorts, spacing). A wider band (fifth pass) and pins on the
-  M5 tracks (this pass) have not cured it; the pins are 24 nm squares on M4
-  at the macro's edge.
-- Top timing: setup -92.9 ps at SS on the error events' wire across the die
-  into the status unit's entry registers, and hold -41.9 ps at FF
-  unrepaired on routed wires, since the top's ECO stage does not finish:
-  its router starts from every net within 1.5 um of its 1,777 new cells
-  (25,680 nets; 956,962 markers at 40% of its first iteration), and clock
-  corrections on a routed top stop the incremental route with GRT-0703.
-- The top's port budgets lose about 80 ps to the derates on a 750 ps clock
-  insertion (no common path with the reference register); the lane's
-  insertion is 470.5 ps at SS against the 200 ps planned.
+- Top DRC and LVS: 8,718 router markers on the FIFO column's pin edge in
+  the sixth pass; the grid fix above is not yet routed to the end.
+- Top timing: setup -92.9 ps at SS and hold -41.9 ps at FF on the sixth
+  pass's detailed route; its threshold-voltage ECO reached -22.3 / -28.8 ps
+  in the flow but has not been signed off.
+- The top's port registers lie up to 87.3 ps from the mean clock arrival
+  (limit 50); the strips' correction at global routing misjudged the east
+  strip's wire by about 85 ps in the sixth pass.
 - Own IR check at default activity: lane 0.815% against 0.5%.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
-  against 6 cycles) are unchanged (`runs/bench.rst`); the kit ECO has not
-  started.
+  against 6 cycles) are unchanged (`runs/bench.rst`).
+- The kit ECO at both levels.
 
 The table compares each target with its measured figure.
 
@@ -105,9 +105,9 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
 | Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (sixth pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (sixth pass), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (sixth pass) 192 of 16,040 registers differ, all through u_status's head and release pointers, whose copies as the slot-state memory's read addresses synthesis leaves without names (`u_status._4820_` to `_4823_`); packed slot states need a new layout | `signoff` rtl | open at the top |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (seventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (seventh pass), top proved (fourth pass) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (sixth pass) 192 of 16,040 registers differ, all through u_status's head and release pointers, whose copies as the slot-state memory's read addresses synthesis left without names (`u_status._4820_` to `_4823_`); the slot states are packed since `5e0ace0` and top synthesis has no unnamed register, not yet checked on a layout | `signoff` rtl | open at the top |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `a94b65d`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `d651e1b`; the sixth pass's RTL passes the same check) | `signoff` coverage | met |
@@ -119,22 +119,22 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (sixth pass, build C) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 8,718 router markers after 8 iterations, on the FIFO column's pin edge (sixth pass, build C; fifth pass trial 8,895) | `runs/top_route.rst` section 10, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (574,755 um) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +0.1 ps SS / +8.0 ps FF | `signoff` slack, lane (sixth pass) | met |
-| Lane port registers from the mean clock arrival | at most 50 ps | 43.0 ps (FF) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 40.0 ps | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 312.6 ps, no pin over | `signoff` electrical, lane | met |
+| Top detailed routing | no violation | 8,718 router markers after 8 iterations, on the FIFO column's pin edge (sixth pass, build C; fifth pass trial 8,895); with the slices on the M4 grid, 41,553 after the first iteration against 50,509, then stopped (seventh pass) | `runs/top_route.rst` sections 10 and 12, `signoff` routing | open |
+| Lane detailed routing | no violation | 0 (576,400 um, seventh pass) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | +7.6 ps SS / +7.3 ps FF | `signoff` slack, lane (seventh pass) | met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 35.2 ps (SS, seventh pass) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 39.0 ps (seventh pass) | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 319.0 ps, no pin over (seventh pass) | `signoff` electrical, lane | met |
 | Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage; the threshold-voltage ECO stage reached -22.3 ps SS / -28.8 ps FF in the flow, timed on the detailed route's extraction (not signed off: its GDS stream stops at the via count check) | `signoff` slack, top; `runs/top_route.rst` section 11 | open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | sixth pass: 87.3 ps SS (590 of 657 over) / 34.6 ps | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.65 mW (sixth pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.313% VDD, 0.367% VSS; top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | met (top 1.261% VDD / 0.710% VSS, sixth pass) |
+| Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | met (top 1.261% VDD / 0.710% VSS, sixth pass) |
 | Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.815% lane (sixth pass), 5.396% top (fourth pass) | `flow/ir_share.py` | open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (sixth pass); top (sixth pass) 1,365 markers outside the stock classes, at the FIFO column's pin edge and in the ingress | `signoff` drc | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (sixth pass) 1,365 markers outside the stock classes, at the FIFO column's pin edge and in the ingress | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (sixth pass) 347 shorts of the unfinished route | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | fourth pass: 4 of 6 sessions fail (func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps, shift hold -0.9 ps FF); not run on the sixth pass, whose top sign-off extraction was not yet written | `make flat-timing` | open |
-| Kit-update ECO | all limits | not started | | open |
+| Kit-update ECO | all limits | lane: no banned cell in the frozen lane (`make eco-counts-bad` passes the frozen lane and fails a doctored ban list); setup -34.3 ps at SS with the new extraction, +5.2 ps after repair before routing; not routed or signed off; top not started | `runs/kit_eco.rst` | open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
@@ -174,10 +174,14 @@ never committed.
 The top's detailed routing follows a global route without overflow whose
 setup misses the stage's gate (-30 ps at SS) by no more than 100 ps, with a
 warning, and stops after `DROUTE_END_ITER` iterations (8 by default); what
-is left is reported and judged by sign-off. The top's ECO stage stops its
-router after `ECO_DROUTE_END_ITER` iterations (3), and `make top-final
-TOP_FINAL_INPUT=7_route` finishes the detailed route itself where the ECO
-stage did not finish (the sixth pass's top). The lane's views that
+is left is reported and judged by sign-off. The top's ECO stage only swaps
+cells between threshold flavours and changes no wire; `make top-final`
+finishes its database, and `make top-final TOP_FINAL_INPUT=7_route` the
+detailed route itself. The lane's finish stage reads its threshold-swap
+stage (`7_vt`), which follows the two ECO rounds and a slew round (`7_fix`).
+`make lane-kit-eco lane-kit-final eco-counts` takes the finished lane
+through the late kit release (`flow/kit_eco.mk`), and `signoff run
+signoff/sgw_lane_eco.toml` signs that off. The lane's views that
 the top reads are written from the lane's final database (`LANE_VIEW_DB`),
 one corner a session, with the lane's insertion measured in each.
 
