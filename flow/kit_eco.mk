@@ -92,3 +92,98 @@ eco-counts-bad:
 	  --banned tests/cases/kit_banned_bad.txt > $(KIT_UPDATE)/bad/result.txt
 	cat $(KIT_UPDATE)/bad/result.txt
 	grep -q "^eco_counts sgw_lane: FAIL [0-9,]* banned cells" $(KIT_UPDATE)/bad/result.txt
+
+# ============================================================================
+# Top
+# ============================================================================
+# The top takes the release on its frozen routed database, the input of its
+# finish stage, with the views of the lane after its own ECO. The top holds
+# no banned cell, so its stage is the top's threshold-voltage ECO run with
+# the release's extraction, estimation and banned list: no wire changes and
+# no cell moves.
+TOP_KIT          := $(BUILD)/sgw_kit
+LANE_KIT_VIEWS   := $(LANE_KIT)/views
+FROZEN_TOP_ROUTE ?= $(TOP)/7_eco.odb
+FROZEN_TOP_FINAL ?= $(TOP)/8_final.odb
+KIT_RULES        := $(abspath $(KIT_UPDATE)/rcx_patterns.rules)
+
+.PHONY: lane-kit-views top-kit-eco top-kit-final top-eco-counts
+
+# Lane views of the ECO lane, one corner a session, with the release's rules
+lane-kit-views: $(LANE_KIT_VIEWS)/sgw_lane.lef
+
+$(LANE_KIT_VIEWS)/sgw_lane.lef: $(LANE_KIT_VIEWS)/views.stamp $(LANE_KIT)/8_final.odb
+	$(call run,$(LANE_KIT_VIEWS)/logs/views_SS.log,env CORNERS=SS LANE_DB=$(LANE_KIT)/8_final.odb \
+	  LANE_VIEWS=$(LANE_KIT_VIEWS) RCX_RULES=$(KIT_RULES) $(KIT_OPENROAD) flow/lane_views.tcl)
+	$(call run,$(LANE_KIT_VIEWS)/logs/views_TT.log,env CORNERS=TT LANE_DB=$(LANE_KIT)/8_final.odb \
+	  LANE_VIEWS=$(LANE_KIT_VIEWS) RCX_RULES=$(KIT_RULES) $(KIT_OPENROAD) flow/lane_views.tcl)
+	$(call run,$(LANE_KIT_VIEWS)/logs/views_FF.log,env CORNERS=FF LANE_DB=$(LANE_KIT)/8_final.odb \
+	  LANE_VIEWS=$(LANE_KIT_VIEWS) RCX_RULES=$(KIT_RULES) $(KIT_OPENROAD) flow/lane_views.tcl)
+
+$(LANE_KIT_VIEWS)/views.stamp: $(LANE_KIT)/8_final.odb flow/lane_views.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                               constraints/sgw_lane_scan.sdc $(KIT_UPDATE)/kit_update.stamp FORCE
+	@mkdir -p $(LANE_KIT_VIEWS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(KIT)/kit.tcl
+
+# The ECO lane's views for the top's sessions, as the tree stage lists its own
+$(TOP_KIT)/lane_views.tcl: $(LANE_KIT_VIEWS)/sgw_lane.lef
+	@mkdir -p $(TOP_KIT)
+	@for corner in SS FF; do \
+	  echo "read_liberty -corner $$corner $(abspath $(LANE_KIT_VIEWS))/sgw_lane_$$corner.lib"; \
+	  awk -v corner=$$corner '$$3 == corner { printf "set lane_insertion(%s) %s\n", corner, $$4 }' \
+	    $(LANE_KIT_VIEWS)/sgw_lane_insertion_$$corner.txt; \
+	done > $@
+
+# ECO on the routed top
+top-kit-eco: $(TOP_KIT)/7_kit.odb
+
+$(TOP_KIT)/7_kit_start.spef: $(TOP_KIT)/7_kit_start.stamp $(KIT_UPDATE)/kit_update.tcl
+	$(call run,$(TOP_KIT)/logs/7_kit_start.log,env OUT_DIR=$(TOP_KIT) IN_DB=$(FROZEN_TOP_ROUTE) \
+	  KIT_UPDATE_TCL=$(abspath $(KIT_UPDATE)/kit_update.tcl) $(KIT_OPENROAD) flow/top_kit_rc.tcl)
+
+$(TOP_KIT)/7_kit_start.stamp: flow/top_kit_rc.tcl flow/setup.tcl $(KIT_UPDATE)/kit_update.stamp FORCE
+	@mkdir -p $(TOP_KIT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(FROZEN_TOP_ROUTE) $(KIT)/kit.tcl
+
+$(TOP_KIT)/7_kit.odb: $(TOP_KIT)/7_kit.stamp $(TOP_KIT)/7_kit_start.spef $(TOP_KIT)/lane_views.tcl
+	$(call run,$(TOP_KIT)/logs/7_kit.log,env OUT_DIR=$(TOP_KIT) IN_DB=$(FROZEN_TOP_ROUTE) CORNERS="SS FF" \
+	  LANE_VIEWS_TCL=$(TOP_KIT)/lane_views.tcl ECO_SPEF=$(TOP_KIT)/7_kit_start.spef ECO_STAGE=7_kit \
+	  KIT_UPDATE_TCL=$(abspath $(KIT_UPDATE)/kit_update.tcl) $(KIT_OPENROAD) flow/top_eco.tcl)
+	$(call run,$(TOP_KIT)/logs/7_kit_SS.log,env OUT_DIR=$(TOP_KIT) IN_DB=$(TOP_KIT)/7_kit.odb CORNERS=SS \
+	  STAGE=kit_timing LANE_VIEWS_TCL=$(TOP_KIT)/lane_views.tcl RCX_RULES=$(KIT_RULES) \
+	  $(KIT_OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP_KIT)/logs/7_kit_FF.log,env OUT_DIR=$(TOP_KIT) IN_DB=$(TOP_KIT)/7_kit.odb CORNERS=FF \
+	  STAGE=kit_timing LANE_VIEWS_TCL=$(TOP_KIT)/lane_views.tcl RCX_RULES=$(KIT_RULES) \
+	  $(KIT_OPENROAD) flow/top_route.tcl)
+	@head -n 8 $(TOP_KIT)/reports/7_kit.txt
+	@head -n 2 $(TOP_KIT)/reports/7_kit_SS.txt $(TOP_KIT)/reports/7_kit_FF.txt
+
+$(TOP_KIT)/7_kit.stamp: flow/top_eco.tcl flow/top_route.tcl flow/top_common.tcl flow/setup.tcl constraints/sgw.sdc \
+                        constraints/sgw_scan.sdc $(KIT_UPDATE)/kit_update.stamp FORCE
+	@mkdir -p $(TOP_KIT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(FROZEN_TOP_ROUTE) $(KIT)/kit.tcl $(LANE_KIT_VIEWS)/sgw_lane.lef \
+	  $(wildcard $(LANE_KIT_VIEWS)/sgw_lane_*.lib)
+
+# Finish and GDS, with the ECO lane's layout merged in
+top-kit-final: $(TOP_KIT)/sgw.gds
+
+$(TOP_KIT)/8_final.odb $(TOP_KIT)/8_final.def $(TOP_KIT)/8_final.v $(TOP_KIT)/8_final.lef &: $(TOP_KIT)/8_final.stamp
+	$(call run,$(TOP_KIT)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP_KIT) IN_DB=$(TOP_KIT)/7_kit.odb \
+	  OUT_DB=$(TOP_KIT)/8_final.odb LANE_VIEWS=$(LANE_KIT_VIEWS) $(KIT_OPENROAD) flow/finish.tcl)
+	@cat $(TOP_KIT)/reports/8_final.txt
+
+$(TOP_KIT)/8_final.stamp: $(TOP_KIT)/7_kit.odb $(LANE_KIT_VIEWS)/sgw_lane.lef flow/finish.tcl flow/setup.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(KIT)/kit.tcl
+
+$(TOP_KIT)/sgw.gds: $(TOP_KIT)/8_stream.stamp
+	$(call run,$(TOP_KIT)/logs/8_stream.log,$(STREAM) --def $(TOP_KIT)/8_final.def --out $@ \
+	  --lef $(KIT_LEFS) $(LANE_KIT_VIEWS)/sgw_lane.lef --gds $(CELL_GDS) --block-gds $(LANE_KIT)/sgw_lane.gds)
+	@tail -n 6 $(TOP_KIT)/logs/8_stream.log
+
+$(TOP_KIT)/8_stream.stamp: $(TOP_KIT)/8_final.def $(LANE_KIT)/sgw_lane.gds $(LANE_KIT_VIEWS)/sgw_lane.lef \
+                           flow/stream_gds.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(KIT)/kit.tcl
+
+top-eco-counts:
+	$(KIT_OPENROAD_PY) flow/eco_counts.py $(FROZEN_TOP_FINAL) $(TOP_KIT)/8_final.odb \
+	  --banned $(KIT_UPDATE)/banned.txt

@@ -59,8 +59,13 @@ source constraints/sgw_lane_scan.sdc
 # ----------------------------------------------------------------------------
 source $kit_rc_tcl
 if {$routed} {
+  # The kit ECO's views take the release's rules (RCX_RULES)
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  if {[info exists ::env(RCX_RULES)]} {
+    set rules $::env(RCX_RULES)
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   # extract_parasitics alone leaves the timer without wires on this build
   # (a routed lane read 217.8 ps of insertion at SS against 408.6 ps from its
   # SPEF), so the extraction is written and read back

@@ -8,8 +8,13 @@
 
 # Lane views as the tree stage chose them, for the corners of this session.
 # Copies with the lane insertion folded in stand for views of the placed
-# lane.
-set handle [open $out_dir/5_cts_views.tcl]
+# lane. The kit ECO gives its own list (LANE_VIEWS_TCL) and database (IN_DB).
+if {[info exists ::env(LANE_VIEWS_TCL)]} {
+  set views_tcl $::env(LANE_VIEWS_TCL)
+} else {
+  set views_tcl $out_dir/5_cts_views.tcl
+}
+set handle [open $views_tcl]
 set views_text [read $handle]
 set placed_lane_views [string match *5_cts_lane_* $views_text]
 foreach line [split $views_text \n] {
@@ -18,7 +23,11 @@ foreach line [split $views_text \n] {
   eval $line
 }
 close $handle
-read_db $out_dir/$input_db.odb
+if {[info exists ::env(IN_DB)]} {
+  read_db $::env(IN_DB)
+} else {
+  read_db $out_dir/$input_db.odb
+}
 set_dont_use $kit_dont_use
 source $kit_rc_tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -8,6 +8,16 @@ set input_db 7_route
 file mkdir $out_dir/reports
 source [file join [file dirname [info script]] top_common.tcl]
 
+# The kit ECO runs this stage on the frozen top with the release's
+# extraction (ECO_SPEF), estimation and banned cells, as stage ECO_STAGE
+set eco_spef  [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$out_dir/7_route.spef"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+if {[info exists ::env(KIT_UPDATE_TCL)]} {
+  source $::env(KIT_UPDATE_TCL)
+  set_dont_use [concat $kit_dont_use $kit_update_banned]
+  source $kit_update_rc_tcl
+}
+
 # --------------------------------------------------------------------------
 # Metal-free ECO on the routed top
 # --------------------------------------------------------------------------
@@ -25,11 +35,11 @@ source [file join [file dirname [info script]] top_common.tcl]
 # A database written after extract_parasitics in this session came out as
 # DEF with a tenth of the route statements, and its GDS stream stopped at the
 # via count check, so the extraction is not run again here.
-if {![file exists $out_dir/7_route.spef]} {
-  error "top_eco: no extraction $out_dir/7_route.spef from the detailed route"
+if {![file exists $eco_spef]} {
+  error "top_eco: no extraction $eco_spef"
 }
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/7_route.spef
+  read_spef -corner $corner $eco_spef
 }
 top_constraints
 set lane_scan_outs {}
@@ -208,10 +218,10 @@ if {[llength [$block getInsts]] != [dict size $inst_before] || [llength [$block 
   error "top_eco: the cell or net count changed"
 }
 global_connect
-write_db $out_dir/7_eco.odb
+write_db $out_dir/$eco_stage.odb
 set hits [reserved_wires $block $m7]
 
-set timing_report $out_dir/reports/7_eco.txt
+set timing_report $out_dir/reports/$eco_stage.txt
 set report [open $timing_report w]
 puts $report [format "cells swapped              %d (swaps: %d for setup, %d for hold)" $swapped $setup_swaps $hold_swaps]
 puts $report [format "nets on reserved M7        %d" [llength $hits]]
