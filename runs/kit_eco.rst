@@ -153,3 +153,108 @@ driven by a flip-flop (``u_pack/rotated[173]_reg``) or a BUFx24
   threshold-swap stage (``7_fix``, ``7_vt``), which its finish stage now
   reads, so the ECO starts from ``build/sgw_lane/7_vt.odb`` and its runs
   have to be made again from there.
+
+
+6. Lane run from the threshold-swap stage
+=========================================
+
+Run K6 (``make lane-kit-eco lane-kit-final eco-counts KIT_THREADS=3``) took
+the stage from the lane's present finish input, ``build/sgw_lane/7_vt.odb``,
+and ran to its GDS. Its sign-off run is K7 (``signoff run
+signoff/sgw_lane_eco.toml -j 4 --out build/signoff/sgw_lane_eco``).
+
+The router stopped once with ``[ERROR DRT-1231] Pin
+u_input/slot\[2\].stored\[259\]_reg/SI does not have access point``. The
+stage then destroyed that pin's nets and routed again, as it is written to,
+and the second route went from 2,896 markers after its first iteration to
+170, 115, 67 and then 65, where it stayed through the remaining iterations
+(29 shorts, 15 metal spacing, 12 rechecks and others, spread over the
+lane). The router took 1 h 13 min on three threads at a peak of 20.2 GB.
+
+=============================  ===================  =====================
+Figure                         New RC, before       After the ECO (K6)
+=============================  ===================  =====================
+Setup WNS / TNS SS (ps)        -20.1 / -956.3       +1.6 / 0
+Hold WNS FF (ps)               +7.7                 +7.2
+Slew misses (flow)             7                    5
+Banned cells                   0                    0
+Cells changed (flow count)     n/a                  89 swapped, 1 buffer
+                                                    sized up, 3 hold
+                                                    buffers; 548 nets
+                                                    routed again
+Router markers                 0 (frozen lane)      65
+Own counts (``eco_counts``)    n/a                  PASS, 0 banned cells,
+                                                    0.22% changed (92 of
+                                                    42,166)
+=============================  ===================  =====================
+
+The five slew misses are on the net of ``u_pack/rotated[173]_reg``
+(``SDFHx1``, 346.4 ps at ``u_pack/_06508_/A1`` at SS), whose driver is a
+flip-flop. The stage sizes up buffers only, so it leaves that net as it is.
+
+
+The sign-off run K7 ended as below (``runs/excerpts/sgw_lane_eco_signoff.txt``).
+Slack, clocks, routing, DRC, LVS, IR, frozen and the changed-cell goal pass
+(setup +1.6 ps at SS, hold +7.2 ps at FF, port registers 37.8 ps from the
+mean, IR 0.382%, 0.225% of cells changed). The 65 router markers of the
+stage's own report are not seen by the routing, DRC or LVS check. The
+record check fails because ``runs/signoff.csv`` has no row for this
+configuration: the run was made without ``--record``.
+
+::
+
+    SIGNOFF FAIL sgw_lane_eco (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+7. Top
+======
+
+The top holds no banned cell either (0 of 82,124 instances of its global
+route, counted against the release's list). Its stage (``make
+lane-kit-views top-kit-eco top-kit-final top-eco-counts``) writes the ECO
+lane's views one corner a session with the release's rules (insertion
+462.3 ps SS, 293.9 ps FF, against 453.3 and 288.3 ps), extracts the frozen
+top (``build/sgw/7_eco.odb``, the input of its finish stage) with the
+release's rules in a session of its own (``flow/top_kit_rc.tcl``), and runs
+the top's threshold-voltage ECO (``flow/top_eco.tcl``) on that extraction
+with the release's estimation and banned list. It adds no cell and changes
+no wire, so no routing runs. The finish stage and the stream then run into
+``build/sgw_kit`` with the ECO lane's GDS merged in.
+
+=============================  ===================  =====================
+Figure (flow, SS / FF          Frozen top, new RC   After the ECO
+sessions of their own)
+=============================  ===================  =====================
+Setup WNS SS (ps)              -72.8                -72.8
+Failing endpoints, TNS SS      787, -20,033.5 ps    507, -11,642.5 ps
+Hold WNS FF (ps)               -4.4                 -4.4
+Slew misses                    16                   16
+Cells swapped                  n/a                  913 (1,205 setup
+                                                    swaps, 5 hold)
+Own counts (``eco_counts``)    n/a                  PASS, 0 banned cells,
+                                                    1.31% changed (913 of
+                                                    69,743)
+=============================  ===================  =====================
+
+The worst path is the frozen top's (``runs/top_route.rst`` section 13), a
+lane output through three SLVT hold buffers into a header-store queue clock
+gate, which swaps cannot speed. A sign-off run of ``signoff/sgw_eco.toml``
+(``-j 8``) was stopped after 20 of its checks, so that the frozen top's run
+of record could finish on the machine. Up to then frozen (7 of 7 items:
+logic, placement, clock tree, pins, pin order, outline, ports), rtl, equiv,
+bench, gatesim, coverage, mutants, grid and parasitics had passed. Slack
+failed with setup -72.8 ps at SS on 507 endpoints and hold -4.4 ps, and
+electrical with 16 pins over the slew limit at SS (the lanes' first clock
+delay stages, 510.1 ps). Routing, DRC, LVS, clocks, IR and the goals were
+not run, and the configuration has no record row yet.
+
+8. Open items
+=============
+
+- Lane: the flip-flop ``u_pack/rotated[173]_reg`` drives a net whose slew
+  the release takes to 346.4 ps. The stage needs a larger scan flip-flop or
+  a buffer on that net, then a route, the views and a run with
+  ``--record``.
+- Top: the setup miss that the frozen top already has, and the misses
+  that the release adds (507 endpoints), need new buffers or the hold
+  buffers' removal, which this metal-free stage does not make. Its whole
+  sign-off run is still to be made.

@@ -96,5 +96,8 @@ sgw_lane  first, threshold swaps     detailed route  +10.6                +7.7 F
 sgw_lane  slew round, split          detailed route  -4.3      -4.3       +8.0 FF              0      n/r         lane_route.rst
 sgw_lane  same, threshold swaps      detailed route  +10.7                +8.0 FF              0      5,569       signoff.rst
 sgw       D: slices on M4 grid       global route    -45.5     -6,551.5   -2.1 FF    0                n/r         top_route.rst
-sgw       D, detailed route          detailed route                                            stop   n/r         top_route.rst
+sgw       D, detailed route          detailed route  -126.8    -5,516.5   -5.6 FF    0         154    n/r         top_route.rst
+sgw       D: threshold-voltage ECO   detailed route  -53.5     -713.4     -4.5 FF    0         154    n/r         signoff.rst
+sgw_lane  kit ECO (K6)               detailed route  +1.6      0          +7.2 FF              65     5,570       kit_eco.rst
+sgw       kit ECO                    detailed route  -72.8     -11,642.5  -4.4 FF    0         154    n/r         kit_eco.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -647,3 +647,65 @@ equiv, rtl
 The top was not built on these views in this pass (``runs/top_route.rst``
 section 12), and the lane's own checks (scan shift, SLVT share, IR share)
 and flat timing were not run on this layout.
+
+12. Eighth pass: the top routed to the end (build D)
+====================================================
+
+Build D (``runs/top_route.rst`` sections 12 and 13: FIFO slices on the M4
+grid, packed slot states, detailed route of eight iterations, threshold
+ECO, final from the ECO database) was run whole in both modes at SS, TT
+and FF with the lane of section 11 (``signoff run signoff/sgw.toml --record
+-j 10 --out build/signoff/sgw``), beside the lane's kit ECO runs. When this
+record was written it had reported 29 checks in 2 h 13 min, and its
+routing check (the command's own rule check, strip by strip) was still
+running, with levels, goals and the recording after it. No verdict and no
+record row are therefore taken from it. The check lines so far are in
+``runs/excerpts/sgw_signoff.txt``.
+
+============  ===============================================================
+Check         Top, eighth pass, build D with its threshold ECO
+============  ===============================================================
+slack         open: setup -53.5 ps at SS (80 endpoints, ``u_lane2/
+              lev_hdr_valid`` through three SLVT hold buffers to a header
+              store queue clock gate's enable); hold -4.5 ps FF, -4.2 SS,
+              -0.5 TT on scan inputs of ``u_merge`` registers
+clocks        open: port registers 61.7 ps from the mean at SS (65 of 657
+              over, limit 50); TT passes
+electrical    open: 2 pins over 320 ps, the first delay stages of lanes 2
+              and 3 (485.1 ps at SS)
+ir            pass: 1.26% VDD, 0.80% VSS (limit 1.5%)
+routing       not yet reported; the router left 154 markers
+lvs           open: 16 shorts, at the header store's bank 0 beside the FIFO
+              column and in the ingress
+drc           open: 15 markers outside the stock classes (M4.S.2 8, M4.S.1
+              2, M5.S.2 2, M6.S.2 2, V5 1), all in the ingress at x = 5 to
+              7 um, y = 227 um; the deck ran on 437 of the die's 2,183
+              windows, as the command draws them
+rtl           pass on every item; the check reports FAIL only because its
+              pending row no longer matches, and the row is removed (192
+              registers differed in the sixth pass)
+power         pass
+bench, cover- pass
+age, mutants,
+gatesim,
+equiv
+============  ===============================================================
+
+Against the sixth pass the FIFO column's pin edge no longer appears in
+routing, LVS or DRC. The misses left come from two small congested spots,
+from the hold buffers that global routing put on one lane output, and from
+the lane clock leads, which the extracted wires read 53 to 62 ps late with
+no stage to remove on a routed top.
+
+The project's own checks on build D's final database: scan shift PASS (36
+chains, 33,646 flip-flops, longest 1,536, ``tests/scan_shift.py``), SLVT
+share PASS (27.96%, 19,502 of 69,743 cells, ``flow/slvt_share.py``). On the
+lane's final database: scan shift PASS (6 chains, 4,419 flip-flops, longest
+737), SLVT share PASS (0.98%), IR share FAIL (0.815% VSS against 0.5% at the
+timer's default activity, 92.8 mW, where sign-off's workload gives 36.7 mW;
+``flow/ir_share.py`` does not take the workload's activity). The top's IR
+share was not run in this pass. Flat timing (``make flat-timing``, both
+levels' sign-off netlists and extractions in one timer) failed 3 of 6
+sessions: func setup -57.1 ps at SS, func hold -4.2 / -0.5 / -6.1 ps at SS /
+TT / FF (-6.1 ps at FF on a path across the lane boundary), with every path
+inside the lanes met (hold +17.4 / +13.2 / +8.0 ps) and shift mode met.

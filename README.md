@@ -14,53 +14,57 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
-seventh pass): the eight parity macros along
-the south edge in four facing pairs, the word buses in the band north of
-them. The top of the sixth pass after detailed routing (build C), M3 and M4
-of its GDS with the four lanes merged in, is in `runs/pictures/sgw_route.png`.
+seventh pass): the eight parity macros along the south edge in four facing
+pairs, the word buses in the band north of them. The top of the eighth pass
+after detailed routing and its threshold ECO (build D), M3 and M4 of its GDS
+with the four lanes merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is: built again from the
-checkout in this pass, with a slew round and threshold swaps after its two
-ECO rounds (commit `40288cd`), its whole sign-off run in both modes at SS,
-TT and FF ends SIGNOFF PASS with 28 checks passed, setup +7.6 ps at SS and
-hold +7.3 ps at FF (`runs/signoff.rst` section 11,
-`runs/excerpts/sgw_lane_signoff.txt`).
+The design is **not signed off**. The lane is: its whole sign-off run in
+both modes at SS, TT and FF ends SIGNOFF PASS with 28 checks passed, setup
++7.6 ps at SS and hold +7.3 ps at FF (seventh pass, commit `40288cd`,
+`runs/signoff.rst` section 11, `runs/excerpts/sgw_lane_signoff.txt`).
 
-The top's last whole sign-off run is still that of the sixth pass (RTL
-`a94b65d`, floorplan of `2f463b1`, routed to GDS from its detailed route):
-SIGNOFF FAIL with 19 checks passed (`runs/signoff.rst` section 10,
-`runs/excerpts/sgw_signoff.txt`), with slack, clocks, electrical, routing,
-DRC, LVS, rtl and the goals open and the record check failing until a
-recording run. In this pass the top was built again from synthesis with two
-fixes and stopped in its second detailed-route iteration, so none of its
-sign-off figures moved (`runs/top_route.rst` section 12):
+The top was routed to the end in this pass (build D, RTL `5e0ace0`, flow of
+commit `4b07847`) and its whole sign-off run (`signoff run signoff/sgw.toml
+--record`) had reported 29 of its checks, with routing, levels, goals and
+the recording still running, when these records were written
+(`runs/signoff.rst` section 12, `runs/excerpts/sgw_signoff.txt`). Its
+slack, clocks, electrical, LVS and DRC are open and the rest passed. With the FIFO column's register files on
+the M4 track grid the router ended its eight iterations at 154 markers
+(8,718 in the sixth pass), in two small spots beside the column and in the
+ingress (`runs/top_route.rst` section 13). Against the sixth pass:
 
-- The FIFO column's register files are 28 um tall, not a whole number of
-  M4 tracks, and stepped 30.112 um, so that two slices in three had every
-  pin off the M4 tracks; they now step 30.096 um on the grid. The router's
-  first iteration left 41,553 markers against 50,509 on the sixth pass's
-  build; whether the pin edge now routes clean is not yet known.
-- The status unit's slot states are a packed array (`5e0ace0`), so that
-  synthesis keeps them as named registers instead of a memory with cloned
-  read-address registers, which the rtl check could not match.
+| Check | Sixth pass (build C) | This pass (build D) |
+|---|---|---|
+| Setup, SS | -92.9 ps, 66 endpoints | -53.5 ps, 80 endpoints |
+| Hold, FF / SS / TT | -41.9 / -29.9 / -37.5 ps, 732 endpoints at FF | -4.5 / -4.2 / -0.5 ps, 3 endpoints at FF (scan inputs) |
+| Port registers from the mean, SS | 87.3 ps, 590 of 657 over | 61.7 ps, 65 of 657 over |
+| Data slew over 320 ps | 6 pins, 638.9 ps | 2 pins, 485.1 ps (lane delay stages' inputs) |
+| rtl (layout against RTL) | 192 registers differ | pass |
+| LVS | 347 shorts | 16 shorts |
+| DRC outside the stock classes | 1,365 markers | 15 markers, in the ingress |
+| Routing, sign-off check | 8,723 router violations | not yet reported (router: 154 markers) |
+| IR drop, VDD / VSS | 1.261% / 0.710% | 1.26% / 0.80% (limit 1.5%) |
 
-The threshold-voltage ECO stage's GDS stream failure of the sixth pass is
-understood: a database written after extraction chains stacked vias and
-continues a route over several lines in its DEF, which the stream's own via
-count missed. The stream now counts whole statements (563,563 vias on the
-lane's detailed route before and after extraction), and the stage reads the
-detailed route's extraction instead of extracting again. The top finishes
-from that stage's database; it has not yet run on a routed top since.
+The late kit release is taken by scripted ECO stages at both levels
+(`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
+cell, so both stages repair timing for the new wire capacitance.
 
-The late kit release is taken by a scripted ECO stage on the lane's routed
-database (`flow/kit_eco.mk`, `signoff/sgw_lane_eco.toml`, own counts by
-`flow/eco_counts.py`, `runs/kit_eco.rst`). The frozen lane holds no banned
-cell, so the stage is a timing repair for the new wire capacitance (setup
--34.3 ps at SS with the new extraction, +5.2 ps after repair before
-routing); its runs were stopped in detailed routing, so it has no routed
-database, GDS or sign-off yet. The top's ECO stage is not written.
+- Lane (`make lane-kit-eco lane-kit-final eco-counts`): setup -20.1 ps at
+  SS with the new extraction, +1.6 ps after the ECO; 92 of 42,166 cells
+  changed (0.22%). Its sign-off run (`signoff/sgw_lane_eco.toml`) ended
+  SIGNOFF FAIL with 28 checks passed, DRC and LVS clean, frozen items kept,
+  and two failures: 5 pins over the slew limit on one flip-flop's net
+  (346.4 ps, which the stage does not resize) and the record check, which
+  has no row for this configuration yet (`runs/excerpts/sgw_lane_eco_signoff.txt`).
+- Top (`make lane-kit-views top-kit-eco top-kit-final top-eco-counts`): the
+  top's threshold-voltage ECO on the release's extraction, with the ECO
+  lane's views. Setup went from -72.8 ps (787 endpoints) to -72.8 ps (507
+  endpoints) at SS, hold -4.4 ps at FF, 913 of 69,743 cells changed
+  (1.31%). Its sign-off run was stopped after 20 checks: frozen, rtl and
+  equiv passed, slack and electrical failed as in the flow.
 
 Every known miss stands in `signoff/pending` with its figure.
 
@@ -85,18 +89,20 @@ last (13 of 13 runs, 45.88 bytes per cycle).
 
 The main open items:
 
-- Top DRC and LVS: 8,718 router markers on the FIFO column's pin edge in
-  the sixth pass; the grid fix above is not yet routed to the end.
-- Top timing: setup -92.9 ps at SS and hold -41.9 ps at FF on the sixth
-  pass's detailed route; its threshold-voltage ECO reached -22.3 / -28.8 ps
-  in the flow but has not been signed off.
-- The top's port registers lie up to 87.3 ps from the mean clock arrival
-  (limit 50); the strips' correction at global routing misjudged the east
-  strip's wire by about 85 ps in the sixth pass.
-- Own IR check at default activity: lane 0.815% against 0.5%.
+- Top routing, LVS and DRC: 154 router markers, 16 shorts and 15 DRC
+  markers in two small spots (the header store's bank 0 beside the FIFO
+  column, and the ingress at the west edge).
+- Top timing: setup -53.5 ps at SS, from hold buffers that global routing
+  put on a lane output into a header-store clock gate, and hold -4.5 ps on
+  four scan inputs.
+- The top's port registers lie up to 61.7 ps from the mean clock arrival
+  (limit 50); the lane leads read 53 to 62 ps late on extracted wires, and
+  two lane delay stages' inputs are over the slew limit.
+- Own IR check at the timer's default activity: lane 0.815% against 0.5%.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
-- The kit ECO at both levels.
+- Kit ECO: one slew miss in the lane, the top's timing, and both levels'
+  record rows.
 
 The table compares each target with its measured figure.
 
@@ -107,34 +113,34 @@ The table compares each target with its measured figure.
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (seventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane proved (seventh pass), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top (sixth pass) 192 of 16,040 registers differ, all through u_status's head and release pointers, whose copies as the slot-state memory's read addresses synthesis left without names (`u_status._4820_` to `_4823_`); the slot states are packed since `5e0ace0` and top synthesis has no unnamed register, not yet checked on a layout | `signoff` rtl | open at the top |
+| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top proved (eighth pass, build D) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `a94b65d`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `d651e1b`; the sixth pass's RTL passes the same check) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, sixth pass), top 36 of 36 (longest 1,534, fourth pass) | `tests/scan_shift.py` on the final databases | met |
-| Scan chains | at most about 1,500 flops | lane 737, top 1,534 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.86% (sixth pass), top 23.55% after global routing (sixth pass, SLVT hold buffers; final layout not yet measured) | `flow/slvt_share.py` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,536), on the final databases of the eighth pass | `tests/scan_shift.py` on the final databases | met |
+| Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
+| SLVT share | at most 32% | lane 0.98%, top 27.96% (final databases, eighth pass) | `flow/slvt_share.py` on the final databases | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (sixth pass, build C) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 8,718 router markers after 8 iterations, on the FIFO column's pin edge (sixth pass, build C; fifth pass trial 8,895); with the slices on the M4 grid, 41,553 after the first iteration against 50,509, then stopped (seventh pass) | `runs/top_route.rst` sections 10 and 12, `signoff` routing | open |
+| Top detailed routing | no violation | 154 router markers after 8 iterations, at the header store's bank 0 and in the ingress (eighth pass, build D; sixth pass 8,718 on the FIFO column's pin edge) | `runs/top_route.rst` section 13, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (576,400 um, seventh pass) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +7.6 ps SS / +7.3 ps FF | `signoff` slack, lane (seventh pass) | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 35.2 ps (SS, seventh pass) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 39.0 ps (seventh pass) | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 319.0 ps, no pin over (seventh pass) | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | sixth pass, sign-off: -92.9 ps SS (66 endpoints) / -41.9 ps FF (732 endpoints), without the ECO stage; the threshold-voltage ECO stage reached -22.3 ps SS / -28.8 ps FF in the flow, timed on the detailed route's extraction (not signed off: its GDS stream stops at the via count check) | `signoff` slack, top; `runs/top_route.rst` section 11 | open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | sixth pass: 87.3 ps SS (590 of 657 over) / 34.6 ps | `signoff` clocks, top | skew open, slew met |
+| Top setup / hold | no violation | -53.5 ps SS (80 endpoints) / -4.5 ps FF (3 endpoints, scan inputs), eighth pass after the threshold ECO | `signoff` slack, top; `runs/top_route.rst` section 13 | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 61.7 ps SS (65 of 657 over), TT met / met (eighth pass) | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top (fourth pass) 2.446% VDD, 2.226% VSS, at the FIFO column | `signoff` ir | met (top 1.261% VDD / 0.710% VSS, sixth pass) |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | 0.815% lane (sixth pass), 5.396% top (fourth pass) | `flow/ir_share.py` | open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (sixth pass) 1,365 markers outside the stock classes, at the FIFO column's pin edge and in the ingress | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top (sixth pass) 347 shorts of the unfinished route | `signoff` lvs | lane met, top open |
-| Flat timing across both levels | no violation | fourth pass: 4 of 6 sessions fail (func setup -55.9 ps SS, func hold -27.2 / -16.0 / -15.4 ps, shift hold -0.9 ps FF); not run on the sixth pass, whose top sign-off extraction was not yet written | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane: no banned cell in the frozen lane (`make eco-counts-bad` passes the frozen lane and fails a doctored ban list); setup -34.3 ps at SS with the new extraction, +5.2 ps after repair before routing; not routed or signed off; top not started | `runs/kit_eco.rst` | open |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
+| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | lane 0.815% (eighth pass, the timer's default activity, 92.8 mW against the workload's 36.7 mW); top 5.396% (fourth pass), not run since | `flow/ir_share.py` | open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean; top (eighth pass) 16 shorts at the router's two spots | `signoff` lvs | lane met, top open |
+| Flat timing across both levels | no violation | eighth pass: 3 of 6 sessions fail (func setup -57.1 ps SS, func hold -4.2 / -0.5 / -6.1 ps SS / TT / FF, -6.1 ps across the lane boundary at FF; paths inside the lanes and shift mode met) | `make flat-timing` | open |
+| Kit-update ECO | all limits | lane: 0 banned cells, 0.22% changed, setup +1.6 ps SS, hold +7.2 ps FF, DRC and LVS clean, SIGNOFF FAIL on 5 slew pins (346.4 ps) and a missing record row; top: 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 6 and 7 | open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
@@ -181,7 +187,9 @@ detailed route itself. The lane's finish stage reads its threshold-swap
 stage (`7_vt`), which follows the two ECO rounds and a slew round (`7_fix`).
 `make lane-kit-eco lane-kit-final eco-counts` takes the finished lane
 through the late kit release (`flow/kit_eco.mk`), and `signoff run
-signoff/sgw_lane_eco.toml` signs that off. The lane's views that
+signoff/sgw_lane_eco.toml` signs that off. `make lane-kit-views top-kit-eco
+top-kit-final top-eco-counts` then takes the top through it on the ECO
+lane's views, and `signoff run signoff/sgw_eco.toml` signs that off. The lane's views that
 the top reads are written from the lane's final database (`LANE_VIEW_DB`),
 one corner a session, with the lane's insertion measured in each.
 
