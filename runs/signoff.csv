@@ -1,15 +1,18 @@
 name,figure,value
 sgw,bench_user_bytes_per_cycle,45.88
-sgw,cell_area_um2,10793.3
-sgw,core_area_um2,204351
-sgw,die_area_um2,206411
+sgw,cell_area_um2,11235.1
+sgw,core_area_um2,212773
+sgw,die_area_um2,214880
 sgw,excepted_endpoints,96
 sgw,exceptions,9
+sgw,hold_slack_ns,-0.004543
 sgw,max_delays_ns,1
-sgw,power_mw,234.936
-sgw,synth_cells,44493
-sgw,timed_endpoints,69641
-sgw,wire_length_um,0
+sgw,period_ns,1
+sgw,power_mw,235.036
+sgw,setup_slack_ns,-0.05354
+sgw,synth_cells,44576
+sgw,timed_endpoints,69685
+sgw,wire_length_um,869765
 sgw_lane,bench_user_bytes_per_cycle,45.88
 sgw_lane,cell_area_um2,5569.92
 sgw_lane,core_area_um2,32626.5

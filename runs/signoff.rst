@@ -655,12 +655,15 @@ Build D (``runs/top_route.rst`` sections 12 and 13: FIFO slices on the M4
 grid, packed slot states, detailed route of eight iterations, threshold
 ECO, final from the ECO database) was run whole in both modes at SS, TT
 and FF with the lane of section 11 (``signoff run signoff/sgw.toml --record
--j 10 --out build/signoff/sgw``), beside the lane's kit ECO runs. When this
-record was written it had reported 29 checks in 2 h 13 min, and its
-routing check (the command's own rule check, strip by strip) was still
-running, with levels, goals and the recording after it. No verdict and no
-record row are therefore taken from it. The check lines so far are in
-``runs/excerpts/sgw_signoff.txt``.
+-j 10 --out build/signoff/sgw``), beside the lane's kit ECO runs. It took
+2 h 22 min and ended::
+
+    SIGNOFF FAIL sgw (not signed off): 21 passed; failed: rtl, record; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+rtl and record failed only on their pending rows, which no longer matched:
+rtl passes on every item, and the run recorded its figures in
+``runs/signoff.csv``. Both rows are removed. Levels passes. The check lines
+are in ``runs/excerpts/sgw_signoff.txt``.
 
 ============  ===============================================================
 Check         Top, eighth pass, build D with its threshold ECO
@@ -674,17 +677,17 @@ clocks        open: port registers 61.7 ps from the mean at SS (65 of 657
 electrical    open: 2 pins over 320 ps, the first delay stages of lanes 2
               and 3 (485.1 ps at SS)
 ir            pass: 1.26% VDD, 0.80% VSS (limit 1.5%)
-routing       not yet reported; the router left 154 markers
+routing       open: 154 violations (cut spacing, end-of-line, shorts),
+              the router's markers; 869,765 um
 lvs           open: 16 shorts, at the header store's bank 0 beside the FIFO
               column and in the ingress
 drc           open: 15 markers outside the stock classes (M4.S.2 8, M4.S.1
               2, M5.S.2 2, M6.S.2 2, V5 1), all in the ingress at x = 5 to
               7 um, y = 227 um; the deck ran on 437 of the die's 2,183
               windows, as the command draws them
-rtl           pass on every item; the check reports FAIL only because its
-              pending row no longer matches, and the row is removed (192
-              registers differed in the sixth pass)
-power         pass
+rtl           pass on every item (192 registers differed in the sixth
+              pass)
+power         pass: 235.04 mW at TT on the workload
 bench, cover- pass
 age, mutants,
 gatesim,

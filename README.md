@@ -28,10 +28,11 @@ both modes at SS, TT and FF ends SIGNOFF PASS with 28 checks passed, setup
 
 The top was routed to the end in this pass (build D, RTL `5e0ace0`, flow of
 commit `4b07847`) and its whole sign-off run (`signoff run signoff/sgw.toml
---record`) had reported 29 of its checks, with routing, levels, goals and
-the recording still running, when these records were written
-(`runs/signoff.rst` section 12, `runs/excerpts/sgw_signoff.txt`). Its
-slack, clocks, electrical, LVS and DRC are open and the rest passed. With the FIFO column's register files on
+--record`) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst`
+section 12, `runs/excerpts/sgw_signoff.txt`). Routing, DRC, LVS, slack,
+clocks, electrical and the goals are open. rtl and record failed only on
+pending rows that no longer match: rtl now passes, and the run recorded its
+figures in `runs/signoff.csv`. With the FIFO column's register files on
 the M4 track grid the router ended its eight iterations at 154 markers
 (8,718 in the sixth pass), in two small spots beside the column and in the
 ingress (`runs/top_route.rst` section 13). Against the sixth pass:
@@ -45,7 +46,7 @@ ingress (`runs/top_route.rst` section 13). Against the sixth pass:
 | rtl (layout against RTL) | 192 registers differ | pass |
 | LVS | 347 shorts | 16 shorts |
 | DRC outside the stock classes | 1,365 markers | 15 markers, in the ingress |
-| Routing, sign-off check | 8,723 router violations | not yet reported (router: 154 markers) |
+| Routing, sign-off check | 8,723 router violations | 154 violations |
 | IR drop, VDD / VSS | 1.261% / 0.710% | 1.26% / 0.80% (limit 1.5%) |
 
 The late kit release is taken by scripted ECO stages at both levels
@@ -134,7 +135,7 @@ The table compares each target with its measured figure.
 | Top setup / hold | no violation | -53.5 ps SS (80 endpoints) / -4.5 ps FF (3 endpoints, scan inputs), eighth pass after the threshold ECO | `signoff` slack, top; `runs/top_route.rst` section 13 | open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 61.7 ps SS (65 of 657 over), TT met / met (eighth pass) | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 234.94 mW (fourth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
 | Static IR drop, own check at default activity | 0.5% lane, 1.5% top | lane 0.815% (eighth pass, the timer's default activity, 92.8 mW against the workload's 36.7 mW); top 5.396% (fourth pass), not run since | `flow/ir_share.py` | open |
 | DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
