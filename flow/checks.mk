@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, SLVT share and IR share checks
+# checks.mk : scan shift, SLVT share, activity and IR share checks
 # ============================================================================
 
 LANE_DB       ?= build/sgw_lane/4_place.odb
@@ -12,7 +12,7 @@ SHIFT       := build/scan_shift
 OWN         := build/own_checks
 OPENROAD_PY := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) -python
 
-.PHONY: scan-shift scan-shift-bad slvt-share slvt-share-bad ir-share ir-share-bad
+.PHONY: scan-shift scan-shift-bad slvt-share slvt-share-bad workload-vcd ir-share ir-share-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -64,24 +64,51 @@ slvt-share-bad:
 	done
 
 # ----------------------------------------------------------------------------
+# Workload activity
+# ----------------------------------------------------------------------------
+# The lane's netlist in the top's testbench, dumped for a window of the
+# workload run. The netlist beside the database is taken where there is one.
+ACTIVITY   := $(OWN)/activity
+LANE_VCD   := $(ACTIVITY)/sgw_lane_workload.vcd
+LANE_SCOPE := sgw_tb/dut/u_lane0
+
+# The database and its netlist must not be prerequisites, since their own
+# rules would rebuild the layout. The shell compares their dates instead.
+LANE_LAYOUT  := $(LANE_DB) $(wildcard $(LANE_DB:.odb=.v))
+VCD_OUTDATED := $(shell for file in $(LANE_LAYOUT); do test $(LANE_VCD) -nt $$file || echo FORCE; done)
+
+workload-vcd: $(LANE_VCD)
+
+$(LANE_VCD): $(sort $(VCD_OUTDATED)) flow/workload_vcd.py tests/scan_shift.py designs/sgw_lane.json \
+             $(wildcard rtl/*.sv tb/*.sv models/*.v tests/cases/workload.*)
+	$(PYTHON) flow/workload_vcd.py $(LANE_DB) --out $(ACTIVITY) --threads $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
 # IR share
 # ----------------------------------------------------------------------------
-# The lane runs first, since the top draws each lane's power from its report
-ir-share:
+# The lane runs first at the workload's activity, since the top draws each
+# lane's power from its report. The top runs at the default activity.
+ir-share: $(LANE_VCD)
 	@status=0; \
-	$(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --out $(OWN)/sgw_lane || status=1; \
+	$(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --vcd $(LANE_VCD) --scope $(LANE_SCOPE) \
+	  --out $(OWN)/sgw_lane || status=1; \
 	$(OPENROAD_PY) flow/ir_share.py $(TOP_DB) --sources $(TOP_FEED) \
 	  --lane-report $(OWN)/sgw_lane/ir_share.json --out $(OWN)/sgw || status=1; \
 	exit $$status
 
 # Each level fed at one point a rail must fail on its drop. The top takes the
-# lane power from the lane's own report, which ir-share writes.
-ir-share-bad:
+# lane power from the lane's own report, which ir-share writes. The lane's VCD
+# read at the top's scope annotates no pin and must fail too.
+ir-share-bad: $(LANE_VCD)
 	test -f $(OWN)/sgw_lane/ir_share.json || { echo "run make ir-share first"; exit 1; }
-	! $(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --sources tests/cases/ir_share_lane_one_point.toml \
-	  --out $(OWN)/sgw_lane_bad > $(OWN)/sgw_lane_bad.txt
+	! $(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --vcd $(LANE_VCD) --scope $(LANE_SCOPE) \
+	  --sources tests/cases/ir_share_lane_one_point.toml --out $(OWN)/sgw_lane_bad > $(OWN)/sgw_lane_bad.txt
 	cat $(OWN)/sgw_lane_bad.txt
 	grep -q "^ir_share sgw_lane: FAIL .*drop over the limit" $(OWN)/sgw_lane_bad.txt
+	! $(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --vcd $(LANE_VCD) --scope sgw_tb/dut \
+	  --out $(OWN)/sgw_lane_scope > $(OWN)/sgw_lane_scope.txt
+	cat $(OWN)/sgw_lane_scope.txt
+	grep -q "^ir_share sgw_lane: FAIL .*annotates [0-9]* of [0-9]* pins" $(OWN)/sgw_lane_scope.txt
 	! $(OPENROAD_PY) flow/ir_share.py $(TOP_DB) --sources tests/cases/ir_share_top_one_point.toml \
 	  --lane-report $(OWN)/sgw_lane/ir_share.json --out $(OWN)/sgw_bad > $(OWN)/sgw_bad.txt
 	cat $(OWN)/sgw_bad.txt

@@ -18,6 +18,12 @@ LIMIT_PCT = {"sgw_lane": 0.5, "sgw": 1.5}
 STATEMENT_MW = {"fakeram7_64x256": 2.5, "fakeram_256x128": 2.5, "fakeregfile_64x64": 1.2}
 NETS = {"VDD": "POWER", "VSS": "GROUND"}
 
+# A VCD of the whole level annotates every signal pin except those of the few
+# cells the simulator leaves out of its trace. A much lower share means a
+# wrong scope or netlist.
+MIN_ANNOTATED = 0.9
+FLOP_OUTPUTS = ("Q", "QN")
+
 # The kit gives M8 and M9 no resistance, and the solver stops on them
 # (PSM-0021). They get M7's 0.4 ohm a square, as in sign-off.
 UPPER_LAYER_RC = {"M8": 0.01, "M9": 0.01}
@@ -120,6 +126,45 @@ def feed_at(design, block, net_name, boxes):
 
 
 # -----------------------------------------------------------------------------
+# Activity
+# -----------------------------------------------------------------------------
+def read_activity(design, block, vcd, scope):
+    """Read the VCD and count the pins it annotated. Too few stop the check."""
+    if not vcd.is_file() or vcd.stat().st_size == 0:
+        raise CheckError(f"no VCD {vcd}; run make workload-vcd")
+    log = tcl(design, f"tee -quiet -variable log {{read_vcd -scope {scope} {vcd.resolve()}}}; set log")
+    period = re.search(r"STA-1452 clock (\S+) vcd period ([\d.]+) differs from SDC clock period ([\d.]+)", log)
+    if period:
+        raise CheckError(f"{period.group(1)} runs at {float(period.group(2)):g} ps in {vcd.name}, "
+                         f"not at the constraints' {float(period.group(3)):g} ps")
+    listing = tcl(design, "tee -quiet -variable log {report_activity_annotation -report_annotated}; set log")
+    origins = {}
+    annotated = []
+    for line in listing.splitlines():
+        count = re.fullmatch(r"(\w+)\s+(\d+)", line.strip())
+        pin = re.fullmatch(r"\s+vcd\s+(\S+)", line)
+        if count:
+            origins[count.group(1)] = int(count.group(2))
+        elif pin:
+            annotated.append(pin.group(1))
+    pins = sum(origins.values())
+    if not pins:
+        raise CheckError(f"report_activity_annotation gave no pin count after reading {vcd.name}")
+
+    flop_outputs = sum(1 for inst in block.getInsts() for iterm in inst.getITerms()
+                       if iterm.getNet() is not None and iterm.getMTerm().getName() in FLOP_OUTPUTS)
+    annotated_flops = sum(1 for name in annotated if name.rsplit("/", 1)[-1] in FLOP_OUTPUTS)
+    result = {"vcd": str(vcd), "scope": scope, "annotated_pins": origins.get("vcd", 0), "pins": pins,
+              "annotated_flop_outputs": annotated_flops, "flop_outputs": flop_outputs}
+    share = result["annotated_pins"] / pins
+    if share < MIN_ANNOTATED or annotated_flops < MIN_ANNOTATED * flop_outputs:
+        raise CheckError(f"{vcd.name} at scope {scope} annotates {result['annotated_pins']} of {pins} pins "
+                         f"({100 * share:.1f}%) and {annotated_flops} of {flop_outputs} flip-flop outputs, "
+                         f"under {100 * MIN_ANNOTATED:g}%")
+    return result
+
+
+# -----------------------------------------------------------------------------
 # Drop
 # -----------------------------------------------------------------------------
 def worst_drop(path, supply):
@@ -155,6 +200,7 @@ def main():
         openroad.set_thread_count(args.threads)
         out = args.out.resolve()
         out.mkdir(parents=True, exist_ok=True)
+        (out / "ir_share.json").unlink(missing_ok=True)
 
         # Typical corner
         kit_tcl = args.kit / "kit.tcl"
@@ -203,8 +249,9 @@ def main():
         for layer, resistance in UPPER_LAYER_RC.items():
             tcl(design, f"set_layer_rc -layer {layer} -resistance {resistance}")
         tcl(design, "estimate_parasitics -placement")
+        annotation = None
         if args.vcd:
-            tcl(design, f"read_vcd -scope {args.scope} {args.vcd.resolve()}")
+            annotation = read_activity(design, block, args.vcd, args.scope)
 
         table = out / "instance_power.tsv"
         tcl(design, f"""
@@ -227,6 +274,7 @@ def main():
 
         lanes = [instance for instance, master in masters.items() if master == LANE]
         lane_mw = {}
+        lane_activity = None
         if lanes:
             if not args.lane_report:
                 raise CheckError(f"{name} holds {len(lanes)} lanes: give --lane-report")
@@ -234,6 +282,7 @@ def main():
             lane_mw = {setting: entry["power_mw"] for setting, entry in lane_result["settings"].items()}
             if lane_result.get("design") != LANE or set(lane_mw) != {"liberty", "statement"}:
                 raise CheckError(f"{args.lane_report} is no lane report of both settings")
+            lane_activity = lane_result.get("activity", "default")
 
         macros = [instance for instance, master in masters.items() if master in STATEMENT_MW]
         settings = {
@@ -271,7 +320,9 @@ def main():
         results = {"design": name, "database": str(args.database), "supply_v": supply,
                    "open_supply_cells": len(unconnected),
                    "lane_report": str(args.lane_report) if lanes else None,
-                   "limit_pct": limit, "activity": str(args.vcd) if args.vcd else "default", "settings": {}}
+                   "limit_pct": limit,
+                   "activity": f"VCD {args.vcd.name} at {args.scope}" if annotation else "default",
+                   "annotation": annotation, "lane_activity": lane_activity, "settings": {}}
         failed = []
         for setting, watts in settings.items():
             command = out / f"power_{setting}.tcl"
@@ -307,6 +358,13 @@ def main():
         return 1
 
     # Report
+    activity = results["activity"]
+    if annotation:
+        activity += (f" ({annotation['annotated_pins']} of {annotation['pins']} pins annotated, "
+                     f"{annotation['annotated_flop_outputs']} of {annotation['flop_outputs']} flip-flop outputs)")
+    if lane_activity:
+        activity += f", lanes at {lane_activity}"
+    print(f"activity: {activity}")
     print(f"{'setting':<11}{'power mW':>10}{'macros mW':>11}{'net':>5}{'drop mV':>9}{'drop %':>8}  worst at")
     for setting, entry in results["settings"].items():
         for net_name in NETS:
@@ -324,7 +382,7 @@ def main():
                        f"for example {unconnected[0]}")
     verdict = "FAIL" if reasons else "PASS"
     print(f"ir_share {name}: {verdict} worst {worst[0]:.3f}% ({worst[1]:.2f} mV, {worst[2]}, {worst[3]} power) "
-          f"of {supply:g} V at TT, limit {limit:g}%, fed over {feeds['VDD']}"
+          f"of {supply:g} V at TT, limit {limit:g}%, activity {activity}, fed over {feeds['VDD']}"
           + "".join(f"; {reason}" for reason in reasons))
     return 1 if reasons else 0
 
