@@ -4,7 +4,7 @@
 
 KIT_UPDATE      := $(BUILD)/kit_update
 LANE_KIT        := $(BUILD)/sgw_lane_kit
-KIT_THREADS     ?= 3
+KIT_THREADS     ?= 6
 KIT_OPENROAD    := env THREADS=$(KIT_THREADS) openroad -no_init -no_splash -exit -threads $(KIT_THREADS)
 KIT_OPENROAD_PY := $(KIT_OPENROAD) -python
 

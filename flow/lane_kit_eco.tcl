@@ -81,12 +81,15 @@ repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip
 # ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
-# The higher wire capacitance can push a buffer past the slew or capacitance
-# limit of its routed net. Such a buffer is sized up two steps, and its nets
-# are routed again below.
+# The higher wire capacitance can push a buffer or a scan flip-flop past the
+# slew or capacitance limit of its routed net. Such a driver is sized up two
+# steps, and its nets are routed again below. The first kit ECO sized only
+# buffers and left u_pack/rotated[173]_reg (SDFHx1) at 346.4 ps on its
+# five loads at SS.
 set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
                   BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
                   BUFx24_ASAP7_75t}
+set flop_sizes   {SDFHx1_ASAP7_75t SDFHx2_ASAP7_75t SDFHx3_ASAP7_75t SDFHx4_ASAP7_75t}
 set resized [dict create]
 tee -quiet -variable electrical_text {report_check_types -max_slew -max_capacitance -violators}
 foreach line [split $electrical_text "\n"] {
@@ -96,16 +99,20 @@ foreach line [split $electrical_text "\n"] {
   set master [get_property $driver ref_name]
   set name [get_full_name $driver]
   if {[dict exists $resized $name]} continue
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(R|L|SL)$} $master -> size flavor]} {
-    utl::warn FLW 412 "limit at $pin: driver $name ($master) is no buffer and keeps its size"
+  if {[regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(R|L|SL)$} $master -> size flavor]} {
+    set sizes $buffer_sizes
+  } elseif {[regexp {^(SDFHx[0-9]_ASAP7_75t)_(R|L|SL)$} $master -> size flavor]} {
+    set sizes $flop_sizes
+  } else {
+    utl::warn FLW 412 "limit at $pin: driver $name ($master) is no buffer or scan flip-flop and keeps its size"
     continue
   }
-  set index [lsearch -exact $buffer_sizes $size]
-  if {$index < 0 || $index + 2 >= [llength $buffer_sizes]} {
-    utl::warn FLW 413 "limit at $pin: no larger buffer for $name ($master)"
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index + 1 >= [llength $sizes]} {
+    utl::warn FLW 413 "limit at $pin: no larger cell for $name ($master)"
     continue
   }
-  set bigger [lindex $buffer_sizes [expr {$index + 2}]]_$flavor
+  set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]_$flavor
   replace_cell $driver [lindex [get_lib_cells */$bigger] 0]
   dict set resized $name $bigger
   utl::report "limit at $pin: $name $master -> $bigger"

@@ -88,3 +88,29 @@ $(TOP)/7_eco.stamp: $(TOP)/7_route.odb flow/top_eco.tcl flow/top_route.tcl flow/
                     flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \
                     constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# Hold buffers that the routed wires no longer need are taken off failing
+# setup paths, the last hold misses get slower flavours, and the router
+# works on its markers left, one step at a time
+REPAIR_STEPS ?= 16
+
+.PHONY: top-repair
+top-repair: $(TOP)/7_repair.odb
+
+$(TOP)/7_repair.odb: $(TOP)/7_repair.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/7_repair_edit.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=edit \
+	  $(OPENROAD) flow/top_repair.tcl)
+	$(call run,$(TOP)/logs/7_repair.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=route REPAIR_STEPS=$(REPAIR_STEPS) \
+	  $(OPENROAD) flow/top_repair.tcl)
+	@cat $(TOP)/reports/7_repair_edit.txt
+	$(call run,$(TOP)/logs/7_repair_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=repair_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/7_repair_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=repair_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 12 $(TOP)/reports/7_repair.txt
+	@head -n 2 $(TOP)/reports/7_repair_SS.txt $(TOP)/reports/7_repair_FF.txt
+
+$(TOP)/7_repair.stamp: $(TOP)/7_eco.odb flow/top_repair.tcl flow/route_steps.tcl flow/top_route.tcl flow/top_common.tcl \
+                       flow/setup.tcl constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) "REPAIR_STEPS=$(REPAIR_STEPS)"
+
