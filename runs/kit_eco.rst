@@ -247,13 +247,42 @@ electrical with 16 pins over the slew limit at SS (the lanes' first clock
 delay stages, 510.1 ps). Routing, DRC, LVS, clocks, IR and the goals were
 not run, and the configuration has no record row yet.
 
-8. Open items
+8. Ninth pass: the flip-flop sized up
+=====================================
+
+The stage now sizes up a scan flip-flop as it does a buffer, two steps, when
+its net breaks the slew or capacitance limit. Run K8 (``make lane-kit-eco
+lane-kit-final eco-counts``, six threads) took
+``u_pack/rotated[173]_reg`` from ``SDFHx1`` to ``SDFHx3`` and
+``u_bank/place5675`` from ``BUFx2`` to ``BUFx4f``.
+
+A first try of K8 routed the 578 nets in single steps of the router
+(``flow/route_steps.tcl``, written for the top's repair,
+``runs/top_route.rst`` section 14). Its incremental step left 6,002
+markers after 40 minutes on three threads, and its next step was at 1,546
+after 25 minutes, so the try was stopped and the stage keeps the router's
+own iterations. K8's router met ``DRT-1231`` on
+``u_input/slot\[2\].stored\[259\]_reg/SI`` in its second iteration, as
+K6 did, and routed that cell's nets again. The second route went from
+2,951 markers to 166, 112, 66 and 64, where it stayed.
+
+=============================  ===================  =====================
+Figure                         K6 (eighth pass)     K8
+=============================  ===================  =====================
+Setup WNS SS (ps)              +1.6                 +0.3
+Hold WNS FF (ps)               +7.2                 +7.2
+Slew misses (flow)             5                    0
+Router markers                 65                   64
+Cells changed (``eco_counts``) 0.22% (92)           0.22% (93 of 42,166:
+                                                    3 added, 90 resized,
+                                                    3 moved)
+=============================  ===================  =====================
+
+9. Open items
 =============
 
-- Lane: the flip-flop ``u_pack/rotated[173]_reg`` drives a net whose slew
-  the release takes to 346.4 ps. The stage needs a larger scan flip-flop or
-  a buffer on that net, then a route, the views and a run with
-  ``--record``.
+- Lane: the sign-off run of K8 is in section 8. The top's kit ECO still
+  reads the views of K6.
 - Top: the setup miss that the frozen top already has, and the misses
   that the release adds (507 endpoints), need new buffers or the hold
   buffers' removal, which this metal-free stage does not make. Its whole

@@ -712,3 +712,42 @@ levels' sign-off netlists and extractions in one timer) failed 3 of 6
 sessions: func setup -57.1 ps at SS, func hold -4.2 / -0.5 / -6.1 ps at SS /
 TT / FF (-6.1 ps at FF on a path across the lane boundary), with every path
 inside the lanes met (hold +17.4 / +13.2 / +8.0 ps) and shift mode met.
+
+
+13. Ninth pass: IR share at the workload's activity
+===================================================
+
+The IR share check took the timer's default activity until this pass, which
+put the lane at 92.8 mW against the 36.7 mW of sign-off's workload power. It
+now reads a VCD of the workload: ``flow/workload_vcd.py`` (``make
+workload-vcd``) simulates the lane's final netlist in the testbench's
+workload run, with the cell models that the scan shift check makes from the
+kit's Liberty, and dumps lane 0 over 4,000 core cycles (3,046 to 7,046,
+after 2,000 cycles of the throughput window; 1,542 input and 1,919 output
+beats). The check fails when the VCD annotates fewer than 90% of the pins or
+of the flip-flop outputs; at the top's scope it annotates none, and
+``make ir-share-bad`` shows that failure. The lane's netlist drops the
+escaped ``\/`` of 263 clock buffer names, so the script takes those names
+from the database.
+
+The table gives the check's figures on the final databases of the seventh
+(lane) and eighth (top, build D) passes
+(``build/own_checks/*/ir_share.json``).
+
+==================  ===============  =========  =========  ==================
+Level, macro power  Power (macros)   VDD drop   VSS drop   Activity
+==================  ===============  =========  =========  ==================
+Lane, Liberty       36.3 (22.6) mW   0.371%     0.396%     workload VCD
+Lane, statement     33.7 (20.0) mW   0.371%     0.396%     workload VCD
+Top, Liberty        276.4 (60.8) mW  2.629%     2.282%     default, lanes at
+                                                           their VCD figure
+Top, statement      222.2 (17.0) mW  2.613%     2.145%     default, lanes at
+                                                           their VCD figure
+==================  ===============  =========  =========  ==================
+
+The lane passes its 0.5% share (137,670 of 137,674 pins annotated, all 4,419
+flip-flop outputs; the four left are two cells whose names Verilator does
+not trace). The top fails its 1.5% share at the default activity of its own
+cells. Sign-off's own IR check of build D read 1.26% on its workload power
+(section 12). The top's own workload VCD (its netlist with the lanes' RTL)
+was not made in this pass.

@@ -49,6 +49,13 @@ ingress (`runs/top_route.rst` section 13). Against the sixth pass:
 | Routing, sign-off check | 8,723 router violations | 154 violations |
 | IR drop, VDD / VSS | 1.261% / 0.710% | 1.26% / 0.80% (limit 1.5%) |
 
+A repair stage on the routed top was added in the ninth pass (`make
+top-repair`, `runs/top_route.rst` section 14). Its edit session takes seven
+hold buffers off the failing setup paths, where the routed wires leave 175
+to 265 ps of hold without them. Its route session, the router run one step
+at a time, stopped in three attempts on `DRT-1231` at routed scan enable
+pins, so the top's final layout and sign-off figures are still build D's.
+
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
 cell, so both stages repair timing for the new wire capacitance.
@@ -99,7 +106,11 @@ The main open items:
 - The top's port registers lie up to 61.7 ps from the mean clock arrival
   (limit 50); the lane leads read 53 to 62 ps late on extracted wires, and
   two lane delay stages' inputs are over the slew limit.
-- Own IR check at the timer's default activity: lane 0.815% against 0.5%.
+- Own IR check: the lane passes at the workload's activity (0.396%), and
+  the top reads 2.629% against 1.5% at the default activity of its own
+  cells (`runs/signoff.rst` section 13).
+- The top's route repair stops on `DRT-1231` (router pin access among
+  routed wires).
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
 - Kit ECO: one slew miss in the lane, the top's timing, and both levels'
@@ -137,7 +148,7 @@ The table compares each target with its measured figure.
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check at default activity | 0.5% lane, 1.5% top | lane 0.815% (eighth pass, the timer's default activity, 92.8 mW against the workload's 36.7 mW); top 5.396% (fourth pass), not run since | `flow/ir_share.py` | open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.629% at the default activity of its own cells (ninth pass, build D) | `make ir-share`, `runs/signoff.rst` section 13 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (eighth pass) 16 shorts at the router's two spots | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | eighth pass: 3 of 6 sessions fail (func setup -57.1 ps SS, func hold -4.2 / -0.5 / -6.1 ps SS / TT / FF, -6.1 ps across the lane boundary at FF; paths inside the lanes and shift mode met) | `make flat-timing` | open |
@@ -169,7 +180,8 @@ run-time copies under `build/kit/`.
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
-| `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input) |
+| `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input); `ir-share` first makes the lane's workload VCD (`make workload-vcd`) |
+| `make top-repair` | Hold buffers off failing setup paths and the router's markers on the routed top; its route session does not yet get through (see Status) |
 | `make flat-timing` | Both levels' final netlists and parasitics timed flat, every mode and corner |
 | `make latency` | Workload run with the lane probe, steering latency against its limit |
 | `make four-state` | Reset runs in Icarus with unknowns |
