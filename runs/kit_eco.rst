@@ -278,11 +278,24 @@ Cells changed (``eco_counts``) 0.22% (92)           0.22% (93 of 42,166:
                                                     3 moved)
 =============================  ===================  =====================
 
+Its sign-off run K9 (``signoff run signoff/sgw_lane_eco.toml --record -j
+10``) passed every check that judges the layout: slack (setup +0.3 ps at SS,
+hold +7.2 ps at FF), electrical with no pin over a limit, clocks, routing,
+DRC, LVS, IR, frozen and the changed-cell goal (0.228%). It recorded its
+figures in ``runs/signoff.csv`` and ended ``SIGNOFF FAIL ... failed:
+electrical, record`` only because the pending rows of those two checks no
+longer matched a failure (``nothing fails under the pending row
+sgw_lane_eco:electrical: remove the row``). Both rows were removed, and the
+configuration was run again as K10 without ``--record``
+(``runs/excerpts/sgw_lane_eco_signoff.txt``), which ended as below::
+
+    SIGNOFF PASS sgw_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 9. Open items
 =============
 
-- Lane: the sign-off run of K8 is in section 8. The top's kit ECO still
-  reads the views of K6.
+- Lane: signed off (K10, section 8). The top's kit ECO still reads the
+  views of K6.
 - Top: the setup miss that the frozen top already has, and the misses
   that the release adds (507 endpoints), need new buffers or the hold
   buffers' removal, which this metal-free stage does not make. Its whole

@@ -61,12 +61,14 @@ The late kit release is taken by scripted ECO stages at both levels
 cell, so both stages repair timing for the new wire capacitance.
 
 - Lane (`make lane-kit-eco lane-kit-final eco-counts`): setup -20.1 ps at
-  SS with the new extraction, +1.6 ps after the ECO; 92 of 42,166 cells
-  changed (0.22%). Its sign-off run (`signoff/sgw_lane_eco.toml`) ended
-  SIGNOFF FAIL with 28 checks passed, DRC and LVS clean, frozen items kept,
-  and two failures: 5 pins over the slew limit on one flip-flop's net
-  (346.4 ps, which the stage does not resize) and the record check, which
-  has no row for this configuration yet (`runs/excerpts/sgw_lane_eco_signoff.txt`).
+  SS with the new extraction, +0.3 ps after the ECO, hold +7.2 ps at FF, no
+  slew miss once the stage sizes up the flip-flop that broke the limit; 93
+  of 42,166 cells changed (0.22%). Its sign-off run with `--record`
+  (`signoff/sgw_lane_eco.toml`, ninth pass, run K9) passed every layout
+  check and failed only on two pending rows that no longer matched a miss.
+  With the rows removed, its run again ended **SIGNOFF PASS** with 30 checks
+  passed (run K10, `runs/kit_eco.rst` section 8,
+  `runs/excerpts/sgw_lane_eco_signoff.txt`).
 - Top (`make lane-kit-views top-kit-eco top-kit-final top-eco-counts`): the
   top's threshold-voltage ECO on the release's extraction, with the ECO
   lane's views. Setup went from -72.8 ps (787 endpoints) to -72.8 ps (507
@@ -74,7 +76,9 @@ cell, so both stages repair timing for the new wire capacitance.
   (1.31%). Its sign-off run was stopped after 20 checks: frozen, rtl and
   equiv passed, slack and electrical failed as in the flow.
 
-Every known miss stands in `signoff/pending` with its figure.
+Every known miss stands in `signoff/pending` with its figure. The ninth
+pass's figures come from the flow of commit `05f5ead` on the databases
+named beside each.
 
 The RTL is frozen at commit `f14a660`. Eight later changes, each made for a
 reported path or check, are in the RTL: `1c70280` (the drain bus's
@@ -113,8 +117,8 @@ The main open items:
   routed wires).
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
-- Kit ECO: one slew miss in the lane, the top's timing, and both levels'
-  record rows.
+- Kit ECO: the top's timing and its whole sign-off run; the top's kit ECO
+  still reads the lane views of the eighth pass.
 
 The table compares each target with its measured figure.
 
@@ -152,7 +156,7 @@ The table compares each target with its measured figure.
 | DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (eighth pass) 16 shorts at the router's two spots | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | eighth pass: 3 of 6 sessions fail (func setup -57.1 ps SS, func hold -4.2 / -0.5 / -6.1 ps SS / TT / FF, -6.1 ps across the lane boundary at FF; paths inside the lanes and shift mode met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane: 0 banned cells, 0.22% changed, setup +1.6 ps SS, hold +7.2 ps FF, DRC and LVS clean, SIGNOFF FAIL on 5 slew pins (346.4 ps) and a missing record row; top: 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 6 and 7 | open |
+| Kit-update ECO | all limits | lane (ninth pass, K9): 0 banned cells, 0.22% changed, setup +0.3 ps SS, hold +7.2 ps FF, no slew miss, DRC, LVS and routing clean, figures recorded; top (eighth pass): 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 7 and 8 | lane signed off (SIGNOFF PASS), top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
