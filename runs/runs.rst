@@ -100,4 +100,6 @@ sgw       D, detailed route          detailed route  -126.8    -5,516.5   -5.6 F
 sgw       D: threshold-voltage ECO   detailed route  -53.5     -713.4     -4.5 FF    0         154    n/r         signoff.rst
 sgw_lane  kit ECO (K6)               detailed route  +1.6      0          +7.2 FF              65     5,570       kit_eco.rst
 sgw       kit ECO                    detailed route  -72.8     -11,642.5  -4.4 FF    0         154    n/r         kit_eco.rst
+sgw       repair, edit (7 buffers)   detailed route  n/r       n/r        n/r        0         n/r    n/r         top_route.rst
+sgw_lane  kit ECO (K8)               detailed route  +0.3      0          +7.2 FF              64     5,570       kit_eco.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
