@@ -77,7 +77,17 @@ LANE_SCOPE := sgw_tb/dut/u_lane0
 LANE_LAYOUT  := $(LANE_DB) $(wildcard $(LANE_DB:.odb=.v))
 VCD_OUTDATED := $(shell for file in $(LANE_LAYOUT); do test $(LANE_VCD) -nt $$file || echo FORCE; done)
 
-workload-vcd: $(LANE_VCD)
+# The top's netlist, its lanes as RTL, dumped over the same window
+TOP_VCD      := $(OWN)/activity_top/sgw_workload.vcd
+TOP_LAYOUT   := $(TOP_DB) $(wildcard $(TOP_DB:.odb=.v))
+TOP_VCD_OUTDATED := $(shell for file in $(TOP_LAYOUT); do test $(TOP_VCD) -nt $$file || echo FORCE; done)
+
+workload-vcd: $(LANE_VCD) $(TOP_VCD)
+
+$(TOP_VCD): $(sort $(TOP_VCD_OUTDATED)) flow/workload_vcd.py tests/scan_shift.py designs/sgw.json \
+            $(wildcard rtl/*.sv tb/*.sv models/*.v tests/cases/workload.*)
+	$(PYTHON) flow/workload_vcd.py $(TOP_DB) --design designs/sgw.json --instance dut.u_lane0 --trace dut \
+	  --out $(OWN)/activity_top --threads $(CHECK_THREADS)
 
 $(LANE_VCD): $(sort $(VCD_OUTDATED)) flow/workload_vcd.py tests/scan_shift.py designs/sgw_lane.json \
              $(wildcard rtl/*.sv tb/*.sv models/*.v tests/cases/workload.*)
@@ -87,12 +97,13 @@ $(LANE_VCD): $(sort $(VCD_OUTDATED)) flow/workload_vcd.py tests/scan_shift.py de
 # IR share
 # ----------------------------------------------------------------------------
 # The lane runs first at the workload's activity, since the top draws each
-# lane's power from its report. The top runs at the default activity.
-ir-share: $(LANE_VCD)
+# lane's power from its report. The top's own cells run at the workload's
+# activity too.
+ir-share: $(LANE_VCD) $(TOP_VCD)
 	@status=0; \
 	$(OPENROAD_PY) flow/ir_share.py $(LANE_DB) --vcd $(LANE_VCD) --scope $(LANE_SCOPE) \
 	  --out $(OWN)/sgw_lane || status=1; \
-	$(OPENROAD_PY) flow/ir_share.py $(TOP_DB) --sources $(TOP_FEED) \
+	$(OPENROAD_PY) flow/ir_share.py $(TOP_DB) --sources $(TOP_FEED) --vcd $(TOP_VCD) --scope sgw_tb/dut \
 	  --lane-report $(OWN)/sgw_lane/ir_share.json --out $(OWN)/sgw || status=1; \
 	exit $$status
 

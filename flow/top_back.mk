@@ -90,8 +90,14 @@ $(TOP)/7_eco.stamp: $(TOP)/7_route.odb flow/top_eco.tcl flow/top_route.tcl flow/
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # Hold buffers that the routed wires no longer need are taken off failing
-# setup paths, the last hold misses get slower flavours, and the router
-# works on its markers left, one step at a time
+# setup paths, the last hold misses get slower flavours, and the whole top
+# is routed again from its guides (REPAIR_ROUTE = full), up to
+# REPAIR_DROUTE_END_ITER iterations: build D's route stopped at its limit of
+# eight with its markers falling by a quarter an iteration (154 left).
+# REPAIR_ROUTE = steps keeps the wires and works on the markers one step at
+# a time (REPAIR_STEPS), which stopped on DRT-1231 at the top.
+REPAIR_ROUTE ?= full
+REPAIR_DROUTE_END_ITER ?= 20
 REPAIR_STEPS ?= 16
 
 .PHONY: top-repair
@@ -101,6 +107,7 @@ $(TOP)/7_repair.odb: $(TOP)/7_repair.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/7_repair_edit.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=edit \
 	  $(OPENROAD) flow/top_repair.tcl)
 	$(call run,$(TOP)/logs/7_repair.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=route REPAIR_STEPS=$(REPAIR_STEPS) \
+	  REPAIR_ROUTE=$(REPAIR_ROUTE) DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER) \
 	  $(OPENROAD) flow/top_repair.tcl)
 	@cat $(TOP)/reports/7_repair_edit.txt
 	$(call run,$(TOP)/logs/7_repair_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=repair_timing \
@@ -112,5 +119,5 @@ $(TOP)/7_repair.odb: $(TOP)/7_repair.stamp $(KIT)/kit.tcl
 
 $(TOP)/7_repair.stamp: $(TOP)/7_eco.odb flow/top_repair.tcl flow/route_steps.tcl flow/top_route.tcl flow/top_common.tcl \
                        flow/setup.tcl constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) "REPAIR_STEPS=$(REPAIR_STEPS)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) "REPAIR_STEPS=$(REPAIR_STEPS)" "REPAIR_ROUTE=$(REPAIR_ROUTE)" "REPAIR_DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER)"
 

@@ -253,13 +253,45 @@ if {$stage eq "edit"} {
 # at most four times. Clock nets and nets of more than 16 pins keep theirs:
 # in the second run the scan enable and a clock leaf net were taken too, and
 # the router then met a scan enable pin without access elsewhere.
+# REPAIR_ROUTE = full (the default) takes every signal and clock wire off
+# and routes the whole top again from its stored guides with the router's
+# own iterations, up to DROUTE_END_ITER of them; with no wire left in place,
+# pin access works as in the first route. REPAIR_ROUTE = steps keeps the
+# wires and runs the steps below.
+set route_mode [expr {[info exists ::env(REPAIR_ROUTE)] ? $::env(REPAIR_ROUTE) : "full"}]
+if {$route_mode ni {full steps}} {
+  error "top_repair: unknown REPAIR_ROUTE $route_mode"
+}
+set retries 0
+set freed   0
+if {$route_mode eq "full"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 434 "$freed nets lose their wires and are routed again from their guides"
+  set route_args [list -output_drc $out_dir/reports/7_repair_drc.rpt -verbose 1]
+  if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+    utl::warn FLW 228 "detailed routing stops after $::env(DROUTE_END_ITER) iterations"
+  }
+  tee -file $out_dir/reports/7_repair_route.log [list detailed_route {*}$route_args]
+  set handle [open $out_dir/reports/7_repair_route.log]
+  set marker_trace [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+  close $handle
+  set marker_trace [lmap {line count} $marker_trace {set count}]
+  if {![llength $marker_trace]} {
+    error "top_repair: no violation count in the router's log"
+  }
+}
 source [file join [file dirname [info script]] route_steps.tcl]
 set max_steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : 16}]
 set route_log $out_dir/reports/7_repair_route.log
 set reach     [expr {2 * $dbu}]
-set retries   0
-set freed     0
-while {[catch {tee -file $route_log [list route_in_steps $out_dir/reports/7_repair_drc.rpt $max_steps]} \
+while {$route_mode eq "steps" && [catch {tee -file $route_log [list route_in_steps $out_dir/reports/7_repair_drc.rpt $max_steps]} \
         marker_trace]} {
   set handle [open $route_log]
   set text [read $handle]
@@ -310,7 +342,7 @@ set hits [reserved_wires $block $m7]
 set timing_report $out_dir/reports/7_repair.txt
 set report [open $timing_report w]
 puts $report [format "router DRC markers         %d" $markers]
-puts $report [format "markers by step            %s" [join $marker_trace " "]]
+puts $report [format "markers by iteration       %s" [join $marker_trace " "]]
 puts $report [format "antenna violations         %d nets" $antenna_nets]
 puts $report [format "nets on reserved M7        %d" [llength $hits]]
 puts $report [format "router retries             %d (%d wires freed)" $retries $freed]

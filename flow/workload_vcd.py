@@ -24,7 +24,7 @@ WINDOW_LINE = re.compile(r"^ACTIVITY dump: core cycles (\d+) to (\d+), lane inpu
 # -----------------------------------------------------------------------------
 # Bench additions
 # -----------------------------------------------------------------------------
-def write_window(work, bench_top, instance):
+def write_window(work, bench_top, instance, trace):
     """A module bound into the bench that dumps a window of the workload and ends the run."""
     source = work / "workload_window.sv"
     source.write_text(f"""// =============================================================================
@@ -96,7 +96,7 @@ bind {bench_top} workload_window u_workload_window (
     config.write_text(f"""`verilator_config
 // Written by flow/workload_vcd.py
 tracing_off -scope "*"
-tracing_on -scope "{bench_top}.{instance}*"
+tracing_on -scope "{bench_top}.{trace}*"
 """)
     return source, config
 
@@ -197,6 +197,8 @@ def main():
     parser.add_argument("--kit", type=pathlib.Path, default=ROOT / "build/kit")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/own_checks/activity")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--instance", help="the lane whose beats frame the window, by default the bench's instance")
+    parser.add_argument("--trace", help="the bench scope dumped, by default that instance")
     args = parser.parse_args()
 
     work = args.out.resolve()
@@ -232,15 +234,18 @@ def main():
         liberty_paths = sorted((args.kit / "lib" / "TT").glob("*.lib"))
         if not liberty_paths:
             raise CheckError(f"no TT Liberty under {args.kit}/lib; run make kit")
-        models = cell_models(used - OWN_MODELS - set(modules), liberty_paths, work)
 
         # Sources
         # The lane's own RTL stays in for the packages and cells the top
         # shares with it, less every file that defines a module of the netlist.
+        # A hardened block in the netlist (the top's lanes) runs as its RTL.
         rtl = [ROOT / path for path in design["files"]
                if not defined_modules(ROOT / path) & set(modules)]
-        instance = bench["instance"]
-        window, config = write_window(work, bench["top"], instance)
+        rtl_modules = set().union(*(defined_modules(path) for path in rtl))
+        models = cell_models(used - OWN_MODELS - set(modules) - rtl_modules, liberty_paths, work)
+        instance = args.instance or bench["instance"]
+        trace = args.trace or instance
+        window, config = write_window(work, bench["top"], instance, trace)
         sources = ([config] + rtl + [ROOT / path for path in MODELS] + [models, netlist]
                    + [ROOT / path for path in bench["files"]] + [window])
 
@@ -295,7 +300,7 @@ def main():
         print(f"workload_vcd {level}: FAIL {error}")
         return 1
 
-    scope = "/".join([bench["top"]] + instance.split("."))
+    scope = "/".join([bench["top"]] + trace.split("."))
     results = {
         "design": level, "database": str(args.database), "netlist": str(source), "renamed_instances": renamed,
         "test": args.test, "vcd": str(vcd), "scope": scope,

@@ -92,7 +92,7 @@ sgw       C: threshold-voltage ECO   detailed route  -22.3     -107.7     -28.8 
 sgw_lane  rebuilt, global route      global route    -30.6     -1,050.5   -21.6 FF   0                n/r         lane_route.rst
 sgw_lane  rebuilt, ECO and hold      detailed route  +1.4      0          +8.1 FF              0      n/r         lane_route.rst
 sgw_lane  slew round, upsized        detailed route  -4.3      -4.8       +7.7 FF              0      n/r         lane_route.rst
-sgw_lane  first, threshold swaps     detailed route  +10.6                +7.7 FF                    n/r         lane_route.rst
+sgw_lane  first, threshold swaps     detailed route  +10.6                +7.7 FF                     n/r         lane_route.rst
 sgw_lane  slew round, split          detailed route  -4.3      -4.3       +8.0 FF              0      n/r         lane_route.rst
 sgw_lane  same, threshold swaps      detailed route  +10.7                +8.0 FF              0      5,569       signoff.rst
 sgw       D: slices on M4 grid       global route    -45.5     -6,551.5   -2.1 FF    0                n/r         top_route.rst

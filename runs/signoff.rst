@@ -751,3 +751,39 @@ not trace). The top fails its 1.5% share at the default activity of its own
 cells. Sign-off's own IR check of build D read 1.26% on its workload power
 (section 12). The top's own workload VCD (its netlist with the lanes' RTL)
 was not made in this pass.
+
+14. Tenth pass: the top's IR share at the workload's activity
+==============================================================
+
+``flow/workload_vcd.py`` now takes ``--instance`` (the lane whose beats
+frame the window) and ``--trace`` (the scope dumped), and runs a hardened
+block of the netlist as its RTL. For the top it simulates the top's netlist
+with the four lanes as RTL in the same workload run and window as the lane
+(core cycles 3,046 to 7,046; 1,542 input and 1,919 output beats of lane 0),
+and dumps ``sgw_tb/dut`` (333,427 variables, 273 MB; build 704 s,
+simulation 5 s; ``build/own_checks/activity_top/sgw_workload.json``). The
+netlist was written from the repair stage's edited database
+(``7_repair_edit.odb``), which has the same cells as build D's final
+database less seven hold buffers. ``make ir-share`` now reads it for the
+top (``make workload-vcd`` makes both VCDs).
+
+The check on build D's final database with that VCD
+(``build/own_checks/sgw_vcd_D/ir_share.json``) annotates 234,039 of 234,071
+pins and all 15,978 flip-flop outputs (the 32 left include the seven
+buffers that the VCD's netlist no longer has):
+
+==================  ===============  =========  =========  ==================
+Level, macro power  Power (macros)   VDD drop   VSS drop   Activity
+==================  ===============  =========  =========  ==================
+Top, Liberty        231.0 (60.8) mW  2.362%     1.819%     workload VCD, lanes
+                                                           at their VCD figure
+Top, statement      176.9 (17.0) mW  2.355%     1.603%     workload VCD, lanes
+                                                           at their VCD figure
+==================  ===============  =========  =========  ==================
+
+At the workload's activity the top's power falls from 276.4 to 231.0 mW and
+its worst drop from 2.629% to 2.362%, still over its 1.5% share. The worst
+VDD point is a delay stage of lane 0's clock feed, ``clkbuf_lane0_delay_013430``
+at (44.0, 342.1) um, near the lane's own current; the share is bound by the
+top's grid and its 245 VDD feed points, not by the activity. A stronger grid
+is a change from the top's power grid stage on and has not been made.
