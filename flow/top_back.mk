@@ -121,3 +121,22 @@ $(TOP)/7_repair.stamp: $(TOP)/7_eco.odb flow/top_repair.tcl flow/route_steps.tcl
                        flow/setup.tcl constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) "REPAIR_STEPS=$(REPAIR_STEPS)" "REPAIR_ROUTE=$(REPAIR_ROUTE)" "REPAIR_DROUTE_END_ITER=$(REPAIR_DROUTE_END_ITER)"
 
+
+# The threshold-voltage ECO of top_eco.tcl again, on the routed repair:
+# swaps only, no wire changes, timed one corner a session
+.PHONY: top-repair-eco
+top-repair-eco: $(TOP)/7_repair_eco.odb
+
+$(TOP)/7_repair_eco.odb: $(TOP)/7_repair_eco.stamp $(KIT)/kit.tcl
+	$(call run,$(TOP)/logs/7_repair_eco.log,env OUT_DIR=$(TOP) IN_DB=$(TOP)/7_repair.odb \
+	  ECO_SPEF=$(TOP)/7_repair_SS.spef ECO_STAGE=7_repair_eco CORNERS="SS FF" $(OPENROAD) flow/top_eco.tcl)
+	$(call run,$(TOP)/logs/7_repair_eco_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=repair_eco_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/7_repair_eco_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=repair_eco_timing \
+	  $(OPENROAD) flow/top_route.tcl)
+	@head -n 12 $(TOP)/reports/7_repair_eco.txt
+	@head -n 2 $(TOP)/reports/7_repair_eco_SS.txt $(TOP)/reports/7_repair_eco_FF.txt
+
+$(TOP)/7_repair_eco.stamp: $(TOP)/7_repair.odb flow/top_eco.tcl flow/top_route.tcl flow/top_common.tcl \
+                           flow/setup.tcl constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)

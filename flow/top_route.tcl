@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(OUT_DIR)
 set stage   $::env(STAGE)
 set inputs  {groute 5_cts groute_repair 6_1_groute route 6_groute groute_timing 6_groute route_timing 7_route
-             eco_timing 7_eco kit_timing 7_kit repair_timing 7_repair}
+             eco_timing 7_eco kit_timing 7_kit repair_timing 7_repair
+             repair_eco_timing 7_repair_eco}
 if {![dict exists $inputs $stage]} {
   error "top_route: unknown stage $stage"
 }
@@ -208,7 +209,7 @@ if {$stage eq "groute"} {
   tee -quiet -append -file $timing_report {report_checks -path_delay min -scenes FF -group_path_count 3 \
     -format full_clock_expanded -digits 1}
   utl::info FLW 210 "global routing: $overflow overflow, setup WNS [format %.1f $signoff_wns] ps, $verdict"
-} elseif {$stage in {groute_timing route_timing eco_timing kit_timing repair_timing}} {
+} elseif {$stage in {groute_timing route_timing eco_timing kit_timing repair_timing repair_eco_timing}} {
   # --------------------------------------------------------------------------
   # Timing of one corner
   # --------------------------------------------------------------------------

@@ -171,112 +171,17 @@ and the second route went from 2,896 markers after its first iteration to
 (29 shorts, 15 metal spacing, 12 rechecks and others, spread over the
 lane). The router took 1 h 13 min on three threads at a peak of 20.2 GB.
 
-=============================  ===================  =====================
-Figure                         New RC, before       After the ECO (K6)
-=============================  ===================  =====================
-Setup WNS / TNS SS (ps)        -20.1 / -956.3       +1.6 / 0
-Hold WNS FF (ps)               +7.7                 +7.2
-Slew misses (flow)             7                    5
-Banned cells                   0                    0
-Cells changed (flow count)     n/a                  89 swapped, 1 buffer
-                                                    sized up, 3 hold
-                                                    buffers; 548 nets
-                                                    routed again
-Router markers                 0 (frozen lane)      65
-Own counts (``eco_counts``)    n/a                  PASS, 0 banned cells,
-                                                    0.22% changed (92 of
-                                                    42,166)
-=============================  ===================  =====================
-
-The five slew misses are on the net of ``u_pack/rotated[173]_reg``
-(``SDFHx1``, 346.4 ps at ``u_pack/_06508_/A1`` at SS), whose driver is a
-flip-flop. The stage sizes up buffers only, so it leaves that net as it is.
-
-
-The sign-off run K7 ended as below (``runs/excerpts/sgw_lane_eco_signoff.txt``).
-Slack, clocks, routing, DRC, LVS, IR, frozen and the changed-cell goal pass
-(setup +1.6 ps at SS, hold +7.2 ps at FF, port registers 37.8 ps from the
-mean, IR 0.382%, 0.225% of cells changed). The 65 router markers of the
-stage's own report are not seen by the routing, DRC or LVS check. The
-record check fails because ``runs/signoff.csv`` has no row for this
-configuration: the run was made without ``--record``.
-
-::
-
-    SIGNOFF FAIL sgw_lane_eco (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
-
-7. Top
-======
-
-The top holds no banned cell either (0 of 82,124 instances of its global
-route, counted against the release's list). Its stage (``make
-lane-kit-views top-kit-eco top-kit-final top-eco-counts``) writes the ECO
-lane's views one corner a session with the release's rules (insertion
-462.3 ps SS, 293.9 ps FF, against 453.3 and 288.3 ps), extracts the frozen
-top (``build/sgw/7_eco.odb``, the input of its finish stage) with the
-release's rules in a session of its own (``flow/top_kit_rc.tcl``), and runs
-the top's threshold-voltage ECO (``flow/top_eco.tcl``) on that extraction
-with the release's estimation and banned list. It adds no cell and changes
-no wire, so no routing runs. The finish stage and the stream then run into
-``build/sgw_kit`` with the ECO lane's GDS merged in.
-
-=============================  ===================  =====================
-Figure (flow, SS / FF          Frozen top, new RC   After the ECO
-sessions of their own)
-=============================  ===================  =====================
-Setup WNS SS (ps)              -72.8                -72.8
-Failing endpoints, TNS SS      787, -20,033.5 ps    507, -11,642.5 ps
-Hold WNS FF (ps)               -4.4                 -4.4
-Slew misses                    16                   16
-Cells swapped                  n/a                  913 (1,205 setup
-                                                    swaps, 5 hold)
-Own counts (``eco_counts``)    n/a                  PASS, 0 banned cells,
-                                                    1.31% changed (913 of
-                                                    69,743)
-=============================  ===================  =====================
-
-The worst path is the frozen top's (``runs/top_route.rst`` section 13), a
-lane output through three SLVT hold buffers into a header-store queue clock
-gate, which swaps cannot speed. A sign-off run of ``signoff/sgw_eco.toml``
-(``-j 8``) was stopped after 20 of its checks, so that the frozen top's run
-of record could finish on the machine. Up to then frozen (7 of 7 items:
-logic, placement, clock tree, pins, pin order, outline, ports), rtl, equiv,
-bench, gatesim, coverage, mutants, grid and parasitics had passed. Slack
-failed with setup -72.8 ps at SS on 507 endpoints and hold -4.4 ps, and
-electrical with 16 pins over the slew limit at SS (the lanes' first clock
-delay stages, 510.1 ps). Routing, DRC, LVS, clocks, IR and the goals were
-not run, and the configuration has no record row yet.
-
-8. Ninth pass: the flip-flop sized up
-=====================================
-
-The stage now sizes up a scan flip-flop as it does a buffer, two steps, when
-its net breaks the slew or capacitance limit. Run K8 (``make lane-kit-eco
-lane-kit-final eco-counts``, six threads) took
-``u_pack/rotated[173]_reg`` from ``SDFHx1`` to ``SDFHx3`` and
-``u_bank/place5675`` from ``BUFx2`` to ``BUFx4f``.
-
-A first try of K8 routed the 578 nets in single steps of the router
-(``flow/route_steps.tcl``, written for the top's repair,
-``runs/top_route.rst`` section 14). Its incremental step left 6,002
-markers after 40 minutes on three threads, and its next step was at 1,546
-after 25 minutes, so the try was stopped and the stage keeps the router's
-own iterations. K8's router met ``DRT-1231`` on
-``u_input/slot\[2\].stored\[259\]_reg/SI`` in its second iteration, as
-K6 did, and routed that cell's nets again. The second route went from
-2,951 markers to 166, 112, 66 and 64, where it stayed.
-
-=============================  ===================  =====================
-Figure                         K6 (eighth pass)     K8
-=============================  ===================  =====================
-Setup WNS SS (ps)              +1.6                 +0.3
-Hold WNS FF (ps)               +7.2                 +7.2
-Slew misses (flow)             5                    0
-Router markers                 65                   64
-Cells changed (``eco_counts``) 0.22% (92)           0.22% (93 of 42,166:
-                                                    3 added, 90 resized,
-                                                    3 moved)
-=============================  ===================  =====================
+================================  ===================  =====================
+Figure                            K6 (eighth pass)     K8
+================================  ===================  =====================
+Setup WNS SS (ps)                 +1.6                 +0.3
+Hold WNS FF (ps)                  +7.2                 +7.2
+Slew misses (flow)                5                    0
+Router markers                    65                   64
+Cells changed (``eco_counts``)    0.22% (92)           0.22% (93 of 42,166:
+                                                       3 added, 90 resized,
+                                                       3 moved)
+================================  ===================  =====================
 
 Its sign-off run K9 (``signoff run signoff/sgw_lane_eco.toml --record -j
 10``) passed every check that judges the layout: slack (setup +0.3 ps at SS,

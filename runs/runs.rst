@@ -102,4 +102,6 @@ sgw_lane  kit ECO (K6)               detailed route  +1.6      0          +7.2 F
 sgw       kit ECO                    detailed route  -72.8     -11,642.5  -4.4 FF    0         154    n/r         kit_eco.rst
 sgw       repair, edit (7 buffers)   detailed route  n/r       n/r        n/r        0         n/r    n/r         top_route.rst
 sgw_lane  kit ECO (K8)               detailed route  +0.3      0          +7.2 FF              64     5,570       kit_eco.rst
+sgw       R1: rerouted from guides   detailed route  -11.8     -55.9      -6.7 FF    0         21     n/r         top_route.rst
+sgw       R1, threshold ECO          detailed route  +0.1      0          -6.7 FF    0         21     n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

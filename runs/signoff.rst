@@ -597,8 +597,9 @@ drc, lvs      open: 1,365 markers outside the stock classes; 347 shorts
 rtl           open: 192 of 16,040 registers differ, ``u_status.error_count``
               among them, not yet understood
 power         pass: 234.96 mW at TT on the workload
-bench, cover- pass
-age, mutants,
+bench,        pass
+coverage,
+mutants,
 gatesim,
 equiv
 goals         open: 45.88 bytes per cycle (48); steering latency not
@@ -638,8 +639,9 @@ ir            pass: 0.311% VDD, 0.371% VSS (limit 0.5%)
 routing       pass: 0 violations, 0 opens of 44,269 nets, 576,400 um
 drc, lvs      pass: 258 rules, no marker outside the stock classes; clean
 power         pass: 36.68 mW at TT on the workload
-bench, cover- pass
-age, mutants,
+bench,        pass
+coverage,
+mutants,
 gatesim,
 equiv, rtl
 ============  ===============================================================
@@ -688,8 +690,9 @@ drc           open: 15 markers outside the stock classes (M4.S.2 8, M4.S.1
 rtl           pass on every item (192 registers differed in the sixth
               pass)
 power         pass: 235.04 mW at TT on the workload
-bench, cover- pass
-age, mutants,
+bench,        pass
+coverage,
+mutants,
 gatesim,
 equiv
 ============  ===============================================================
