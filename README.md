@@ -15,9 +15,9 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
 seventh pass): the eight parity macros along the south edge in four facing
-pairs, the word buses in the band north of them. The top of the eighth pass
-after detailed routing and its threshold ECO (build D), M3 and M4 of its GDS
-with the four lanes merged in, is in `runs/pictures/sgw_route.png`.
+pairs, the word buses in the band north of them. The top of the tenth pass
+(route R1 with its threshold ECO), M3 and M4 of its GDS with the four lanes
+merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
@@ -26,35 +26,32 @@ both modes at SS, TT and FF ends SIGNOFF PASS with 28 checks passed, setup
 +7.6 ps at SS and hold +7.3 ps at FF (seventh pass, commit `40288cd`,
 `runs/signoff.rst` section 11, `runs/excerpts/sgw_lane_signoff.txt`).
 
-The top was routed to the end in this pass (build D, RTL `5e0ace0`, flow of
-commit `4b07847`) and its whole sign-off run (`signoff run signoff/sgw.toml
---record`) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst`
-section 12, `runs/excerpts/sgw_signoff.txt`). Routing, DRC, LVS, slack,
-clocks, electrical and the goals are open. rtl and record failed only on
-pending rows that no longer match: rtl now passes, and the run recorded its
-figures in `runs/signoff.csv`. With the FIFO column's register files on
-the M4 track grid the router ended its eight iterations at 154 markers
-(8,718 in the sixth pass), in two small spots beside the column and in the
-ingress (`runs/top_route.rst` section 13). Against the sixth pass:
+The top's final layout is now route R1 (tenth pass, flow of commit
+`03ede24`, `runs/top_route.rst` section 15): the repair stage took seven
+hold buffers off failing setup paths, routed the whole top again from its
+guides in 20 router iterations (21 markers left, all in the ingress at the
+west edge; build D ended its eight iterations at 154), and the threshold
+ECO ran on that route. Its sign-off was run in three partial runs
+(`runs/signoff.rst` section 15, `runs/excerpts/sgw_r1_signoff_timing_lvs.txt`):
+setup is met at every corner in both modes for the first time (+0.1 ps at
+SS); hold, clocks, electrical and LVS are open. ROUTING_DRC_LINE
 
-| Check | Sixth pass (build C) | This pass (build D) |
+| Check | Build D (eighth pass, whole run) | Route R1 (tenth pass, partial runs) |
 |---|---|---|
-| Setup, SS | -92.9 ps, 66 endpoints | -53.5 ps, 80 endpoints |
-| Hold, FF / SS / TT | -41.9 / -29.9 / -37.5 ps, 732 endpoints at FF | -4.5 / -4.2 / -0.5 ps, 3 endpoints at FF (scan inputs) |
-| Port registers from the mean, SS | 87.3 ps, 590 of 657 over | 61.7 ps, 65 of 657 over |
-| Data slew over 320 ps | 6 pins, 638.9 ps | 2 pins, 485.1 ps (lane delay stages' inputs) |
-| rtl (layout against RTL) | 192 registers differ | pass |
-| LVS | 347 shorts | 16 shorts |
-| DRC outside the stock classes | 1,365 markers | 15 markers, in the ingress |
-| Routing, sign-off check | 8,723 router violations | 154 violations |
-| IR drop, VDD / VSS | 1.261% / 0.710% | 1.26% / 0.80% (limit 1.5%) |
+| Setup, SS | -53.5 ps, 80 endpoints | +0.1 ps, met at SS, TT and FF |
+| Hold, SS / TT / FF | -4.2 / -0.5 / -4.5 ps | -8.0 / -3.6 / -6.7 ps (4 / 2 / 6 endpoints, scan inputs and two data inputs) |
+| Port registers from the mean, SS | 61.7 ps, 65 of 657 over | 62.9 ps, 65 of 657 over (tree unchanged) |
+| Data slew over 320 ps | 2 pins, 485.1 ps | 6 pins at SS (487.3 ps; four at 323.6 ps behind one hold buffer), 2 at TT and FF |
+| LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
+ROUTING_DRC_ROWS| Router markers (flow) | 154 | 21 |
+| Flat timing | func setup -57.1 ps SS | func setup -47.7 ps SS across the lane boundary, hold -8.0 ps SS |
 
-A repair stage on the routed top was added in the ninth pass (`make
-top-repair`, `runs/top_route.rst` section 14). Its edit session takes seven
-hold buffers off the failing setup paths, where the routed wires leave 175
-to 265 ps of hold without them. Its route session, the router run one step
-at a time, stopped in three attempts on `DRT-1231` at routed scan enable
-pins, so the top's final layout and sign-off figures are still build D's.
+Build D's whole sign-off run (`signoff run signoff/sgw.toml --record`,
+eighth pass) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst`
+section 12, `runs/excerpts/sgw_signoff.txt`); the checks that route R1 has
+not been run through (function, logic, power, IR, grid and the rest) are
+known only from that run, on build D's netlist, which differs by the seven
+buffers and the ECO's flavour swaps.
 
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
@@ -76,9 +73,10 @@ cell, so both stages repair timing for the new wire capacitance.
   (1.31%). Its sign-off run was stopped after 20 checks: frozen, rtl and
   equiv passed, slack and electrical failed as in the flow.
 
-Every known miss stands in `signoff/pending` with its figure. The ninth
-pass's figures come from the flow of commit `05f5ead` on the databases
-named beside each.
+Every known miss stands in `signoff/pending` with its figure. The tenth
+pass's top figures come from the flow of commit `03ede24` (route R1 and its
+threshold ECO); the lane's and the kit ECO's from the flow of commit
+`05f5ead`, on the databases named beside each.
 
 The RTL is frozen at commit `f14a660`. Eight later changes, each made for a
 reported path or check, are in the RTL: `1c70280` (the drain bus's
@@ -101,24 +99,28 @@ last (13 of 13 runs, 45.88 bytes per cycle).
 
 The main open items:
 
-- Top routing, LVS and DRC: 154 router markers, 16 shorts and 15 DRC
-  markers in two small spots (the header store's bank 0 beside the FIFO
-  column, and the ingress at the west edge).
-- Top timing: setup -53.5 ps at SS, from hold buffers that global routing
-  put on a lane output into a header-store clock gate, and hold -4.5 ps on
-  four scan inputs.
-- The top's port registers lie up to 61.7 ps from the mean clock arrival
-  (limit 50); the lane leads read 53 to 62 ps late on extracted wires, and
-  two lane delay stages' inputs are over the slew limit.
-- Own IR check: the lane passes at the workload's activity (0.396%), and
-  the top reads 2.629% against 1.5% at the default activity of its own
-  cells (`runs/signoff.rst` section 13).
-- The top's route repair stops on `DRT-1231` (router pin access among
-  routed wires).
+- Top routing, LVS and DRC: 21 router markers and 4 shorts in the ingress
+  at the west edge (x = 6.7 to 7.5 um), against the M3 supply rails and
+  the `ext_data` input wires.
+- Top hold: -8.0 ps at SS and -6.7 ps at FF on scan inputs of `u_merge`
+  registers and two data inputs, which need delay cells on the routed
+  wires; a routing ECO on the routed top still meets `DRT-1231` unless the
+  whole top is routed again (2 h 36 min).
+- The top's port registers lie up to 62.9 ps from the mean clock arrival
+  (limit 50); the lane leads read 53 to 63 ps late on extracted wires, and
+  two lane delay stages' inputs are over the slew limit. Both need the
+  top's clock tree built again with fewer lane lead stages and a repeater
+  on the long root wires.
+- Own IR check: the lane passes at the workload's activity (0.396%); the
+  top reads 2.362% against 1.5% at the workload's activity of its own cells
+  (`runs/signoff.rst` section 14), bound by its grid and feed points.
+- Flat timing: func setup -47.7 ps at SS on a path into lane 0 that the
+  lane's Liberty view meets.
 - Throughput (45.88 against 48 bytes per cycle) and steering latency (9
   against 6 cycles) are unchanged (`runs/bench.rst`).
-- Kit ECO: the top's timing and its whole sign-off run; the top's kit ECO
-  still reads the lane views of the eighth pass.
+- Kit ECO: the top's kit ECO now starts from route R1 (`FROZEN_TOP_ROUTE`)
+  but has not been run on it; its last run read build D and the lane views
+  of the eighth pass.
 
 The table compares each target with its measured figure.
 
@@ -141,21 +143,21 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (sixth pass, build C) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 154 router markers after 8 iterations, at the header store's bank 0 and in the ingress (eighth pass, build D; sixth pass 8,718 on the FIFO column's pin edge) | `runs/top_route.rst` section 13, `signoff` routing | open |
+| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1; build D 154 after 8) | `runs/top_route.rst` section 15, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (576,400 um, seventh pass) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +7.6 ps SS / +7.3 ps FF | `signoff` slack, lane (seventh pass) | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 35.2 ps (SS, seventh pass) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 39.0 ps (seventh pass) | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 319.0 ps, no pin over (seventh pass) | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | -53.5 ps SS (80 endpoints) / -4.5 ps FF (3 endpoints, scan inputs), eighth pass after the threshold ECO | `signoff` slack, top; `runs/top_route.rst` section 13 | open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 61.7 ps SS (65 of 657 over), TT met / met (eighth pass) | `signoff` clocks, top | skew open, slew met |
+| Top setup / hold | no violation | setup +0.1 ps SS, met at every corner / hold -8.0 ps SS, -6.7 ps FF (4 and 6 endpoints, scan inputs and two data inputs), tenth pass, route R1 with its threshold ECO | `signoff` slack, top (partial run); `runs/signoff.rst` section 15 | setup met, hold open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 62.9 ps SS (65 of 657 over), TT met / met (tenth pass, route R1) | `signoff` clocks, top | skew open, slew met |
 | Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.629% at the default activity of its own cells (ninth pass, build D) | `make ir-share`, `runs/signoff.rst` section 13 | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 13 and 14 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top (eighth pass) 16 shorts at the router's two spots | `signoff` lvs | lane met, top open |
-| Flat timing across both levels | no violation | eighth pass: 3 of 6 sessions fail (func setup -57.1 ps SS, func hold -4.2 / -0.5 / -6.1 ps SS / TT / FF, -6.1 ps across the lane boundary at FF; paths inside the lanes and shift mode met) | `make flat-timing` | open |
+| LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
+| Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
 | Kit-update ECO | all limits | lane (ninth pass, K9): 0 banned cells, 0.22% changed, setup +0.3 ps SS, hold +7.2 ps FF, no slew miss, DRC, LVS and routing clean, figures recorded; top (eighth pass): 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 7 and 8 | lane signed off (SIGNOFF PASS), top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
@@ -184,8 +186,8 @@ run-time copies under `build/kit/`.
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
-| `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input); `ir-share` first makes the lane's workload VCD (`make workload-vcd`) |
-| `make top-repair` | Hold buffers off failing setup paths and the router's markers on the routed top; its route session does not yet get through (see Status) |
+| `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input); `ir-share` first makes both levels' workload VCDs (`make workload-vcd`) |
+| `make top-repair top-repair-eco` | Hold buffers off failing setup paths, the whole top routed again from its guides (`REPAIR_ROUTE=full`, up to 20 iterations), then the threshold ECO on that route; `make top-final` finishes from it |
 | `make flat-timing` | Both levels' final netlists and parasitics timed flat, every mode and corner |
 | `make latency` | Workload run with the lane probe, steering latency against its limit |
 | `make four-state` | Reset runs in Icarus with unknowns |
@@ -198,9 +200,10 @@ The top's detailed routing follows a global route without overflow whose
 setup misses the stage's gate (-30 ps at SS) by no more than 100 ps, with a
 warning, and stops after `DROUTE_END_ITER` iterations (8 by default); what
 is left is reported and judged by sign-off. The top's ECO stage only swaps
-cells between threshold flavours and changes no wire; `make top-final`
-finishes its database, and `make top-final TOP_FINAL_INPUT=7_route` the
-detailed route itself. The lane's finish stage reads its threshold-swap
+cells between threshold flavours and changes no wire. `make top-final`
+finishes the threshold ECO on the repaired route (`7_repair_eco`, after
+`make top-repair top-repair-eco`); `TOP_FINAL_INPUT=7_eco` finishes build
+D's ECO and `TOP_FINAL_INPUT=7_route` the first detailed route itself. The lane's finish stage reads its threshold-swap
 stage (`7_vt`), which follows the two ECO rounds and a slew round (`7_fix`).
 `make lane-kit-eco lane-kit-final eco-counts` takes the finished lane
 through the late kit release (`flow/kit_eco.mk`), and `signoff run
