@@ -34,7 +34,8 @@ west edge; build D ended its eight iterations at 154), and the threshold
 ECO ran on that route. Its sign-off was run in three partial runs
 (`runs/signoff.rst` section 15, `runs/excerpts/sgw_r1_signoff_timing_lvs.txt`):
 setup is met at every corner in both modes for the first time (+0.1 ps at
-SS); hold, clocks, electrical and LVS are open. ROUTING_DRC_LINE
+SS); hold, clocks, electrical, routing and LVS are open. Its DRC run did
+not finish, so the DRC figure is still build D's.
 
 | Check | Build D (eighth pass, whole run) | Route R1 (tenth pass, partial runs) |
 |---|---|---|
@@ -42,8 +43,10 @@ SS); hold, clocks, electrical and LVS are open. ROUTING_DRC_LINE
 | Hold, SS / TT / FF | -4.2 / -0.5 / -4.5 ps | -8.0 / -3.6 / -6.7 ps (4 / 2 / 6 endpoints, scan inputs and two data inputs) |
 | Port registers from the mean, SS | 61.7 ps, 65 of 657 over | 62.9 ps, 65 of 657 over (tree unchanged) |
 | Data slew over 320 ps | 2 pins, 485.1 ps | 6 pins at SS (487.3 ps; four at 323.6 ps behind one hold buffer), 2 at TT and FF |
-| LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
-ROUTING_DRC_ROWS| Router markers (flow) | 154 | 21 |
+| LVS | 16 shorts | 4 shorts in the ingress (lane clean) |
+| Routing (`signoff` routing) | 154 violations | 21 violations (7 shorts), all in the ingress at the west edge |
+| DRC (`signoff` drc) | 15 markers outside the stock classes | not finished (run stopped with the machine) |
+| Router markers (flow) | 154 | 21 |
 | Flat timing | func setup -57.1 ps SS | func setup -47.7 ps SS across the lane boundary, hold -8.0 ps SS |
 
 Build D's whole sign-off run (`signoff run signoff/sgw.toml --record`,
@@ -155,7 +158,7 @@ The table compares each target with its measured figure.
 | Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
 | Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 13 and 14 | lane met, top open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran | `signoff` drc | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
 | Kit-update ECO | all limits | lane (ninth pass, K9): 0 banned cells, 0.22% changed, setup +0.3 ps SS, hold +7.2 ps FF, no slew miss, DRC, LVS and routing clean, figures recorded; top (eighth pass): 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 7 and 8 | lane signed off (SIGNOFF PASS), top open |
