@@ -472,8 +472,9 @@ No  Requests that meet                    Outcome
     refill                                input stalls meanwhile.
 8   A beat and full staging slots of its  The beat waits, and later beats for any lane wait behind it.
     lane                                  ``ext_ready`` falls once the ingress is full.
-9   Lanes and summaries at the merge      Round-robin, one beat per core cycle. The order between lanes
-                                          is free.
+9   Lanes and summaries at the merge      One beat per core cycle. A lane whose lane input beat is held
+                                          back goes first, otherwise round-robin. The order between
+                                          lanes is free.
 10  A merge write and a full FIFO         The merge waits. No beat is lost or overwritten.
 11  A fabric send and an empty FIFO       ``fab_valid`` stays low. A written beat becomes visible to the
                                           fabric side after the pointer synchronization.

@@ -326,9 +326,12 @@ follow the segment's end.
 
 The merge pairs each lane's even and odd words into 64-byte beats and chooses
 round-robin between the lanes' complete pairs and summary beats, writing up to
-one beat per core cycle into the FIFO. When the last word of a lane's segment
-has passed, the merge sends that lane's summary (the segment's headers in
-extent order, four per beat) and then resumes that lane's words.
+one beat per core cycle into the FIFO. A lane that is holding back its lane
+input beat, as registered by the steering, goes ahead of the others, because
+such a lane soon stalls the extent port for every lane. When the last word of
+a lane's segment has passed, the merge sends that lane's summary (the
+segment's headers in extent order, four per beat) and then resumes that
+lane's words.
 
 The crossing FIFO has 64 entries of 576 bits (512 data and 64 tag) in nine
 64x64 register files. Its write clock is ``clk_core`` and its read clock
@@ -473,9 +476,9 @@ for ``ext_ready``, for a header credit, behind a configuration beat or behind
 a beat for another lane, count toward the figure, and the remaining cycles
 are kept for such waits. The testbench prints the largest value it observed
 as ``steering_latency_cycles`` when its lane probe is attached. The workload
-measures 9 cycles, so the limit is not met: a descriptor can wait behind up to
-eight lane beats of the previous extent in the lane it is given, or behind a
-beat for another lane whose staging is full.
+measures 8 cycles, so the limit is not met: a descriptor can wait behind up to
+eight lane beats of the previous extent in the lane it is given, which is the
+only free lane while four extents are open.
 
 6. Floorplan
 ============

@@ -120,6 +120,7 @@ module sgw
   logic [LANES-1:0][5:0]                lin_bytes;
   logic [LANES-1:0]                     lin_last;
   logic [LANES-1:0][1:0]                lin_flags;
+  logic [LANES-1:0]                     lane_held;
 
   sgw_ingress u_ingress (
     .clk        (clk_core),
@@ -164,6 +165,7 @@ module sgw
     .lin_bytes     (lin_bytes),
     .lin_last      (lin_last),
     .lin_flags     (lin_flags),
+    .lane_held     (lane_held),
     .config_valid  (config_valid),
     .config_address(config_address),
     .config_value  (config_value),
@@ -364,6 +366,7 @@ module sgw
     .lout_ready     (lout_ready),
     .lout_data      (lout_data),
     .lout_tag       (lout_tag),
+    .lane_held      (lane_held),
     .lev_seg_valid  (lev_seg_valid),
     .lev_seg_number (lev_seg_number),
     .lev_seg_extents(lev_seg_extents),

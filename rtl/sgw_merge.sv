@@ -16,6 +16,9 @@ module sgw_merge
   input  logic [LANES-1:0][255:0] lout_data,
   input  logic [LANES-1:0][39:0]  lout_tag,
 
+  // Lanes holding back their input beat
+  input  logic [LANES-1:0]        lane_held,
+
   // Lane segment events
   input  logic [LANES-1:0]        lev_seg_valid,
   input  logic [LANES-1:0][23:0]  lev_seg_number,
@@ -385,8 +388,26 @@ module sgw_merge
   // --------------------------------------------------------------------------
   // Round-robin grant, one beat per cycle
   // --------------------------------------------------------------------------
-  logic [1:0] grant_pointer;
-  logic [1:0] grant_index;
+  // A lane whose input is held soon stalls the extent port and starves the
+  // other lanes, so its beats go first. The held flags come from the steering
+  // in the west strip and are registered on entry, so that the wire across
+  // the lanes has a cycle of its own.
+  logic [1:0]       grant_pointer;
+  logic [1:0]       grant_index;
+  logic [LANES-1:0] held_in;
+  logic [LANES-1:0] preferred;
+  logic [LANES-1:0] eligible;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_in <= '0;
+    end else begin
+      held_in <= lane_held;
+    end
+  end
+
+  assign preferred = candidate_valid & held_in;
+  assign eligible  = (|preferred) ? preferred : candidate_valid;
 
   always_comb begin
     logic found;
@@ -396,7 +417,7 @@ module sgw_merge
     for (int offset = 0; offset < LANES; offset++) begin
       logic [1:0] lane;
       lane = grant_pointer + 2'(offset);
-      if (!found && write_space && candidate_valid[lane]) begin
+      if (!found && write_space && eligible[lane]) begin
         grant[lane] = 1'b1;
         grant_index = lane;
         found       = 1'b1;

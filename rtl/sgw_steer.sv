@@ -33,6 +33,9 @@ module sgw_steer
   output logic [LANES-1:0]                 lin_last,
   output logic [LANES-1:0][1:0]            lin_flags,
 
+  // Lanes holding back their input beat
+  output logic [LANES-1:0]                 lane_held,
+
   // Configuration beat
   output logic                             config_valid,
   output logic [7:0]                       config_address,
@@ -321,6 +324,17 @@ module sgw_steer
       .lin_last         (lin_last[k]),
       .lin_flags        (lin_flags[k])
     );
+  end
+
+  // --------------------------------------------------------------------------
+  // Held lane inputs
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_held <= '0;
+    end else begin
+      lane_held <= lin_valid & ~lin_ready;
+    end
   end
 
   // --------------------------------------------------------------------------

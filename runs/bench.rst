@@ -40,6 +40,7 @@ First top RTL, 160 extents in bursts of 1 to 6 beats   37.93         7
 Same RTL, 900 extents in bursts of 1 or 2 beats        44.44         8
 Staging bypass into a lane freeing this cycle          44.78         8
 Slot emptied at an edge takes the next beat there      45.88         9
+Merge serves a lane whose input beat is held first     46.71         8
 COLUMNS = 24 (trial, not kept)                         40.06         17
 =====================================================  ============  =========
 
@@ -72,7 +73,59 @@ staging is full. Closing both needs a design change at the port, for example
 letting a blocked beat wait aside while beats for other lanes pass, and is
 open.
 
-3. Mutants
+3. Port and merge study
+=======================
+
+The stall analysis above was taken further on variants of the top's RTL,
+each built and run on the workload with the lane probe attached. The lane
+and the workload were not changed. Every descriptor that waited more than 6
+cycles was logged, and the waits fall into two kinds. In the first, the
+descriptor's lane took a beat every cycle and the descriptor queued behind
+its own lane's beats (the lane beat register, two staging slots and the
+ingress skid register). In the second, its lane was empty and the port was
+stalled on another lane's full staging. At the last design state there were
+36 of the first kind and 7 of the second.
+
+The merge now serves first a lane whose lane input beat is held back
+(``lin_valid`` high and ``lin_ready`` low, registered in the steering and
+again where it enters the merge). Such a lane is about to stall the port
+for every lane, and its output is often waiting on the merge. This removed
+the second kind and gave 46.71 user bytes per cycle and 8 cycles, with all
+bench runs passing and 213 more cells in synthesis (44,789). The order of
+beats inside a lane is unchanged, and the order between lanes is free.
+
+The first kind binds the latency. The workload keeps four extents open, so
+the only free lane for a new descriptor is the one whose extent has just
+ended, and its descriptor must follow that extent's data into the lane at
+32 bytes a cycle. Every variant that reached 48 did so by letting the port
+run ahead of a lane, which is the same queue in front of the next
+descriptor. The table lists the variants measured (none kept but the
+merge priority).
+
+======================================================================================  =============================  =================
+Variant                                                                                 Bytes/cycle                    Latency
+======================================================================================  =============================  =================
+Staging slots per lane, 4 / 8 / 16 / 32                                                 47.10 / 47.57 / 48.15 / 49.03  11 / 58 / 39 / 36
+Merge priority, other conditions (port blocked on the lane, both, any staged beat)      46.42 to 46.72                 8
+Merge priority with 4 / 8 staging slots                                                 47.57 / 48.06                  11 / 14
+Pool of 2 / 4 / 8 slots shared by all lanes, with priority                              47.59 / 47.94 / 48.04          11 / 16 / 11
+Pool of 4 / 8 slots for held lanes only                                                 46.81 / 46.99                  38 / 17
+One own slot and a pool for held lanes, 4 / 8                                           44.37 / 44.81                  12 / 13
+Deep staging (16) only while held, with priority                                        47.45                          8
+An extent's last 2 or 3 beats held at the port while its lane has a backlog (16 slots)  45.74 to 47.02                 41 to 68
+Merge pair slots per lane, 4 / 8                                                        47.01 / 47.18                  8 / 38
+======================================================================================  =============================  =================
+
+The figures for four slots differ from those of section 2 (47.05 and 20),
+which came from an earlier build of that variant; the cause was not traced.
+Holding an extent's last beats at the port would in any case only move the
+wait to before the next descriptor is presented. One slot a lane gave 43.32
+and still did not reach 6, since the port then stalls behind other lanes
+more often. With the in-order extent port, a workload of four open extents
+and a lane input of 32 bytes a cycle, no variant met both figures, and both
+stay open with their best figures of 46.71 and 8.
+
+4. Mutants
 ==========
 
 Mutants run at both levels in CI. The top caught 27 of 30 over all modules
