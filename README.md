@@ -81,7 +81,7 @@ pass's top figures come from the flow of commit `03ede24` (route R1 and its
 threshold ECO); the lane's and the kit ECO's from the flow of commit
 `05f5ead`, on the databases named beside each.
 
-The RTL is frozen at commit `f14a660`. Eight later changes, each made for a
+The RTL is frozen at commit `f14a660`. Nine later changes, each made for a
 reported path or check, are in the RTL: `1c70280` (the drain bus's
 select registers in 36 copies, and one word bus along the lane), `c3f2f28`
 (copies of the initialize gate's control beside each macro), `7e95b5d` (the
@@ -97,8 +97,11 @@ top's setup on global routes, -145.5 ps; a count rises one cycle later),
 `a94b65d` (the steering registers the header credit returns on entry,
 for the next such path, -68.8 ps; a credit comes back one cycle later) and
 `5e0ace0` (the status unit's slot states as a packed array, for the top's
-rtl check; same function). Top bench, coverage and mutants pass on the
-last (13 of 13 runs, 45.88 bytes per cycle).
+rtl check; same function) and `6ea771d` (the merge serves first a lane
+whose input beat is held back, for the failing throughput and latency
+figures; the order between lanes stays free). Top bench, coverage and
+mutants pass on the last (13 of 13 runs, 46.71 bytes per cycle). The top's
+layouts of build D and route R1 were made from the RTL before `6ea771d`.
 
 The main open items:
 
@@ -119,8 +122,11 @@ The main open items:
   (`runs/signoff.rst` section 14), bound by its grid and feed points.
 - Flat timing: func setup -47.7 ps at SS on a path into lane 0 that the
   lane's Liberty view meets.
-- Throughput (45.88 against 48 bytes per cycle) and steering latency (9
-  against 6 cycles) are unchanged (`runs/bench.rst`).
+- Throughput (46.71 against 48 bytes per cycle) and steering latency (8
+  against 6 cycles), after the merge priority of `6ea771d`; no variant of
+  the port, staging or merge that was measured meets both, since the only
+  free lane for a descriptor is the one whose extent has just ended
+  (`runs/bench.rst` section 3).
 - Kit ECO: the top's kit ECO now starts from route R1 (`FROZEN_TOP_ROUTE`)
   but has not been run on it; its last run read build D and the lane views
   of the eighth pass.
@@ -129,15 +135,15 @@ The table compares each target with its measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained user bytes per core cycle | at least 48 | 45.88 | bench `workload` | open |
-| Steering latency | at most 6 cycles | 9 cycles | `make latency` | open |
+| Sustained user bytes per core cycle | at least 48 | 46.71 (RTL of `6ea771d`) | bench `workload` | open |
+| Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (seventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane proved (seventh pass), top proved (fourth pass) | `signoff` equiv | met |
 | Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top proved (eighth pass, build D) | `signoff` rtl | met |
-| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `a94b65d`) | `signoff` mutants, top | met |
+| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `6ea771d`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `d651e1b`; the sixth pass's RTL passes the same check) | `signoff` coverage | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `6ea771d`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
 | Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,536), on the final databases of the eighth pass | `tests/scan_shift.py` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
