@@ -11,9 +11,11 @@ LANE_INSERTION ?= $(shell awk '/^insertion delay/ { printf "%s %s ", $$3, $$4 }'
 
 # The fourth pass's detailed route fell by 2 to 3% an iteration from its
 # fifth on (9,417, 9,194, 8,951), and was run again to stop after four. With
-# the FIFO column's pins freed the router gets eight; it stops by itself at
-# no violation.
-DROUTE_END_ITER ?= 8
+# the FIFO column's pins freed, build D's route stopped at its limit of
+# eight with 154 markers. Route R1 of the same guides went on from 153
+# markers after nine iterations to 21 after eighteen, in about 15 minutes
+# more, so the router gets twenty; it stops by itself at no violation.
+DROUTE_END_ITER ?= 20
 
 .PHONY: top-cts top-groute top-route
 

@@ -731,6 +731,30 @@ foreach inst $lanes {
   insert_buffer -buffer_cell $lane_buffer -load_pins [get_pins $name/clk_core] -location [list $x $y] \
     -buffer_name clkbuf_lane[string index $name end] -net_name clknet_lane[string index $name end]
 }
+
+# Repeaters on each lane's feed, one every 80 um of its run north to the
+# root. Lane 3's clock pin stands 250 um south of it, and the unbuffered
+# feeds of lanes 2 and 3 gave 487 ps of slew at their first delay stages on
+# route R1's extraction.
+set feed_repeaters {}
+foreach inst $lanes {
+  set name  [sta_name $inst]
+  set lane  [string index $name end]
+  set head  [driver_of $name/clk_core]/A
+  set start [[sta::sta_to_db_inst [get_cells [driver_of $name/clk_core]]] getLocation]
+  set x [expr {[lindex $start 0] / double($dbu)}]
+  set y [expr {[lindex $start 1] / double($dbu) + 80.0}]
+  set k 0
+  while {$y < $port_y - 40.0} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $head] -location [list $x $y] \
+      -buffer_name clkbuf_lane${lane}_feed_$k -net_name clknet_lane${lane}_feed_$k
+    set head [driver_of $head]/A
+    set y [expr {$y + 80.0}]
+    incr k
+  }
+  lappend feed_repeaters $k
+}
+utl::info FLW 212 "feed repeaters on the lanes' clocks: [join $feed_repeaters {, }]"
 estimate_parasitics -placement
 
 # Each lane must lead the registers by its own insertion. The register tree

@@ -181,6 +181,64 @@ foreach net_name {VDD VSS} {
 utl::info FLW 122 "M7 straps: $bridges gaps bridged, $dropped V7 arrays dropped, $stretched ends stretched"
 
 # ----------------------------------------------------------------------------
+# Rail stacks under the extent pins
+# ----------------------------------------------------------------------------
+# The extent pins take every M4 track of the west edge over about 90 um, and
+# each M5 strap's stack down to the rails puts M3 and M4 pads on those
+# tracks at every rail. Route R1's last 21 router markers all stood against
+# the stacks of the second strap there. The stacks of the straps within 8 um
+# of the west edge are taken out over the pins' span, so that those rails
+# are fed from the next straps to the east.
+set pin_low  ""
+set pin_high ""
+foreach bterm [$block getBTerms] {
+  if {![string match ext_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {$pin_low eq "" || [$box yMin] < $pin_low} {
+        set pin_low [$box yMin]
+      }
+      if {$pin_high eq "" || [$box yMax] > $pin_high} {
+        set pin_high [$box yMax]
+      }
+    }
+  }
+}
+if {$pin_low eq ""} {
+  utl::error FLW 123 "no extent pin on the die"
+}
+set edge_limit [expr {[[$block getCoreArea] xMin] + round(8.0 * $dbu)}]
+set stack_low  [expr {$pin_low - round(1.0 * $dbu)}]
+set stack_high [expr {$pin_high + round(1.0 * $dbu)}]
+set stack_layers {M2 M3 M4}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] > $edge_limit || [$box yMax] < $stack_low || [$box yMin] > $stack_high} continue
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom ""
+        if {[[$box getTechLayer] getName] in {M3 M4}} {
+          set bottom M3
+        }
+      }
+      if {$bottom in $stack_layers} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+if {$removed == 0} {
+  utl::error FLW 124 "no rail stack found under the extent pins"
+}
+utl::info FLW 125 [format "%d rail stack shapes taken out within 8 um of the west edge, y %.1f to %.1f um" \
+  $removed [expr {$stack_low / double($dbu)}] [expr {$stack_high / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
 # Bumps stand 50 um apart for each rail, in columns through the lane

@@ -521,3 +521,30 @@ Threshold swaps: setup SS, hold FF          +10.7, +8.0 ps (17 swaps)
 The lane's whole sign-off run on this layout ends SIGNOFF PASS with 28
 checks passed, setup +7.6 ps at SS and hold +7.3 ps at FF
 (``runs/signoff.rst`` section 11).
+
+10. Eleventh pass: the lane built again on an empty build folder
+================================================================
+
+The lane was built again from the checkout (``make lane-final lane-views
+THREADS=12``, RTL and flow as in the seventh pass) on a machine whose build
+folder was empty. Synthesis gave the same 34,697 cells and the tree the same
+2,598 hold buffers, but global routing read setup -69.1 ps (the seventh
+pass: -30.6 ps), so the layout differs from there on. The installed
+OpenROAD (26Q2) may differ from the seventh pass's; that was not checked.
+The ECO rounds closed it as before.
+
+==========================================  ===============  ===============
+Figure (flow's own reports)                 Seventh pass     Eleventh pass
+==========================================  ===============  ===============
+Global route: overflow, setup SS, hold FF   0, -30.6, -21.6  0, -69.1, -19.3
+Detailed route: violations, setup, hold     0, -80.6, -17.8  0, -69.8, -20.3
+After the first ECO: setup SS, hold FF      +1.3, +7.6       -5.9, +6.4
+After the hold round: setup, hold, slew     +1.4, +8.1, 17   -6.5, +8.0, 37
+Slew round: setup, hold, slew misses        -4.3, +8.0, 0    -7.0, +6.6, 0
+Threshold swaps: setup SS, hold FF          +10.7, +8.0      +10.7, +6.6
+Lane insertion SS / TT / FF (views)         n/r              451.1 / 344.4 /
+                                                             285.6 ps
+==========================================  ===============  ===============
+
+The figures of the lane's sign-off run on this layout are in
+``runs/signoff.rst`` section 16.

@@ -19,10 +19,10 @@ sgw_lane,core_area_um2,32626.5
 sgw_lane,die_area_um2,32798.4
 sgw_lane,excepted_endpoints,0
 sgw_lane,exceptions,1
-sgw_lane,hold_slack_ns,0.007117
+sgw_lane,hold_slack_ns,0.006642
 sgw_lane,period_ns,1
 sgw_lane,power_mw,36.6503
-sgw_lane,setup_slack_ns,-0.010691
+sgw_lane,setup_slack_ns,0.010705
 sgw_lane,synth_cells,34697
 sgw_lane,timed_endpoints,22904
 sgw_lane,wire_length_um,575049
