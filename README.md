@@ -21,10 +21,13 @@ merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is: its whole sign-off run in
-both modes at SS, TT and FF ends SIGNOFF PASS with 28 checks passed, setup
-+7.6 ps at SS and hold +7.3 ps at FF (seventh pass, commit `40288cd`,
-`runs/signoff.rst` section 11, `runs/excerpts/sgw_lane_signoff.txt`).
+The design is **not signed off**. The lane is: built again from the
+checkout on an empty build folder (eleventh pass, lane flow unchanged since
+commit `40288cd`), its whole sign-off run in both modes at SS, TT and FF
+ends SIGNOFF PASS with 28 checks passed, setup +10.7 ps at SS and hold
++6.6 ps at FF (`runs/signoff.rst` section 16,
+`runs/excerpts/sgw_lane_signoff.txt`). The seventh pass's layout had also
+passed (+7.6 and +7.3 ps).
 
 The top's final layout is now route R1 (tenth pass, flow of commit
 `03ede24`, `runs/top_route.rst` section 15): the repair stage took seven
@@ -130,6 +133,9 @@ The main open items:
 - Kit ECO: the top's kit ECO now starts from route R1 (`FROZEN_TOP_ROUTE`)
   but has not been run on it; its last run read build D and the lane views
   of the eighth pass.
+- The lane's kit ECO (runs K9 and K10), its own checks (scan shift, SLVT
+  share, IR share) and flat timing were run on the lane layout of the
+  seventh pass, not on the layout built again in the eleventh pass.
 
 The table compares each target with its measured figure.
 
@@ -138,8 +144,8 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | 46.71 (RTL of `6ea771d`) | bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (seventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (seventh pass), top proved (fourth pass) | `signoff` equiv | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (eleventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (eleventh pass), top proved (fourth pass) | `signoff` equiv | met |
 | Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top proved (eighth pass, build D) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `6ea771d`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
@@ -153,18 +159,18 @@ The table compares each target with its measured figure.
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (sixth pass, build C) | `runs/top_route.rst` | met |
 | Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1; build D 154 after 8) | `runs/top_route.rst` section 15, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (576,400 um, seventh pass) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +7.6 ps SS / +7.3 ps FF | `signoff` slack, lane (seventh pass) | met |
-| Lane port registers from the mean clock arrival | at most 50 ps | 35.2 ps (SS, seventh pass) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 39.0 ps (seventh pass) | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 319.0 ps, no pin over (seventh pass) | `signoff` electrical, lane | met |
+| Lane detailed routing | no violation | 0 (576,360 um, eleventh pass) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +6.6 ps FF | `signoff` slack, lane (eleventh pass) | met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 26.9 ps (SS, eleventh pass) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 37.0 ps (eleventh pass) | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 316.2 ps, no pin over (eleventh pass) | `signoff` electrical, lane | met |
 | Top setup / hold | no violation | setup +0.1 ps SS, met at every corner / hold -8.0 ps SS, -6.7 ps FF (4 and 6 endpoints, scan inputs and two data inputs), tenth pass, route R1 with its threshold ECO | `signoff` slack, top (partial run); `runs/signoff.rst` section 15 | setup met, hold open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 62.9 ps SS (65 of 657 over), TT met / met (tenth pass, route R1) | `signoff` clocks, top | skew open, slew met |
-| Lane clock insertion | planned 200 ps | 470.5 ps SS | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.68 mW (seventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.311% VDD, 0.371% VSS (seventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
+| Lane clock insertion | planned 200 ps | 474.1 ps SS, mean of the port registers' arrivals (eleventh pass) | `signoff` clocks, lane | plan exceeded |
+| Power at TT on the workload | figure | lane 36.74 mW (eleventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.308% VDD, 0.369% VSS (eleventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
 | Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 13 and 14 | lane met, top open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (seventh pass); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (eleventh pass); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
 | Kit-update ECO | all limits | lane (ninth pass, K9): 0 banned cells, 0.22% changed, setup +0.3 ps SS, hold +7.2 ps FF, no slew miss, DRC, LVS and routing clean, figures recorded; top (eighth pass): 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 7 and 8 | lane signed off (SIGNOFF PASS), top open |
