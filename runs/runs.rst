@@ -104,4 +104,9 @@ sgw       repair, edit (7 buffers)   detailed route  n/r       n/r        n/r   
 sgw_lane  kit ECO (K8)               detailed route  +0.3      0          +7.2 FF              64     5,570       kit_eco.rst
 sgw       R1: rerouted from guides   detailed route  -11.8     -55.9      -6.7 FF    0         21     n/r         top_route.rst
 sgw       R1, threshold ECO          detailed route  +0.1      0          -6.7 FF    0         21     n/r         top_route.rst
+sgw_lane  E: built again             global route    -69.1     -1,336.7   -19.3 FF   0                n/r         lane_route.rst
+sgw_lane  E, detailed route          detailed route  -69.8     -4,042.1   -20.3 FF             0      n/r         lane_route.rst
+sgw_lane  E, ECO rounds and swaps    detailed route  +10.7                +6.6 FF              0      5,574       signoff.rst
+sgw       E: tree, scan held at 0    clock tree      +1.9      0          -97.5 FF                    n/r         top_route.rst
+sgw       E, route, scan held at 0   global route    -23.8     -144.6     -51.4 FF   0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -106,6 +106,19 @@ figures; the order between lanes stays free). Top bench, coverage and
 mutants pass on the last (13 of 13 runs, 46.71 bytes per cycle). The top's
 layouts of build D and route R1 were made from the RTL before `6ea771d`.
 
+The top was built again in the eleventh pass (build E, `runs/top_route.rst`
+section 16) on the rebuilt lane and the RTL of `6ea771d`, with the rail
+stacks under the extent pins taken out, repeaters on the lanes' clock feeds
+and twenty router iterations. Its tree stage misses hold at FF by 97.5 ps
+(51.4 ps after the repair on global routes) at the FIFO's pending register,
+whose gated branch reaches it 197 ps after the registers that feed it, so
+build E cannot close hold and was not taken to sign-off. Its detailed route
+was still running at 268 markers after 15 iterations when these records
+were written (route R1: 47), so its routing, timing on extracted wires and
+the effect of the feed repeaters are not known. Route R1 stays the top's
+best layout; its database was lost with the old machine's build
+folder, and `make` rebuilds build E, not R1.
+
 The main open items:
 
 - Top routing, LVS and DRC: 21 router markers and 4 shorts in the ingress
@@ -117,9 +130,13 @@ The main open items:
   whole top is routed again (2 h 36 min).
 - The top's port registers lie up to 62.9 ps from the mean clock arrival
   (limit 50); the lane leads read 53 to 63 ps late on extracted wires, and
-  two lane delay stages' inputs are over the slew limit. Both need the
-  top's clock tree built again with fewer lane lead stages and a repeater
-  on the long root wires.
+  two lane delay stages' inputs are over the slew limit (route R1). Build E
+  has repeaters on the lanes' clock feeds, not yet measured on extracted
+  wires; the lead and strip errors between global-route estimates and
+  extraction are not corrected.
+- Top hold at the tree stage on build E: -97.5 ps at FF after 10,192
+  buffers (-51.4 ps after the repair on global routes) at the FIFO's
+  pending register, whose gated branch is the latest of the tree.
 - Own IR check: the lane passes at the workload's activity (0.396%); the
   top reads 2.362% against 1.5% at the workload's activity of its own cells
   (`runs/signoff.rst` section 14), bound by its grid and feed points.
