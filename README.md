@@ -81,8 +81,9 @@ cell, so both stages repair timing for the new wire capacitance.
 
 Every known miss stands in `signoff/pending` with its figure. The tenth
 pass's top figures come from the flow of commit `03ede24` (route R1 and its
-threshold ECO); the lane's and the kit ECO's from the flow of commit
-`05f5ead`, on the databases named beside each.
+threshold ECO); the kit ECO's from the flow of commit `05f5ead`; the lane's
+from its eleventh-pass build of commit `2cfcb13` and build E's from the
+flow of commit `3f75e95`, on the databases named beside each.
 
 The RTL is frozen at commit `f14a660`. Nine later changes, each made for a
 reported path or check, are in the RTL: `1c70280` (the drain bus's
