@@ -29,7 +29,7 @@ top-route: $(TOP)/7_route.odb
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/5_cts.log,env OUT_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
 	  LANE_INSERTION="$(LANE_INSERTION)" $(OPENROAD) flow/top_cts.tcl)
-	@head -n 16 $(TOP)/reports/5_cts.txt
+	@head -n 18 $(TOP)/reports/5_cts.txt
 
 $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.tcl flow/top_bands.tcl flow/setup.tcl \
                     constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE

@@ -248,6 +248,76 @@ foreach clock {clk_core clk_fabric} {
 }
 utl::info FLW 209 "[llength $placement_buffers] placement buffers taken off the clock nets"
 
+# ----------------------------------------------------------------------------
+# Wide clock gates
+# ----------------------------------------------------------------------------
+# A clock gate whose registers spread over more than 150 um gets a copy for
+# each band of about 80 um along that spread, standing among the band's
+# registers. The FIFO's pending register (576 flip-flops in a column 286 um
+# tall beside the macros) had one gate, and in build E its tree reached the
+# registers 197 ps after the registers that feed them at FF, which hold
+# repair could not close (RSZ-0064 at -97.5 ps after 10,192 buffers).
+set split_span 150.0
+set split_band 80.0
+set split_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  set buffered 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {$buffered || [llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($width, $height)}]
+  if {$span <= $split_span} continue
+
+  set axis [expr {$height >= $width ? 2 : 1}]
+  set sinks [lsort -real -index $axis $sinks]
+  set bands [expr {int(ceil($span / $split_band))}]
+  set count [llength $sinks]
+  set master [$inst getMaster]
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $sinks [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+    set middle [[lindex $members [expr {[llength $members] / 2}] 0] getInst]
+    if {$band == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master [$inst getName]_band$band]
+      set net  [odb::dbNet_create $block [$gated getName]_band$band]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "GCLK"} {
+          [$gate findITerm GCLK] connect $net
+        } elseif {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+          [$gate findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation {*}[$middle getLocation]
+    $gate setPlacementStatus PLACED
+  }
+  lappend split_gates [format "%s: %d registers over %.1f um, %d gates" [$inst getName] $count $span $bands]
+}
+foreach line $split_gates {
+  utl::info FLW 213 $line
+}
+
 # The builder skips a listed net whose driver is one of its own buffers
 # (CTS-0105), so the strip roots are another size
 set strip_buffer BUFx16f_ASAP7_75t_L
@@ -1087,6 +1157,9 @@ foreach corner {SS FF} {
 puts $report [format "delay buffers              %d ahead of the register tree, %s on lane branches" \
   $register_delay [join $lane_delay {, }]]
 puts $report [format "hold buffers               %d" $hold_buffers]
+foreach line $split_gates {
+  puts $report [format "clock gate split           %s" $line]
+}
 puts $report [format "nets across lanes          %d after the trees, %d after repair, %d final" \
   $crossing_tree $crossing_repair $crossing_final]
 puts $report [slack_line "flow, scan free"]

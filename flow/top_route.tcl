@@ -127,6 +127,41 @@ if {$stage eq "groute"} {
   global_connect
   tee -variable incremental_log [list global_route -end_incremental -allow_congestion -verbose]
   append route_log $incremental_log
+
+  # Hold once more, on the routes of the nets that the repair made. Build F's
+  # repair met hold at FF within its 10 ps margin on its own estimate of
+  # those nets, and the same database read -36.4 ps once they were routed
+  # (lane outputs into u_merge registers).
+  estimate_parasitics -global_routing
+  set hold_routed [expr {[sta::worst_slack_scene FF min] * 1e12}]
+  global_route -start_incremental
+  set cells_before [llength [$block getInsts]]
+  repair_hold_slvt 10
+  set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+  # Those buffers cost setup at SS on the ingress control paths from the
+  # extent port (build F: -72.7 ps), which a setup repair that keeps every
+  # buffer takes back
+  set_case_analysis 0 $test_ports
+  set_false_path -to $lane_scan_outs
+  repair_timing -setup -setup_margin 20 -skip_buffer_removal
+  unset_path_exceptions -to $lane_scan_outs
+  unset_case_analysis $test_ports
+  incr crossing_repair [separate_bands $block 1]
+  detailed_placement
+  set crossing_final [separate_bands $block 0]
+  if {$crossing_final} {
+    separate_bands $block 1
+    detailed_placement
+    set crossing_final [separate_bands $block 0]
+  }
+  check_placement -verbose
+  if {$crossing_final} {
+    error "top_route: $crossing_final nets cross a lane after the second hold repair"
+  }
+  global_connect
+  tee -variable incremental_log [list global_route -end_incremental -allow_congestion -verbose]
+  append route_log $incremental_log
   write_db $out_dir/6_groute.odb
 
   if {![regexp -line {^M7\s+\S+\s+(\d+)\s+(\d+)\s+([0-9.]+)%} $route_log -> original derated reduction]} {
@@ -170,6 +205,7 @@ if {$stage eq "groute"} {
   }
   puts $report [format "repair                     %d cells added, %d nets across the lanes moved out" \
     $repair_cells $crossing_repair]
+  puts $report [format "hold on routed repair      FF %7.1f ps, %d cells added" $hold_routed $hold_cells]
   puts $report [slack_line "flow, scan free"]
   set_case_analysis 0 $test_ports
   set signoff_wns [expr {[sta::worst_slack_scene SS max] * 1e12}]

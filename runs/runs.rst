@@ -109,4 +109,9 @@ sgw_lane  E, detailed route          detailed route  -69.8     -4,042.1   -20.3 
 sgw_lane  E, ECO rounds and swaps    detailed route  +10.7                +6.6 FF              0      5,574       signoff.rst
 sgw       E: tree, scan held at 0    clock tree      +1.9      0          -97.5 FF                    n/r         top_route.rst
 sgw       E, route, scan held at 0   global route    -23.8     -144.6     -51.4 FF   0                n/r         top_route.rst
+sgw       E, detailed route          detailed route                                            stop   n/r         top_route.rst
+sgw       F: wide gates split, tree  clock tree      -10.7     -14.1      -1.7 FF                     n/r         top_route.rst
+sgw       F, route, first repair     global route    -4.0      -4.0       -36.4 FF   0                n/r         top_route.rst
+sgw       F, second hold round       global route    -72.7     -514.5     -8.5 FF    0                n/r         top_route.rst
+sgw       F, and setup round         global route    +13.3     0          -8.5 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
