@@ -41,11 +41,11 @@ $(LANE)/8_stream.stamp: $(LANE)/8_final.def flow/stream_gds.py $(KIT)/kit.stamp 
 # placed with
 top-final: $(TOP)/sgw.gds
 
-# The top finishes from the threshold-voltage ECO on its repaired route,
-# which changes no wire. TOP_FINAL_INPUT=7_eco finishes the first route's
-# ECO (build D), 7_route the first route itself. The stamp records which
-# input was used.
-TOP_FINAL_INPUT ?= 7_repair_eco
+# The top finishes from its detailed route (build F). TOP_FINAL_INPUT=7_eco
+# finishes the threshold-voltage ECO on that route, 7_repair_eco the same
+# ECO on the repaired route (route R1). The stamp records which input was
+# used.
+TOP_FINAL_INPUT ?= 7_route
 
 $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.lef &: $(TOP)/8_final.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/8_final.log,env LEVEL=sgw OUT_DIR=$(TOP) IN_DB=$(TOP)/$(TOP_FINAL_INPUT).odb \

@@ -103,7 +103,7 @@ eco-counts-bad:
 # no cell moves.
 TOP_KIT          := $(BUILD)/sgw_kit
 LANE_KIT_VIEWS   := $(LANE_KIT)/views
-FROZEN_TOP_ROUTE ?= $(TOP)/7_repair_eco.odb
+FROZEN_TOP_ROUTE ?= $(TOP)/$(TOP_FINAL_INPUT).odb
 FROZEN_TOP_FINAL ?= $(TOP)/8_final.odb
 KIT_RULES        := $(abspath $(KIT_UPDATE)/rcx_patterns.rules)
 

@@ -26,64 +26,70 @@ checkout on an empty build folder (eleventh pass, lane flow unchanged since
 commit `40288cd`), its whole sign-off run in both modes at SS, TT and FF
 ends SIGNOFF PASS with 28 checks passed, setup +10.7 ps at SS and hold
 +6.6 ps at FF (`runs/signoff.rst` section 16,
-`runs/excerpts/sgw_lane_signoff.txt`). The seventh pass's layout had also
-passed (+7.6 and +7.3 ps).
+`runs/excerpts/sgw_lane_signoff.txt`). Its own checks pass on that layout
+(twelfth pass, `runs/signoff.rst` section 17): scan shift through all 6
+chains, SLVT share 0.99%, IR share 0.392% at the workload's activity.
 
-The top's final layout is now route R1 (tenth pass, flow of commit
-`03ede24`, `runs/top_route.rst` section 15): the repair stage took seven
-hold buffers off failing setup paths, routed the whole top again from its
-guides in 20 router iterations (21 markers left, all in the ingress at the
-west edge; build D ended its eight iterations at 154), and the threshold
-ECO ran on that route. Its sign-off was run in three partial runs
-(`runs/signoff.rst` section 15, `runs/excerpts/sgw_r1_signoff_timing_lvs.txt`):
-setup is met at every corner in both modes for the first time (+0.1 ps at
-SS); hold, clocks, electrical, routing and LVS are open. Its DRC run did
-not finish, so the DRC figure is still build D's.
+The top's layout is now build F (twelfth pass, `runs/top_route.rst`
+section 17), on the rebuilt lane and the RTL of `6ea771d`. Its tree stage
+gives each clock gate whose registers spread over more than 150 um a copy
+for each band of about 80 um (the FIFO's pending gate, whose single branch
+had left build E 97.5 ps short of hold at FF, and the fabric output gate),
+and its global-route stage repairs hold a second time once the repair's
+nets are routed, then takes setup back without removing a buffer. Build F
+reached global routing with setup +13.3 ps at SS (-9.5 ps in a session
+with SS alone) and hold -8.5 ps at FF, against build E's -23.8 and
+-51.4 ps. Its detailed route (at most 20 router iterations, `make top-route
+THREADS=12`) fell more slowly than build E's and route R1's: 55,241
+markers after the first iteration, 4,200 after four, 1,907 after nine and
+829 after fourteen (build E: 292, route R1: 47), and it was still running
+when these records were written. Build F therefore has no finished route,
+GDS, extracted timing or sign-off run yet, and the places of its markers
+were not read.
 
-| Check | Build D (eighth pass, whole run) | Route R1 (tenth pass, partial runs) |
+Route R1 (tenth pass) stays the top's last layout with sign-off
+figures: setup met at every corner in both modes (+0.1 ps at SS), hold
+-8.0 ps at SS and -6.7 ps at FF, 21 routing violations and 4 LVS shorts
+in the ingress at the west edge (`runs/signoff.rst` section 15). Its DRC
+run did not finish, so the top's DRC figure is still build D's.
+
+| Check | Route R1 (tenth pass, partial runs) | Build F (twelfth pass) |
 |---|---|---|
-| Setup, SS | -53.5 ps, 80 endpoints | +0.1 ps, met at SS, TT and FF |
-| Hold, SS / TT / FF | -4.2 / -0.5 / -4.5 ps | -8.0 / -3.6 / -6.7 ps (4 / 2 / 6 endpoints, scan inputs and two data inputs) |
-| Port registers from the mean, SS | 61.7 ps, 65 of 657 over | 62.9 ps, 65 of 657 over (tree unchanged) |
-| Data slew over 320 ps | 2 pins, 485.1 ps | 6 pins at SS (487.3 ps; four at 323.6 ps behind one hold buffer), 2 at TT and FF |
-| LVS | 16 shorts | 4 shorts in the ingress (lane clean) |
-| Routing (`signoff` routing) | 154 violations | 21 violations (7 shorts), all in the ingress at the west edge |
-| DRC (`signoff` drc) | 15 markers outside the stock classes | not finished (run stopped with the machine) |
-| Router markers (flow) | 154 | 21 |
-| Flat timing | func setup -57.1 ps SS | func setup -47.7 ps SS across the lane boundary, hold -8.0 ps SS |
+| Global route after repair: setup SS (scan held) / hold FF | -45.5 / -2.1 ps (build D's guides) | +13.3 / -8.5 ps |
+| Router markers after 14 iterations | 47 | 829 |
+| Router markers at the end | 21 after 20 iterations | route not finished |
+| Setup / hold on the routed top (`signoff` slack) | +0.1 ps SS / -8.0 ps SS, -6.7 ps FF (threshold ECO) | not run |
+| Port registers from the mean, SS (`signoff` clocks) | 62.9 ps, 65 of 657 over | not run |
+| LVS / routing (`signoff`) | 4 shorts / 21 violations | not run |
 
-Build D's whole sign-off run (`signoff run signoff/sgw.toml --record`,
-eighth pass) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst`
-section 12, `runs/excerpts/sgw_signoff.txt`); the checks that route R1 has
-not been run through (function, logic, power, IR, grid and the rest) are
-known only from that run, on build D's netlist, which differs by the seven
-buffers and the ECO's flavour swaps.
+Route R1's database was lost with the old machine's build folder. Build
+D's whole sign-off run (`signoff run signoff/sgw.toml --record`, eighth
+pass) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst` section
+12, `runs/excerpts/sgw_signoff.txt`); the checks that neither route R1 nor
+build F has been run through (function on the netlist, equivalence, power,
+IR, grid and the rest) are known only from that run.
 
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
-cell, so both stages repair timing for the new wire capacitance.
+cell, so both stages repair timing for the new wire capacitance. Both ran
+on earlier layouts, not on the rebuilt lane or build F.
 
-- Lane (`make lane-kit-eco lane-kit-final eco-counts`): setup -20.1 ps at
-  SS with the new extraction, +0.3 ps after the ECO, hold +7.2 ps at FF, no
-  slew miss once the stage sizes up the flip-flop that broke the limit; 93
-  of 42,166 cells changed (0.22%). Its sign-off run with `--record`
-  (`signoff/sgw_lane_eco.toml`, ninth pass, run K9) passed every layout
-  check and failed only on two pending rows that no longer matched a miss.
-  With the rows removed, its run again ended **SIGNOFF PASS** with 30 checks
-  passed (run K10, `runs/kit_eco.rst` section 8,
+- Lane (`make lane-kit-eco lane-kit-final eco-counts`, on the seventh
+  pass's lane): setup -20.1 ps at SS with the new extraction, +0.3 ps after
+  the ECO, hold +7.2 ps at FF, no slew miss; 93 of 42,166 cells changed
+  (0.22%). Its sign-off run ended **SIGNOFF PASS** with 30 checks passed
+  (run K10, `runs/kit_eco.rst` section 8,
   `runs/excerpts/sgw_lane_eco_signoff.txt`).
-- Top (`make lane-kit-views top-kit-eco top-kit-final top-eco-counts`): the
-  top's threshold-voltage ECO on the release's extraction, with the ECO
-  lane's views. Setup went from -72.8 ps (787 endpoints) to -72.8 ps (507
-  endpoints) at SS, hold -4.4 ps at FF, 913 of 69,743 cells changed
-  (1.31%). Its sign-off run was stopped after 20 checks: frozen, rtl and
-  equiv passed, slack and electrical failed as in the flow.
+- Top (`make lane-kit-views top-kit-eco top-kit-final top-eco-counts`, on
+  build D): setup -72.8 ps at SS (507 endpoints), hold -4.4 ps at FF, 913
+  of 69,743 cells changed (1.31%). Its sign-off run was stopped after 20
+  checks: frozen, rtl and equiv passed, slack and electrical failed as in
+  the flow.
 
-Every known miss stands in `signoff/pending` with its figure. The tenth
-pass's top figures come from the flow of commit `03ede24` (route R1 and its
-threshold ECO); the kit ECO's from the flow of commit `05f5ead`; the lane's
-from its eleventh-pass build of commit `2cfcb13` and build E's from the
-flow of commit `3f75e95`, on the databases named beside each.
+Every known miss stands in `signoff/pending` with its figure. Build F's
+figures come from the flow of commit `189c7bb`; route R1's from the flow of
+commit `03ede24`; the kit ECO's from the flow of commit `05f5ead`; the
+lane's from its eleventh-pass build of commit `2cfcb13`.
 
 The RTL is frozen at commit `f14a660`. Nine later changes, each made for a
 reported path or check, are in the RTL: `1c70280` (the drain bus's
@@ -105,55 +111,41 @@ rtl check; same function) and `6ea771d` (the merge serves first a lane
 whose input beat is held back, for the failing throughput and latency
 figures; the order between lanes stays free). Top bench, coverage and
 mutants pass on the last (13 of 13 runs, 46.71 bytes per cycle). The top's
-layouts of build D and route R1 were made from the RTL before `6ea771d`.
-
-The top was built again in the eleventh pass (build E, `runs/top_route.rst`
-section 16) on the rebuilt lane and the RTL of `6ea771d`, with the rail
-stacks under the extent pins taken out, repeaters on the lanes' clock feeds
-and twenty router iterations. Its tree stage misses hold at FF by 97.5 ps
-(51.4 ps after the repair on global routes) at the FIFO's pending register,
-whose gated branch reaches it 197 ps after the registers that feed it, so
-build E cannot close hold and was not taken to sign-off. Its detailed route
-was still running at 268 markers after 15 iterations when these records
-were written (route R1: 47), so its routing, timing on extracted wires and
-the effect of the feed repeaters are not known. Route R1 stays the top's
-best layout; its database was lost with the old machine's build
-folder, and `make` rebuilds build E, not R1.
+layouts of build D and route R1 were made from the RTL before `6ea771d`,
+build F from the RTL of `6ea771d`.
 
 The main open items:
 
-- Top routing, LVS and DRC: 21 router markers and 4 shorts in the ingress
-  at the west edge (x = 6.7 to 7.5 um), against the M3 supply rails and
-  the `ext_data` input wires.
-- Top hold: -8.0 ps at SS and -6.7 ps at FF on scan inputs of `u_merge`
-  registers and two data inputs, which need delay cells on the routed
-  wires; a routing ECO on the routed top still meets `DRT-1231` unless the
-  whole top is routed again (2 h 36 min).
+- Top routing: build F's detailed route had 829 markers after 14 of its 20
+  iterations when recorded, far above route R1's 47; route R1 ended with 21
+  markers and 4 LVS shorts in the ingress at the west edge. The cause of
+  the slower fall on the placement of builds E and F was not found.
+- Top hold: -8.5 ps at FF on build F's global route (two lane 0 outputs
+  into `u_merge` registers); route R1 read -8.0 ps at SS and -6.7 ps at FF.
 - The top's port registers lie up to 62.9 ps from the mean clock arrival
-  (limit 50); the lane leads read 53 to 63 ps late on extracted wires, and
-  two lane delay stages' inputs are over the slew limit (route R1). Build E
-  has repeaters on the lanes' clock feeds, not yet measured on extracted
-  wires; the lead and strip errors between global-route estimates and
-  extraction are not corrected.
-- Top hold at the tree stage on build E: -97.5 ps at FF after 10,192
-  buffers (-51.4 ps after the repair on global routes) at the FIFO's
-  pending register, whose gated branch is the latest of the tree.
-- Own IR check: the lane passes at the workload's activity (0.396%); the
-  top reads 2.362% against 1.5% at the workload's activity of its own cells
-  (`runs/signoff.rst` section 14), bound by its grid and feed points.
+  on route R1 (limit 50). The lane leads and strips are corrected on
+  global-route estimates, which differ from extraction; build F's figures
+  on extracted wires are not known.
+- The flow's sessions with both corners read setup at SS 22.8 ps better
+  than a session with SS alone on build F's global route. The extent
+  port's delays take as reference the register nearest the mean arrival
+  over both corners, so the ingress paths' budgets differ between the two
+  sessions; sign-off reads one corner a session.
+- Own IR check: the top reads 2.362% against 1.5% at the workload's
+  activity of its own cells (`runs/signoff.rst` section 14), bound by its
+  grid and feed points; the lane passes at 0.392%.
 - Flat timing: func setup -47.7 ps at SS on a path into lane 0 that the
-  lane's Liberty view meets.
+  lane's Liberty view meets (route R1 with the seventh pass's lane); not
+  run on the rebuilt lane.
 - Throughput (46.71 against 48 bytes per cycle) and steering latency (8
   against 6 cycles), after the merge priority of `6ea771d`; no variant of
   the port, staging or merge that was measured meets both, since the only
   free lane for a descriptor is the one whose extent has just ended
   (`runs/bench.rst` section 3).
-- Kit ECO: the top's kit ECO now starts from route R1 (`FROZEN_TOP_ROUTE`)
-  but has not been run on it; its last run read build D and the lane views
-  of the eighth pass.
-- The lane's kit ECO (runs K9 and K10), its own checks (scan shift, SLVT
-  share, IR share) and flat timing were run on the lane layout of the
-  seventh pass, not on the layout built again in the eleventh pass.
+- Kit ECO: not run on the rebuilt lane or on build F; the top's stage now
+  starts from the top's finish input (`TOP_FINAL_INPUT`, build F's route).
+- The top's own checks (scan shift, SLVT share, IR share) were last run on
+  build D and route R1.
 
 The table compares each target with its measured figure.
 
@@ -169,14 +161,14 @@ The table compares each target with its measured figure.
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `6ea771d`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737), top 36 of 36 (longest 1,536), on the final databases of the eighth pass | `tests/scan_shift.py` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, rebuilt lane, twelfth pass), top 36 of 36 (longest 1,536, eighth pass), on the final databases | `tests/scan_shift.py` on the final databases | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.98%, top 27.96% (final databases, eighth pass) | `flow/slvt_share.py` on the final databases | met |
+| SLVT share | at most 32% | lane 0.99% (rebuilt lane, twelfth pass), top 27.96% (eighth pass), final databases | `flow/slvt_share.py` on the final databases | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | 0, reserved M7 tracks free (sixth pass, build C) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1; build D 154 after 8) | `runs/top_route.rst` section 15, `signoff` routing | open |
+| Top global routing | no overflow | 0, reserved M7 tracks free (twelfth pass, build F) | `runs/top_route.rst` | met |
+| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 829 after 14 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (576,360 um, eleventh pass) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +6.6 ps FF | `signoff` slack, lane (eleventh pass) | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.9 ps (SS, eleventh pass) | `signoff` clocks, lane | met |
@@ -187,7 +179,7 @@ The table compares each target with its measured figure.
 | Lane clock insertion | planned 200 ps | 474.1 ps SS, mean of the port registers' arrivals (eleventh pass) | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.74 mW (eleventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.308% VDD, 0.369% VSS (eleventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.396% at the workload's activity (ninth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 13 and 14 | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.392% at the workload's activity (rebuilt lane, twelfth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 17 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes, all 258 rules run (eleventh pass); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
@@ -229,14 +221,15 @@ run-time copies under `build/kit/`.
 Stages rerun when the content of their inputs changes. `build/` is local and
 never committed.
 
-The top's detailed routing follows a global route without overflow whose
-setup misses the stage's gate (-30 ps at SS) by no more than 100 ps, with a
-warning, and stops after `DROUTE_END_ITER` iterations (8 by default); what
-is left is reported and judged by sign-off. The top's ECO stage only swaps
-cells between threshold flavours and changes no wire. `make top-final`
-finishes the threshold ECO on the repaired route (`7_repair_eco`, after
-`make top-repair top-repair-eco`); `TOP_FINAL_INPUT=7_eco` finishes build
-D's ECO and `TOP_FINAL_INPUT=7_route` the first detailed route itself. The lane's finish stage reads its threshold-swap
+The top's detailed routing follows only a global route without overflow
+whose setup at SS, the lanes' scan outputs aside, is no worse than -30 ps,
+and stops after `DROUTE_END_ITER` iterations (20); what is left is reported
+and judged by sign-off. The top's ECO stage only swaps cells between
+threshold flavours and changes no wire. `make top-final` finishes the
+detailed route itself (`TOP_FINAL_INPUT=7_route`, build F);
+`TOP_FINAL_INPUT=7_eco` finishes the threshold ECO on it and
+`TOP_FINAL_INPUT=7_repair_eco` the ECO on the repaired route (after `make
+top-repair top-repair-eco`, route R1). The lane's finish stage reads its threshold-swap
 stage (`7_vt`), which follows the two ECO rounds and a slew round (`7_fix`).
 `make lane-kit-eco lane-kit-final eco-counts` takes the finished lane
 through the late kit release (`flow/kit_eco.mk`), and `signoff run
