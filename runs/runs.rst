@@ -114,5 +114,5 @@ sgw       F: wide gates split, tree  clock tree      -10.7     -14.1      -1.7 F
 sgw       F, route, first repair     global route    -4.0      -4.0       -36.4 FF   0                n/r         top_route.rst
 sgw       F, second hold round       global route    -72.7     -514.5     -8.5 FF    0                n/r         top_route.rst
 sgw       F, and setup round         global route    +13.3     0          -8.5 FF    0                n/r         top_route.rst
-sgw       F, detailed route, 14 it.  detailed route                                            829    n/r         top_route.rst
+sgw       F, detailed route, 16 it.  detailed route                                            807    n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

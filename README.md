@@ -42,8 +42,8 @@ with SS alone) and hold -8.5 ps at FF, against build E's -23.8 and
 -51.4 ps. Its detailed route (at most 20 router iterations, `make top-route
 THREADS=12`) fell more slowly than build E's and route R1's: 55,241
 markers after the first iteration, 4,200 after four, 1,907 after nine and
-829 after fourteen (build E: 292, route R1: 47), and it was still running
-when these records were written. Build F therefore has no finished route,
+807 after sixteen (route R1: 37), at about 15 min an iteration, and it was
+still running when these records were written. Build F therefore has no finished route,
 GDS, extracted timing or sign-off run yet, and the places of its markers
 were not read.
 
@@ -56,7 +56,7 @@ run did not finish, so the top's DRC figure is still build D's.
 | Check | Route R1 (tenth pass, partial runs) | Build F (twelfth pass) |
 |---|---|---|
 | Global route after repair: setup SS (scan held) / hold FF | -45.5 / -2.1 ps (build D's guides) | +13.3 / -8.5 ps |
-| Router markers after 14 iterations | 47 | 829 |
+| Router markers after 16 iterations | 37 | 807 |
 | Router markers at the end | 21 after 20 iterations | route not finished |
 | Setup / hold on the routed top (`signoff` slack) | +0.1 ps SS / -8.0 ps SS, -6.7 ps FF (threshold ECO) | not run |
 | Port registers from the mean, SS (`signoff` clocks) | 62.9 ps, 65 of 657 over | not run |
@@ -116,8 +116,8 @@ build F from the RTL of `6ea771d`.
 
 The main open items:
 
-- Top routing: build F's detailed route had 829 markers after 14 of its 20
-  iterations when recorded, far above route R1's 47; route R1 ended with 21
+- Top routing: build F's detailed route had 807 markers after 16 of its 20
+  iterations when recorded, far above route R1's 37; route R1 ended with 21
   markers and 4 LVS shorts in the ingress at the west edge. The cause of
   the slower fall on the placement of builds E and F was not found.
 - Top hold: -8.5 ps at FF on build F's global route (two lane 0 outputs
@@ -144,8 +144,8 @@ The main open items:
   (`runs/bench.rst` section 3).
 - Kit ECO: not run on the rebuilt lane or on build F; the top's stage now
   starts from the top's finish input (`TOP_FINAL_INPUT`, build F's route).
-- The top's own checks (scan shift, SLVT share, IR share) were last run on
-  build D and route R1.
+- The top's scan shift and SLVT share were run on build F's global-route
+  database (both pass), its IR share last on build D.
 
 The table compares each target with its measured figure.
 
@@ -161,14 +161,14 @@ The table compares each target with its measured figure.
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `6ea771d`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, rebuilt lane, twelfth pass), top 36 of 36 (longest 1,536, eighth pass), on the final databases | `tests/scan_shift.py` on the final databases | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, rebuilt lane, twelfth pass, final database); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.99% (rebuilt lane, twelfth pass), top 27.96% (eighth pass), final databases | `flow/slvt_share.py` on the final databases | met |
+| SLVT share | at most 32% | lane 0.99% (rebuilt lane, final database), top 23.31% (build F's global-route database), twelfth pass | `flow/slvt_share.py` | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (twelfth pass, build F) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 829 after 14 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
+| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 807 after 16 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (576,360 um, eleventh pass) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +6.6 ps FF | `signoff` slack, lane (eleventh pass) | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.9 ps (SS, eleventh pass) | `signoff` clocks, lane | met |
