@@ -118,8 +118,10 @@ The main open items:
 
 - Top routing: build F's detailed route had 807 markers after 16 of its 20
   iterations when recorded, far above route R1's 37; route R1 ended with 21
-  markers and 4 LVS shorts in the ingress at the west edge. The cause of
-  the slower fall on the placement of builds E and F was not found.
+  markers and 4 LVS shorts in the ingress at the west edge. Most of build F's
+  markers are M3 shorts and spacing, its wire length is 16.8% above route
+  R1's, and its late iterations ran on about one worker, so the markers
+  stand in a few places; their places and the cause were not found.
 - Top hold: -8.5 ps at FF on build F's global route (two lane 0 outputs
   into `u_merge` registers); route R1 read -8.0 ps at SS and -6.7 ps at FF.
 - The top's port registers lie up to 62.9 ps from the mean clock arrival
