@@ -42,8 +42,8 @@ with SS alone) and hold -8.5 ps at FF, against build E's -23.8 and
 -51.4 ps. Its detailed route (at most 20 router iterations, `make top-route
 THREADS=12`) fell more slowly than build E's and route R1's: 55,241
 markers after the first iteration, 4,200 after four, 1,907 after nine and
-807 after sixteen (route R1: 37), at about 15 min an iteration, and it was
-still running when these records were written. Build F therefore has no finished route,
+800 after seventeen (route R1: 37), then 3,642 after its eighteenth
+iteration, and it was still running when these records were written. Build F therefore has no finished route,
 GDS, extracted timing or sign-off run yet, and the places of its markers
 were not read.
 
@@ -116,8 +116,8 @@ build F from the RTL of `6ea771d`.
 
 The main open items:
 
-- Top routing: build F's detailed route had 807 markers after 16 of its 20
-  iterations when recorded, far above route R1's 37; route R1 ended with 21
+- Top routing: build F's detailed route had 800 markers after 17 of its 20
+  iterations (route R1: 37) and 3,642 after the eighteenth when recorded; route R1 ended with 21
   markers and 4 LVS shorts in the ingress at the west edge. Most of build F's
   markers are M3 shorts and spacing, its wire length is 16.8% above route
   R1's, and its late iterations ran on about one worker, so the markers
@@ -170,7 +170,7 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | 0, reserved M7 tracks free (twelfth pass, build F) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 807 after 16 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
+| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 800 after 17 and 3,642 after 18 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (576,360 um, eleventh pass) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +6.6 ps FF | `signoff` slack, lane (eleventh pass) | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.9 ps (SS, eleventh pass) | `signoff` clocks, lane | met |
