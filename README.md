@@ -43,7 +43,7 @@ with SS alone) and hold -8.5 ps at FF, against build E's -23.8 and
 THREADS=12`) fell more slowly than build E's and route R1's: 55,241
 markers after the first iteration, 4,200 after four, 1,907 after nine and
 800 after seventeen (route R1: 37), then 3,642 after its eighteenth
-iteration, and it was still running when these records were written. Build F therefore has no finished route,
+iteration and 1,327 after its nineteenth, and it was still running when these records were written. Build F therefore has no finished route,
 GDS, extracted timing or sign-off run yet, and the places of its markers
 were not read.
 
