@@ -152,7 +152,9 @@ beat belongs to the open extent of its stream.
 
 A configuration beat carries the register address in ``ext_data[7:0]`` and the
 value in ``ext_data[63:32]``. Configuration beats are applied in port order,
-so a write takes effect for every beat accepted after it. Unknown addresses
+so a write takes effect for every beat accepted after it. A configuration
+beat waits until every earlier beat has entered its lane, so a descriptor
+accepted before a write starts its segment with the old value. Unknown addresses
 are ignored with no error. The registers cannot be read, and they are listed
 below.
 
@@ -162,8 +164,9 @@ Address  Name                 Width  Reset    Meaning
 0x00     ``timeout_cycles``   20     4096     Idle cycles before an idle lane ends its
                                               segment, from value[19:0], 0 disables the
                                               timeout
-0x01     ``segment_stripes``  4      1        Stripes per segment, 1 to 8. A value of 0 is
-                                              used as 1 and any value above 8 as 8.
+0x01     ``segment_stripes``  4      1        Stripes per segment, 1 to 8, from
+                                              value[3:0]. A value of 0 is used as 1 and 9
+                                              to 15 as 8.
 0x02     ``stream_sequence``  14     0        Next sequence number of stream ``ext_stream``,
                                               from value[13:0]
 =======  ===================  =====  =======  ==============================================
@@ -263,7 +266,9 @@ words of 32 bytes.
 
 Extent bytes are packed back to back in the data area, in extent order. The
 offset of an extent is the byte position of its first byte in the data area
-(stripe x 32768 + chunk x 4096 + word x 32 + byte). An extent never crosses a
+(stripe x 32768 + chunk x 4096 + word x 32 + byte). An extent with no byte
+takes the offset that its first byte would have had, which can be the end of
+the data area, and adds no stripe. An extent never crosses a
 segment boundary. When a descriptor reaches a lane and its stated length does
 not fit in the rest of the segment (``segment_stripes`` x 32768 minus the
 offset), the lane ends the segment first, and the extent starts at offset 0
@@ -280,9 +285,10 @@ A segment ends in four cases:
 - on the timeout
 
 A lane times out when its segment holds at least one header, it has no open
-extent, and it has received no lane beat for ``timeout_cycles`` cycles. A
-descriptor still in the steering does not hold off the timeout, and in that
-case it starts the next segment.
+extent, and it has been offered no lane beat for ``timeout_cycles`` + 1
+consecutive cycles. A beat waiting at the lane input restarts the count even
+while the lane holds it off. A descriptor further back in the steering does
+not, and then starts the next segment.
 
 At the end of a segment the data area is padded with zero bytes to the end of
 the stripe that holds its last byte. A segment that holds no byte (only empty
@@ -381,7 +387,10 @@ Bits        Field                Meaning
 -------------------
 
 A segment record is sent once the segment's last beat, its last summary beat,
-has left the fabric port (its ``fab_valid`` cycle). The format is given
+has left the fabric port (its ``fab_valid`` cycle). While ``sts_ready`` is
+low, at least three segment records can wait. A lane then holds its
+segment's last summary beat until a record can be stored, which stops its
+output and in time the extent port. No record is lost. The format is given
 below.
 
 ==========  ===================  ====================================================
@@ -436,7 +445,8 @@ Summary beats of one lane                       Segment order, beats in order
 A stripe's P and Q beats                        After every data beat of that stripe
 A segment's summary beats                       After every data, P and Q beat of that
                                                 segment
-A stripe's parity and the next stripe's data    Free
+A stripe's parity and the next stripe's data    Free (also the first stripe of the lane's
+                                                next segment)
 Segment record                                  After its last summary beat left the port
 Segment records of one lane                     Segment order
 Error records                                   After every waiting segment record,
@@ -483,8 +493,9 @@ No  Requests that meet                    Outcome
 13  A credit and a counter at 255         The credit is lost.
 14  A segment record and an error record  The segment record goes first.
     both waiting
-15  The timeout and a descriptor still    The timeout ends the segment, and the extent starts the next
-    in the steering                       one (section 5.2).
+15  The timeout and a descriptor still    Order free: the extent joins the segment if its descriptor
+    in the steering                       reached the lane input before the count ended, and otherwise
+                                          starts the next one (section 5.2).
 16  A configuration beat and beats in     Port order. ``segment_stripes`` applies from the next segment
     flight                                that each lane starts.
 ==  ====================================  ==============================================================
@@ -500,8 +511,8 @@ the context valid bits, the configuration registers, the lanes, the header
 store, the merge and the status unit. Extents in flight, filed headers and
 unsent segments are lost, and no status record is sent for them. The
 crossing FIFO is reset from both sides and its contents are discarded. The
-fabric side keeps its credit count and ``fab_online``, and sends nothing
-while the FIFO is in reset.
+fabric side keeps its credit count and ``fab_online``, and, after a beat that
+it had already read from the FIFO, sends nothing while the FIFO is in reset.
 
 10.2 Fabric reset alone
 -----------------------
@@ -532,7 +543,9 @@ Port                 During a core reset                     During a fabric res
 ===================  ======================================  ======================================
 ``ext_ready``        0                                       Normal
 ``sts_valid``        0                                       Normal
-``fab_valid``        0                                       0
+``fab_valid``        0; a beat already read from the FIFO    0
+                     may still leave at the first fabric
+                     edge
 ``fab_online``       Held                                    0
 ``fab_credit``       Counted while ``fab_online`` is 1       Ignored
 ===================  ======================================  ======================================

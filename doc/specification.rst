@@ -257,8 +257,9 @@ the extent starts a new one at offset 0. A segment ends in these cases:
 - on the timeout
 
 A lane times out when its segment holds at least one header, it has no open
-extent, and it has received no lane beat for ``timeout_cycles`` cycles. The
-timeout therefore never splits an extent.
+extent, and it has been offered no lane beat for ``timeout_cycles`` + 1
+consecutive cycles, so a beat waiting at the lane input holds the timeout off
+and joins the segment. The timeout therefore never splits an extent.
 
 Ending a segment pads the data area with zero words to the end of the stripe
 that holds the last byte, or pads one full stripe if the segment holds no

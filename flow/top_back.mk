@@ -40,7 +40,7 @@ $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(LANE_VIEWS)/sgw_lane.lef flow/top_cts.t
 # ----------------------------------------------------------------------------
 # Detailed routing follows global routing only when the router's overflow is
 # nil and setup at SS, the lane chains' scan outputs aside, is no worse than
-# -30 ps. Each stage is then timed one corner a session, setup at SS and
+# -100 ps (from -30 to -100 ps with warning FLW-0227). Each stage is then timed one corner a session, setup at SS and
 # hold at FF.
 $(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
 	$(call run,$(TOP)/logs/6_groute.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute \

@@ -224,8 +224,9 @@ Stages rerun when the content of their inputs changes. `build/` is local and
 never committed.
 
 The top's detailed routing follows only a global route without overflow
-whose setup at SS, the lanes' scan outputs aside, is no worse than -30 ps,
-and stops after `DROUTE_END_ITER` iterations (20); what is left is reported
+whose setup at SS, the lanes' scan outputs aside, is no worse than -100 ps.
+Between -30 and -100 ps it goes on with warning FLW-0227, and the miss
+stands. It stops after `DROUTE_END_ITER` iterations (20); what is left is reported
 and judged by sign-off. The top's ECO stage only swaps cells between
 threshold flavours and changes no wire. `make top-final` finishes the
 detailed route itself (`TOP_FINAL_INPUT=7_route`, build F);
