@@ -216,10 +216,18 @@ four-state:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from the checkout to GDS, the sign-off command at each level,
-# then the project's own checks on the final databases. Every step runs, and
-# the target fails at the end if any step failed. It runs outside CI.
+# Both levels from the checkout to GDS, then the late kit release at both
+# levels by ECO. The sign-off command runs on the frozen design and on the
+# ECO, and the project's own checks on each one's final databases. Every step
+# runs, and the target fails at the end if any step failed. It runs outside CI.
 FINAL_DBS := LANE_DB=$(LANE)/8_final.odb TOP_DB=$(TOP)/8_final.odb
+ECO_DBS   := LANE_DB=$(BUILD)/sgw_lane_kit/8_final.odb TOP_DB=$(BUILD)/sgw_kit/8_final.odb \
+             SHIFT=$(BUILD)/scan_shift_eco OWN=$(BUILD)/own_checks_eco
+ECO_FLAT  := FLAT=$(BUILD)/flat_timing_eco \
+             TOP_NETLIST=$(BUILD)/signoff/sgw_eco/layout/final.v \
+             LANE_NETLIST=$(BUILD)/signoff/sgw_lane_eco/layout/final.v \
+             TOP_SPEF_DIR=$(BUILD)/signoff/sgw_eco/parasitics \
+             LANE_SPEF_DIR=$(BUILD)/signoff/sgw_lane_eco/parasitics
 
 .PHONY: signoff
 signoff:
@@ -235,6 +243,20 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	if $(MAKE) lane-kit-eco lane-kit-final lane-kit-views top-kit-eco top-kit-final; then \
+	  $(MAKE) eco-counts || status=1; \
+	  $(MAKE) top-eco-counts || status=1; \
+	  $(SIGNOFF) run signoff/sgw_lane_eco.toml -j $(THREADS) --out $(BUILD)/signoff/sgw_lane_eco || status=1; \
+	  $(SIGNOFF) run signoff/sgw_eco.toml -j $(THREADS) --out $(BUILD)/signoff/sgw_eco || status=1; \
+	  $(MAKE) scan-shift $(ECO_DBS) || status=1; \
+	  $(MAKE) slvt-share $(ECO_DBS) || status=1; \
+	  $(MAKE) ir-share $(ECO_DBS) || status=1; \
+	  $(MAKE) flat-timing $(ECO_FLAT) || status=1; \
+	else \
+	  echo "signoff: the kit ECO did not build, so its sign-off and own checks did not run"; \
+	  status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed"; fi; \
 	exit $$status
 
 latency:

@@ -91,7 +91,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # $(1) level, $(2) its build folder
 handoff_files = $(2)/$(1).gds=$(1).gds $(2)/8_final.lef=$(1).lef $(2)/8_final.v=$(1).v \
-  constraints/$(1).sdc=$(1).sdc constraints/$(1)_scan.sdc=$(1)_scan.sdc \
+  $(foreach mode,$(HANDOFF_MODES),$(2)/handoff_sdc/$(1)_$(mode).sdc=$(1)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib=$(1)_$(corner).lib \
     $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef=$(1)_$(corner).spef)
 
@@ -109,6 +109,57 @@ define copy_handoff
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
 endef
 
-handoff: $(LANE)/sgw_lane.gds $(TOP)/sgw.gds $(TOP_VIEWS)/sgw_FF.lib
+# Constraints of each mode written from the final layout by the timer, with
+# the mode's case values and the port budgets resolved against the clock
+# tree, so that a timer reads them with nothing else
+HANDOFF_MODES := func shift
+HANDOFF_SDC_RUN = $(call run,$(2)/handoff_sdc/logs/$(1)_$(3).log,env LEVEL=$(1) MODE=$(3) CORNERS="$(VIEW_CORNERS)" \
+  IN_DB=$(2)/8_final.odb OUT_SDC=$(2)/handoff_sdc/$(1)_$(3).sdc LANE_VIEWS=$(LANE)/views \
+  $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(LANE)/handoff_sdc/sgw_lane_func.sdc $(LANE)/handoff_sdc/sgw_lane_shift.sdc &: $(LANE)/handoff_sdc.stamp
+	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC_RUN,sgw_lane,$(LANE),$(mode))
+	)
+
+$(LANE)/handoff_sdc.stamp: $(LANE)/8_final.odb flow/handoff_sdc.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+                           constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/handoff_sdc/sgw_func.sdc $(TOP)/handoff_sdc/sgw_shift.sdc &: $(TOP)/handoff_sdc.stamp
+	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC_RUN,sgw,$(TOP),$(mode))
+	)
+
+$(TOP)/handoff_sdc.stamp: $(TOP)/8_final.odb $(LANE)/views/sgw_lane.lef flow/handoff_sdc.tcl flow/setup.tcl \
+                          constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(wildcard $(LANE)/views/sgw_lane_*.lib)
+
+handoff: $(LANE)/sgw_lane.gds $(TOP)/sgw.gds $(TOP_VIEWS)/sgw_FF.lib \
+         $(foreach mode,$(HANDOFF_MODES),$(LANE)/handoff_sdc/sgw_lane_$(mode).sdc $(TOP)/handoff_sdc/sgw_$(mode).sdc)
 	$(call copy_handoff,sgw_lane,$(LANE))
 	$(call copy_handoff,sgw,$(TOP))
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints in a plain timer
+# ----------------------------------------------------------------------------
+# Each level and mode in an OpenSTA session that reads the hand-off folder
+# and the kit's Liberty alone. The project's own SDC, which needs the mode and
+# the sign-off command's procedures, must fail there.
+SDC_ENV   := env KIT_TCL=$(KIT_TCL) HANDOFF_DIR=$(HANDOFF)
+SDC_CHECK := sta -no_init -no_splash -exit flow/handoff_sdc_check.tcl
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+handoff-sdc-check:
+	@status=0; \
+	for level in sgw_lane sgw; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(SDC_ENV) LEVEL=$$level MODE=$$mode $(SDC_CHECK) > $(HANDOFF)/$$level/sdc_check_$$mode.txt 2>&1; \
+	    grep "^handoff_sdc $$level $$mode: PASS" $(HANDOFF)/$$level/sdc_check_$$mode.txt || \
+	      { tail -n 5 $(HANDOFF)/$$level/sdc_check_$$mode.txt; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+handoff-sdc-check-bad:
+	@mkdir -p $(HANDOFF)/sgw_lane
+	! $(SDC_ENV) LEVEL=sgw_lane MODE=func SDC=constraints/sgw_lane.sdc $(SDC_CHECK) > $(HANDOFF)/sgw_lane/sdc_check_bad.txt 2>&1
+	grep "^handoff_sdc sgw_lane func: FAIL read_sdc" $(HANDOFF)/sgw_lane/sdc_check_bad.txt

@@ -210,8 +210,9 @@ run-time copies under `build/kit/`.
 | `make lane-cts lane-groute lane-route lane-eco` | Lane clock tree, global routing with repair, detailed routing, ECO on the routed layout and a second ECO round for hold |
 | `make lane-final lane-views` | Lane fill, GDS, and its abstract and Liberty views (one corner a session) |
 | `make top-place top-cts top-groute top-route top-eco top-final` | The same stages at the top, with the lanes as hardened blocks (global routing with a repair session, ECO on the routed top) |
-| `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's own checks; outside CI |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
+| `make signoff` | Both levels to GDS and through the kit ECO, `signoff run` on the frozen design and on the ECO at each level, the ECO counts, and the project's own checks on both; fails at the end if any step failed; outside CI |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and, for each mode, an SDC written by the timer from the final layout (case values and port budgets resolved) of each level into `build/handoff/` |
+| `make handoff-sdc-check` | Each hand-off SDC read in a plain OpenSTA session with the hand-off netlist and the kit's Liberty (`-bad`: the project's own SDC fails there) |
 | `make check-floorplan` | Floorplan and scan targets on the placed databases |
 | `make scan-shift slvt-share ir-share` | Own checks at both levels (`-bad` targets show each failing on a bad input); `ir-share` first makes both levels' workload VCDs (`make workload-vcd`) |
 | `make top-repair top-repair-eco` | Hold buffers off failing setup paths, the whole top routed again from its guides (`REPAIR_ROUTE=full`, up to 20 iterations), then the threshold ECO on that route; `make top-final` finishes from it |
