@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
     CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, MODE_NEVER,
-    CHUNK_BEATS, LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
+    LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
 
@@ -21,6 +21,9 @@ CASE_DIRECTORY = ROOT / "tests" / "cases"
 SHORT_TIMEOUT = 2500
 CLOSING_TIMEOUT = 64
 RACE_MARGIN = 64
+
+# Throughput window of the workload, from the 90th to the 810th descriptor
+WORKLOAD_WINDOW = (90, 810)
 
 
 # -----------------------------------------------------------------------------
@@ -143,45 +146,29 @@ def workload_traffic(model, rng, window):
     streams = list(range(64))
     rng.shuffle(streams)
     slots = []
-    owed = []
-    while len(owed) < extent_count or slots:
-        while len(owed) < extent_count and len(slots) < 4:
-            if len(owed) == window[0]:
+    opened = 0
+    while opened < extent_count or slots:
+        while opened < extent_count and len(slots) < 4:
+            if opened == window[0]:
                 model.window_start()
-            if len(owed) == window[1]:
+            if opened == window[1]:
                 model.window_end()
-            owed.append(owed_output(model))
             busy = {slot.stream for slot in slots}
             stream = next(s for s in streams if s not in busy)
             streams.remove(stream)
             streams.append(stream)
             slots.append(writer.open(stream, rng.choice(sizes)))
+            opened += 1
         slot = rng.choice(slots)
         writer.send(slot, rng.randint(1, 2))
         if slot.done:
             slots.remove(slot)
 
     finish(model)
-    return owed
-
-
-def owed_output(model):
-    # Parity and summary beats still owed for the bytes taken so far
-    return sum((lane.position % STRIPE_BYTES) * 2 * CHUNK_BEATS / STRIPE_BYTES
-               + len(lane.headers) / 4 for lane in model.lanes)
 
 
 def case_workload(model, rng):
-    # The window opens at extent 40 and closes where the lanes owe about as
-    # much parity as at its start, so that it spans whole stripes and the
-    # figure does not depend on where the stripes end.
-    state = rng.getstate()
-    probe = random.Random()
-    probe.setstate(state)
-    owed = workload_traffic(SegmentWriterModel(), probe, (None, None))
-    first = 40
-    last = min(range(820, 880), key=lambda index: abs(owed[index] - owed[first]))
-    workload_traffic(model, rng, (first, last))
+    workload_traffic(model, rng, WORKLOAD_WINDOW)
 
 
 def case_core_reset(model, rng):
@@ -599,13 +586,17 @@ def write_lines(path, lines):
     path.write_text(banner + "".join(line + "\n" for line in lines))
 
 
+def write_case(directory, name, model):
+    write_lines(directory / f"{name}.stim", model.stimulus_lines())
+    write_lines(directory / f"{name}.fab", model.fabric_lines())
+    write_lines(directory / f"{name}.sts", model.status_lines())
+    write_lines(directory / f"{name}.err", model.error_lines())
+
+
 def build(name, seed, builder):
     model = SegmentWriterModel()
     builder(model, random.Random(seed))
-    write_lines(CASE_DIRECTORY / f"{name}.stim", model.stimulus_lines())
-    write_lines(CASE_DIRECTORY / f"{name}.fab", model.fabric_lines())
-    write_lines(CASE_DIRECTORY / f"{name}.sts", model.status_lines())
-    write_lines(CASE_DIRECTORY / f"{name}.err", model.error_lines())
+    write_case(CASE_DIRECTORY, name, model)
     return model
 
 
