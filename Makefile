@@ -189,7 +189,7 @@ SIGNOFF   ?= signoff
 SIGNOFF_J ?= 5
 CI        := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-lane-function ci-top-function ci-flow latency four-state
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-flow latency throughput four-state
 
 ci:
 	$(MAKE) -j 4 ci-model ci-lane-function ci-top-function ci-flow
@@ -239,6 +239,9 @@ signoff:
 
 latency:
 	$(PYTHON) tests/steering_latency.py
+
+throughput:
+	$(PYTHON) tests/throughput.py
 
 FORCE:
 
