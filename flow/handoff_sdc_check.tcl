@@ -23,7 +23,7 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-suppress_message STA 1212
+suppress_msg 1212
 foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
   read_liberty $lib
 }
