@@ -516,6 +516,49 @@ def case_header_region(model, rng):
     finish(model)
 
 
+def case_header_credit(model, rng):
+    # Lane 0 runs out of header credit on a truncating descriptor while the
+    # parity of its segment 1 is still draining. Lanes 1 to 3 hold 32 KiB
+    # extents whose beats keep the merge busy throughout.
+    writer = Writer(model, rng)
+    start(model)
+    model.configure(CFG_TIMEOUT, 0)
+    filler = [writer.open(stream, STRIPE_BYTES) for stream in (50, 61, 62, 63)]
+    for stream, lane in ((50, 0), (61, 1), (62, 2), (63, 3)):
+        expect_lane(model, stream, lane)
+    writer.send(filler.pop(0))
+    assert model.lanes[0].segment == 1
+
+    # Segment 1 takes the first 64 small extents and segment 2 the next 63.
+    # The last size puts segment 2's bytes, with the 10 bytes of step 4, at
+    # 48 modulo 64, inside the odd word of a pair.
+    sizes = [rng.randint(1, 64) for _ in range(127)]
+    sizes[-1] += (48 - 10 - sum(sizes[64:])) % 64
+    if sizes[-1] > 64:
+        sizes[-1] -= 64
+    assert 1 <= sizes[-1] <= 64 and (sum(sizes[64:]) + 10) % 64 == 48
+    for index, size in enumerate(sizes):
+        pending = writer.open(index % 40, size)
+        expect_lane(model, index % 40, 0)
+        writer.send(pending)
+        writer.send(rng.choice(filler), rng.randint(1, 6))
+    assert model.lanes[0].segment == 2 and len(model.lanes[0].headers) == 63
+    assert all(not pending.done for pending in filler)
+
+    # The 64th header of segment 2, part sent, then truncated by a
+    # descriptor that needs a 129th header entry
+    first = writer.open(45, 100)
+    writer.send(Pending(45, first.payload[:10], mark_last=False))
+    truncating = writer.open(45, 20)
+    expect_lane(model, 45, 0)
+    assert model.lanes[0].segment == 3
+    writer.send(truncating)
+
+    for pending in filler:
+        writer.send(pending)
+    finish(model)
+
+
 def case_segments(model, rng):
     # Lane 0 takes 8 stripes (value 12 is clamped), lane 2 takes 2 and lane 3
     # takes 1 (value 0). Lane 1 holds an open extent, so after the first
@@ -588,6 +631,7 @@ CASES = [
     ("hazards", 0x5EED0007, case_hazards),
     ("header_region", 0x5EED0008, case_header_region),
     ("segments", 0x5EED0009, case_segments),
+    ("header_credit", 0x5EED000A, case_header_credit),
 ]
 
 
