@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=hazards",
       "+test=header_region",
-      "+test=segments"
+      "+test=segments",
+      "+test=header_credit"
     ]
   },
   "spec": "doc/specification.rst",

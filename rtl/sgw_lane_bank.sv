@@ -91,24 +91,39 @@ module sgw_lane_bank
   // Data and drain take turns pair by pair, so a drain always ends within
   // the next stripe and a buffer never waits for its own drain.
   logic data_pair_open;
+  logic data_pair_kept;
   logic drain_pair_open;
   logic prefer_drain;
+  logic keep_even;
+  logic write_kept;
+  logic issue_valid;
 
+  // An odd data word that does not follow its even word directly may need
+  // input that waits on this lane's own summary, and so on this drain. Its
+  // even word is then kept back from the queue, in update_word, and the
+  // drain goes on meanwhile. The odd word is issued after an idle issue
+  // cycle, which takes the kept even word to the queue just ahead of it.
   assign drain_pair_open = drain_active && drain_index[0];
   assign drain_grant = slot_available && drain_active
-                    && (drain_pair_open || (!data_pair_open && (!word_request || prefer_drain)));
-  assign word_grant = slot_available && word_request
-                   && (data_pair_open || (!drain_pair_open && (!drain_active || !prefer_drain)));
+                    && (drain_pair_open || !word_request || (!data_pair_open && prefer_drain));
+  assign word_grant = slot_available && word_request && !drain_pair_open
+                   && (data_pair_open ? (!data_pair_kept || !issue_valid)
+                                      : (!drain_active || !prefer_drain));
   assign slot_reserve = word_grant || drain_grant;
+
+  assign keep_even = data_pair_open && !data_pair_kept && !word_grant;
+  assign write_kept = data_pair_kept && word_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       data_pair_open <= 1'b0;
+      data_pair_kept <= 1'b0;
       prefer_drain <= 1'b0;
     end else begin
       if (word_grant) begin
         data_pair_open <= !word_tag.word[0];
       end
+      data_pair_kept <= data_pair_open && !word_grant;
       if (word_grant && !data_pair_open) begin
         prefer_drain <= 1'b1;
       end else if (drain_grant && !drain_pair_open) begin
@@ -134,7 +149,6 @@ module sgw_lane_bank
   // --------------------------------------------------------------------------
   // Issue stage: bank read, product
   // --------------------------------------------------------------------------
-  logic         issue_valid;
   logic         issue_drain;
   logic         issue_access;
   logic         issue_init;
@@ -188,6 +202,7 @@ module sgw_lane_bank
   // Update stage: bank write, drain capture
   // --------------------------------------------------------------------------
   logic         update_valid;
+  logic         update_write;
   logic         update_access;
   logic         update_buffer;
   word_tag_t    update_tag;
@@ -199,15 +214,26 @@ module sgw_lane_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
+      update_write <= 1'b0;
     end else begin
       update_valid <= issue_valid;
+      update_write <= (issue_valid && !keep_even) || write_kept;
     end
+  end
+
+  // The kept even word goes out in the idle cycle ahead of its odd word,
+  // under the odd word's tag with the low word bit cleared
+  word_tag_t kept_tag;
+
+  always_comb begin
+    kept_tag = word_tag;
+    kept_tag.word[0] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     update_access <= issue_access;
     update_buffer <= issue_buffer;
-    update_tag <= issue_tag;
+    update_tag <= write_kept ? kept_tag : issue_tag;
   end
 
   sgw_clock_gate u_update_word_gate (
@@ -368,7 +394,7 @@ module sgw_lane_bank
   for (genvar q = 0; q < 4; q++) begin : out_quarter
     assign queue_data[64*q +: 64] = drain_zero[q] ? 64'd0 : drain_chain[3][64*q +: 64];
   end
-  assign queue_write = update_valid;
+  assign queue_write = update_write;
   assign queue_tag = update_tag;
 
   // --------------------------------------------------------------------------
