@@ -298,6 +298,14 @@ While one buffer fills, the other drains its P and Q chunks to the output. A
 buffer is refilled only after its drain has finished. If the packer reaches a
 buffer whose drain is still running, the lane input stalls.
 
+Data and drain words take turns pair by pair. An even data word whose odd
+word is not issued in the next cycle is held back from the output queue in
+the update stage while the drain goes on, so a drain never waits for lane
+input. That input can wait on a header credit, which only the drained
+segment's summary returns. The odd word is issued after an idle issue cycle,
+in which the held word enters the queue, so both words reach the queue back
+to back and the lane output still leaves in aligned pairs.
+
 The drained word is read in the pair's gap: each pair selects its even or odd
 macro, and the four pair words join one bus in floorplan order from west to
 east. Outside a drain the same bus carries the updated data word to the
