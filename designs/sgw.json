@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=hazards",
       "+test=header_region",
-      "+test=segments"
+      "+test=segments",
+      "+test=surplus_bytes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -518,8 +518,8 @@ class SegmentWriterModel:
         if not (complete or last):
             return
 
-        # A good extent ends exactly at its stated length on the beat with last
-        mismatch = not (complete and last and take == byte_count)
+        # Surplus bytes on the last beat are dropped with no mismatch
+        mismatch = not (complete and last)
         if mismatch:
             self.error(ERROR_MISMATCH)
         del self.open_streams[stream]

@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
-    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, MODE_NEVER,
+    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, ERROR_MISMATCH, MODE_NEVER,
     CHUNK_BEATS, LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
@@ -28,11 +28,13 @@ RACE_MARGIN = 64
 # -----------------------------------------------------------------------------
 class Pending:
 
-    def __init__(self, stream, payload, mark_last=True):
+    def __init__(self, stream, payload, mark_last=True, surplus=0, full_as_zero=False):
         self.stream = stream
         self.payload = payload
         self.sent = 0
         self.mark_last = mark_last
+        self.surplus = surplus
+        self.full_as_zero = full_as_zero
 
     @property
     def done(self):
@@ -49,13 +51,14 @@ class Writer:
         self.model = model
         self.rng = rng
 
-    def open(self, stream, size, stated=None, lba=None, mark_last=True):
+    def open(self, stream, size, stated=None, lba=None, mark_last=True, surplus=0,
+             full_as_zero=False):
         rng = self.rng
         stated = size if stated is None else stated
         lba = rng.getrandbits(32) if lba is None else lba
         self.model.descriptor(stream, stated, lba=lba, checksum=rng.getrandbits(32),
                               original_blocks=rng.randint(1, 16), filler=rng.getrandbits(424))
-        return Pending(stream, rng.randbytes(size), mark_last)
+        return Pending(stream, rng.randbytes(size), mark_last, surplus, full_as_zero)
 
     def send(self, pending, beats=None):
         count = pending.beats_left if beats is None else min(beats, pending.beats_left)
@@ -63,7 +66,11 @@ class Writer:
             piece = pending.payload[pending.sent:pending.sent + PORT_BYTES]
             pending.sent += len(piece)
             last = pending.done and pending.mark_last
-            self.model.data(pending.stream, piece, last, filler=self.rng.randbytes(PORT_BYTES))
+            if pending.done and pending.surplus:
+                assert len(piece) + pending.surplus <= PORT_BYTES
+                piece += self.rng.randbytes(pending.surplus)
+            self.model.data(pending.stream, piece, last, filler=self.rng.randbytes(PORT_BYTES),
+                            zero_means_full=pending.full_as_zero)
 
     def extent(self, stream, size, **options):
         pending = self.open(stream, size, **options)
@@ -74,13 +81,15 @@ class Writer:
         self.model.data(stream, self.rng.randbytes(size), last, filler=self.rng.randbytes(PORT_BYTES))
 
     def interleave(self, extents, stop_after=None, slots=None):
-        # Up to four extents open at once, beats sent in random bursts
+        # Up to four extents open at once, beats sent in random bursts. An
+        # entry is a stream and a size, and may add a dictionary of options.
         queue = list(extents)
         slots = [] if slots is None else slots
         beats = 0
         while queue or slots:
             while queue and len(slots) < 4:
-                slots.append(self.open(*queue.pop(0)))
+                stream, size, *options = queue.pop(0)
+                slots.append(self.open(stream, size, **(options[0] if options else {})))
             slot = self.rng.choice(slots)
             burst = self.rng.randint(1, 6)
             self.send(slot, burst)
@@ -578,6 +587,41 @@ def case_segments(model, rng):
     finish(model)
 
 
+def case_surplus_bytes(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # Stated 3 bytes, last beat of 38: the extent closes at 3 bytes and 35
+    # are dropped, with no error and the mismatch flag clear
+    writer.send(writer.open(2, 3, surplus=35))
+    assert model.errors[ERROR_MISMATCH] == 0
+
+    # Last beats of 64 bytes, one with byte count 0, over 10 and 63 remaining
+    writer.send(writer.open(3, 74, surplus=54, full_as_zero=True))
+    writer.send(writer.open(4, 63, surplus=1))
+
+    # Random traffic, about half of the extents with surplus bytes on their
+    # last beat, some of those with a full beat sent as byte count 0
+    traffic = []
+    for index in range(160):
+        size = rng.randint(1, 2500)
+        tail = size - PORT_BYTES * ((size - 1) // PORT_BYTES)
+        options = {}
+        if tail < PORT_BYTES and rng.random() < 0.5:
+            surplus = rng.randint(1, PORT_BYTES - tail)
+            options = {"surplus": surplus,
+                       "full_as_zero": surplus == PORT_BYTES - tail and rng.random() < 0.5}
+        traffic.append((8 + index % 48, size, options))
+    writer.interleave(traffic)
+    assert model.errors[ERROR_MISMATCH] == 0
+
+    # A last beat short of the stated length is still a mismatch (code 5)
+    writer.extent(60, 100, stated=120)
+    assert model.errors[ERROR_MISMATCH] == 1
+
+    finish(model)
+
+
 CASES = [
     ("workload", 0x5EED0001, case_workload),
     ("core_reset", 0x5EED0002, case_core_reset),
@@ -588,6 +632,7 @@ CASES = [
     ("hazards", 0x5EED0007, case_hazards),
     ("header_region", 0x5EED0008, case_header_region),
     ("segments", 0x5EED0009, case_segments),
+    ("surplus_bytes", 0x5EED000A, case_surplus_bytes),
 ]
 
 

@@ -159,6 +159,26 @@ def test_own_stream_checked_before_four_open():
     assert (truncated["truncated"], truncated["mismatch"]) == (1, 0)
 
 
+def test_surplus_bytes_on_last_beat():
+    model = sgw.SegmentWriterModel()
+    park_lanes(model)
+    model.descriptor(2, 3, lba=0x77)
+    model.data(2, payload(38, 9), last=True)
+    model.descriptor(4, 50)
+    model.data(4, payload(40, 3), last=True)
+    model.idle(sgw.TIMEOUT_RESET + sgw.TIMEOUT_GUARD)
+
+    # 35 bytes dropped with no error, a short last beat still a mismatch
+    assert model.errors[sgw.ERROR_MISMATCH] == 1
+    summary = beats_of(model, sgw.BEAT_SUMMARY, lane=3)
+    surplus = sgw.unpack_header(summary[0][1] & ((1 << 128) - 1))
+    short = sgw.unpack_header((summary[0][1] >> 128) & ((1 << 128) - 1))
+    assert (surplus["stream"], surplus["stored_bytes"], surplus["mismatch"]) == (2, 3, 0)
+    assert (short["stream"], short["stored_bytes"], short["mismatch"]) == (4, 40, 1)
+    data = beats_of(model, sgw.BEAT_DATA, lane=3)[0][1].to_bytes(64, "little")
+    assert data[:3] == payload(3, 9) and data[3:43] == payload(40, 3)
+
+
 # -----------------------------------------------------------------------------
 # Committed case files
 # -----------------------------------------------------------------------------
