@@ -74,7 +74,8 @@
       "+test=hazards",
       "+test=header_region",
       "+test=segments",
-      "+test=surplus_bytes"
+      "+test=surplus_bytes",
+      "+test=fabric_reset_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,7 @@ OP_DRAIN        = 0x07
 OP_WINDOW_START = 0x08
 OP_WINDOW_END   = 0x09
 OP_WAIT_BEATS   = 0x0A
+OP_ARM_RESET    = 0x0B
 OP_END          = 0x0F
 
 MODE_NEVER = 0xFFFFFFFF
@@ -557,6 +558,14 @@ class SegmentWriterModel:
         self.fabric.append(None)
         self.status.append(None)
         self.pass_time(cycles + UNKNOWN_WAIT_CYCLES)
+
+    def arm_fabric_reset(self, delay, cycles):
+        # The bench arms the reset and goes on. It asserts the reset delay
+        # core cycles after the next last summary beat that it receives.
+        self.add_op(stimulus_word(OP_ARM_RESET, cycles, data=delay))
+        self.fabric.append(None)
+        self.status.append(None)
+        self.pass_time(UNKNOWN_WAIT_CYCLES)
 
     def set_credit_mode(self, mode):
         self.add_op(stimulus_word(OP_CREDIT_MODE, mode))

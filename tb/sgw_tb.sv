@@ -33,6 +33,7 @@ module sgw_tb;
   localparam logic [7:0] OP_WINDOW_START = 8'h08;
   localparam logic [7:0] OP_WINDOW_END   = 8'h09;
   localparam logic [7:0] OP_WAIT_BEATS   = 8'h0A;
+  localparam logic [7:0] OP_ARM_RESET    = 8'h0B;
   localparam logic [7:0] OP_END          = 8'h0F;
 
   localparam logic [31:0] MODE_NEVER = 32'hFFFF_FFFF;
@@ -49,9 +50,6 @@ module sgw_tb;
 
   // A fabric reset can discard the FIFO contents and the registers at its ends
   localparam int FABRIC_RESET_LOSS_LIMIT = 64 + 4;
-
-  // Margin around a fabric reset in which a complete segment may be aborted
-  localparam int ABORT_MARGIN_CYCLES = 64;
 
   // Edges after a reset assertion before the port outputs must be low. The
   // synchronizer asserts at once and one registered copy may follow it; the
@@ -233,6 +231,14 @@ module sgw_tb;
   int     fabric_reset_loss      [MAX_RESETS];
   longint fabric_release_cycle   = 0;
 
+  // Fabric resets armed to follow a segment end, in op order
+  int     armed_head      = 0;
+  int     armed_tail      = 0;
+  int     armed_countdown = -1;
+  int     armed_delay     [MAX_RESETS];
+  int     armed_cycles    [MAX_RESETS];
+  int     armed_slot      [MAX_RESETS];
+
   // Reset ages in each domain, counted in falling edges
   int     reset_settle            = RESET_SETTLE_EDGES + 1;
   int     core_reset_age          = 0;
@@ -403,7 +409,8 @@ module sgw_tb;
       fail("stimulus longer than the testbench holds");
     end
     for (int i = 0; i < stimulus_count; i++) begin
-      if (stimulus[i][639:632] == OP_CORE_RESET || stimulus[i][639:632] == OP_FABRIC_RESET) begin
+      if (stimulus[i][639:632] == OP_CORE_RESET || stimulus[i][639:632] == OP_FABRIC_RESET
+          || stimulus[i][639:632] == OP_ARM_RESET) begin
         if (reset_count == MAX_RESETS) begin
           fail("too many reset ops");
         end
@@ -586,6 +593,39 @@ module sgw_tb;
       segment_first[slot] = fabric_cycle;
     end
     segment_last[slot] = fabric_cycle;
+
+    // The next armed reset follows this segment end, once the previous reset is over
+    if (fab_tag[63:62] == 2'd3 && fab_tag[22] && armed_head != armed_tail && armed_countdown < 0
+        && rst_fabric_n == 1'b1 && fabric_reset_remaining == 0 && fabric_reset_request == 0) begin
+      armed_countdown        = armed_delay[armed_head];
+      armed_slot[armed_head] = slot;
+      $display("BENCH armed reset %0d: lane %0d segment %0d ended at fabric cycle %0d, reset %0d core cycles later",
+               armed_head + 1, lane, int'(fab_tag[59:36]), fabric_cycle, armed_countdown);
+    end
+  endtask
+
+  task automatic start_fabric_reset(input int cycles);
+    rst_fabric_n                        = 1'b0;
+    fabric_reset_remaining              = cycles;
+    fabric_reset_epoch[fabric_resets]   = fabric_receive_epoch;
+    fabric_reset_assert[fabric_resets]  = fabric_cycle;
+    fabric_reset_release[fabric_resets] = -1;
+    fabric_reset_loss[fabric_resets]    = 0;
+    fabric_resets++;
+    for (int i = 0; i < LANE_QUEUES; i++) begin
+      skip_pending[i] = 1'b1;
+    end
+  endtask
+
+  // Asserted on a falling edge of the core clock. The release counts falling
+  // edges of the fabric clock, so one more keeps the full length.
+  task automatic start_armed_reset();
+    if (rst_fabric_n == 1'b0 || fabric_reset_remaining > 0 || fabric_reset_request > 0) begin
+      fail("an armed fabric reset meets another fabric reset");
+    end
+    start_fabric_reset(armed_cycles[armed_head] + 1);
+    armed_head++;
+    armed_countdown = -1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -688,17 +728,8 @@ module sgw_tb;
         end
       end
     end else if (fabric_reset_request > 0) begin
-      rst_fabric_n                          = 1'b0;
-      fabric_reset_remaining                = fabric_reset_request;
-      fabric_reset_request                  = 0;
-      fabric_reset_epoch[fabric_resets]     = fabric_receive_epoch;
-      fabric_reset_assert[fabric_resets]    = fabric_cycle;
-      fabric_reset_release[fabric_resets]   = -1;
-      fabric_reset_loss[fabric_resets]      = 0;
-      fabric_resets++;
-      for (int i = 0; i < LANE_QUEUES; i++) begin
-        skip_pending[i] = 1'b1;
-      end
+      start_fabric_reset(fabric_reset_request);
+      fabric_reset_request = 0;
     end
 
     // Credit return
@@ -762,33 +793,47 @@ module sgw_tb;
       end
     end else if (!expected[62]) begin
       segment_aborted[slot] = 1'b1;
+      if (segment_complete(slot) && !abort_explained(status_receive_epoch, slot)) begin
+        fail($sformatf("aborted record for a segment whose beats all left on one side of every fabric reset (last at fabric cycle %0d): %s",
+                       segment_last[slot], describe_record(record)));
+      end
+    end
+    for (int r = 0; r < armed_head; r++) begin
+      if (armed_slot[r] == slot) begin
+        $display("BENCH armed reset %0d: record type %0d for lane %0d segment %0d",
+                 r + 1, record[63:62], lane, int'(record[59:36]));
+      end
     end
   endtask
 
-  // An aborted record for a complete segment needs a fabric reset around it
+  // A segment whose beats all arrived may be aborted only by a fabric reset
+  // asserted after its first beat and before its last. A beat seen in the
+  // cycle in which the reset is asserted has left the port.
+  function automatic bit abort_explained(input int epoch, input int slot);
+    for (int r = 0; r < fabric_resets; r++) begin
+      if (fabric_reset_epoch[r] == epoch
+          && segment_first[slot] <= fabric_reset_assert[r]
+          && segment_last[slot] > fabric_reset_assert[r]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit segment_complete(input int slot);
+    return !segment_missing[slot] && segment_received[slot] == segment_expected[slot];
+  endfunction
+
   task automatic check_aborted_segments();
     int slot;
-    bit explained;
 
     for (int epoch = 0; epoch < epoch_count; epoch++) begin
       for (int lane = 0; lane < 4; lane++) begin
         for (int segment = 0; segment < MAX_SEGMENTS; segment++) begin
           slot = segment_slot(epoch, lane, segment);
-          if (segment_aborted[slot] && !segment_missing[slot]) begin
-            explained = 1'b0;
-            for (int r = 0; r < fabric_resets; r++) begin
-              if (fabric_reset_epoch[r] == epoch
-                  && segment_last[slot] >= fabric_reset_assert[r] - longint'(ABORT_MARGIN_CYCLES)
-                  && segment_first[slot] >= 0
-                  && (fabric_reset_release[r] < 0
-                      || segment_first[slot] <= fabric_reset_release[r] + longint'(ABORT_MARGIN_CYCLES))) begin
-                explained = 1'b1;
-              end
-            end
-            if (!explained) begin
-              fail($sformatf("lane %0d segment %0d (epoch %0d) reported aborted with every beat delivered away from any fabric reset",
-                             lane, segment, epoch));
-            end
+          if (segment_aborted[slot] && segment_complete(slot) && !abort_explained(epoch, slot)) begin
+            fail($sformatf("lane %0d segment %0d (epoch %0d) reported aborted, though all its beats left on one side of every fabric reset (last at fabric cycle %0d)",
+                           lane, segment, epoch, segment_last[slot]));
           end
         end
       end
@@ -822,6 +867,13 @@ module sgw_tb;
       port_awake = 1'b0;
     end else if (ext_ready === 1'b1) begin
       port_awake = 1'b1;
+    end
+
+    // Armed fabric reset, once its delay has passed
+    if (armed_countdown == 0) begin
+      start_armed_reset();
+    end else if (armed_countdown > 0) begin
+      armed_countdown--;
     end
 
     // Outputs held during core reset
@@ -931,6 +983,10 @@ module sgw_tb;
     int     found;
     int     dropped;
     real    bytes_per_cycle;
+
+    if (armed_head != armed_tail) begin
+      fail($sformatf("%0d armed fabric resets never met a segment end", armed_tail - armed_head));
+    end
 
     // Receiving epochs reached the last one
     if (fabric_receive_epoch != epoch_count - 1 || status_receive_epoch != epoch_count - 1) begin
@@ -1109,6 +1165,11 @@ module sgw_tb;
           window_open   = 1'b0;
           window_closed = 1'b1;
           window_cycles = core_cycle - window_start;
+        end
+        OP_ARM_RESET: begin
+          armed_delay[armed_tail]  = int'(line[7:0]);
+          armed_cycles[armed_tail] = (argument == 0) ? 1 : int'(argument);
+          armed_tail++;
         end
         OP_WAIT_BEATS: begin
           ext_valid = 1'b0;

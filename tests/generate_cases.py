@@ -622,6 +622,39 @@ def case_surplus_bytes(model, rng):
     finish(model)
 
 
+def case_fabric_reset_end(model, rng):
+    # Mixed traffic of 1000 to 2000-byte extents with a credit for every
+    # beat. Each armed fabric reset is asserted 0 to 3 core cycles after the
+    # next last summary beat on the port and held for at least 6 cycles of
+    # each clock, while the traffic goes on. Every lane ends two segments
+    # before the next reset is armed, so that the segment ending at a reset
+    # sent no beat before the previous one.
+    writer = Writer(model, rng)
+    start(model)
+    model.configure(CFG_TIMEOUT, 0)
+
+    streams = list(range(64))
+    rng.shuffle(streams)
+    slots = []
+    for delay in (0, 1, 2, 3):
+        model.arm_fabric_reset(delay, 6)
+        targets = [lane.segment + 2 for lane in model.lanes]
+        while any(lane.segment < target for lane, target in zip(model.lanes, targets)):
+            while len(slots) < 4:
+                busy = {slot.stream for slot in slots}
+                stream = next(s for s in streams if s not in busy)
+                streams.remove(stream)
+                streams.append(stream)
+                slots.append(writer.open(stream, rng.randint(1000, 2000)))
+            slot = rng.choice(slots)
+            writer.send(slot, rng.randint(1, 6))
+            if slot.done:
+                slots.remove(slot)
+
+    writer.interleave([], slots=slots)
+    finish(model)
+
+
 CASES = [
     ("workload", 0x5EED0001, case_workload),
     ("core_reset", 0x5EED0002, case_core_reset),
@@ -633,6 +666,7 @@ CASES = [
     ("header_region", 0x5EED0008, case_header_region),
     ("segments", 0x5EED0009, case_segments),
     ("surplus_bytes", 0x5EED000A, case_surplus_bytes),
+    ("fabric_reset_end", 0x5EED000B, case_fabric_reset_end),
 ]
 
 

@@ -229,7 +229,7 @@ def test_case_file_formats():
         errors = read_case(name, "err")
         assert len(errors) == sgw.ERROR_CODES and all(len(line) == 8 for line in errors)
 
-        resets = sum(int(line[:2], 16) in (sgw.OP_CORE_RESET, sgw.OP_FABRIC_RESET)
+        resets = sum(int(line[:2], 16) in (sgw.OP_CORE_RESET, sgw.OP_FABRIC_RESET, sgw.OP_ARM_RESET)
                      for line in stimulus)
         assert read_case(name, "fab").count(sgw.FABRIC_MARKER) == resets
         assert read_case(name, "sts").count(sgw.STATUS_MARKER) == resets
