@@ -105,7 +105,7 @@ module sgw_steer
     assign reaches_end[k]     = 16'(head_bytes) >= extent_remaining[k];
     assign remaining_after[k] = extent_remaining[k] - 16'(head_bytes);
     assign extent_ends[k]     = head_last | reaches_end[k];
-    assign mismatch[k]        = head_last ? (16'(head_bytes) != extent_remaining[k]) : reaches_end[k];
+    assign mismatch[k]        = head_last ? !reaches_end[k] : reaches_end[k];
     assign lane_bytes[k]      = reaches_end[k] ? extent_remaining[k][6:0] : head_bytes;
 
     // Both candidates are indexed before the end compare picks one
