@@ -585,7 +585,10 @@ module sgw_tb;
       end
     end
 
-    skip_pending[lane * CLASSES + class_index] = 1'b0;
+    // A beat seen before the first fabric edge of a reset was sent ahead of it
+    if (fabric_resets == 0 || fabric_cycle > fabric_reset_assert[fabric_resets - 1]) begin
+      skip_pending[lane * CLASSES + class_index] = 1'b0;
+    end
     queue_head[queue] = fabric_next[found];
     slot = segment_slot(fabric_receive_epoch, lane, int'(fab_tag[59:36]));
     segment_received[slot]++;

@@ -626,19 +626,19 @@ def case_fabric_reset_end(model, rng):
     # Mixed traffic of 1000 to 2000-byte extents with a credit for every
     # beat. Each armed fabric reset is asserted 0 to 3 core cycles after the
     # next last summary beat on the port and held for at least 6 cycles of
-    # each clock, while the traffic goes on. Every lane ends two segments
-    # before the next reset is armed, so that the segment ending at a reset
-    # sent no beat before the previous one.
+    # each clock, while the traffic goes on until every lane has ended two
+    # segments. A short timeout then ends every segment, so that the segment
+    # ending at the next reset has no beat from before this one.
     writer = Writer(model, rng)
     start(model)
-    model.configure(CFG_TIMEOUT, 0)
 
     streams = list(range(64))
     rng.shuffle(streams)
-    slots = []
     for delay in (0, 1, 2, 3):
+        model.configure(CFG_TIMEOUT, 0)
         model.arm_fabric_reset(delay, 6)
         targets = [lane.segment + 2 for lane in model.lanes]
+        slots = []
         while any(lane.segment < target for lane, target in zip(model.lanes, targets)):
             while len(slots) < 4:
                 busy = {slot.stream for slot in slots}
@@ -650,9 +650,15 @@ def case_fabric_reset_end(model, rng):
             writer.send(slot, rng.randint(1, 6))
             if slot.done:
                 slots.remove(slot)
+        writer.interleave([], slots=slots)
 
-    writer.interleave([], slots=slots)
-    finish(model)
+        model.drain(300)
+        model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
+        model.idle(CLOSING_TIMEOUT + 2100)
+        assert all(not lane.headers for lane in model.lanes)
+        model.drain(500)
+
+    model.end()
 
 
 CASES = [
