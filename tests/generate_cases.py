@@ -623,23 +623,39 @@ def case_surplus_bytes(model, rng):
 
 
 def case_fabric_reset_end(model, rng):
-    # Mixed traffic of 1000 to 2000-byte extents with a credit for every
-    # beat. Each armed fabric reset is asserted 0 to 3 core cycles after the
-    # next last summary beat on the port and held for at least 6 cycles of
-    # each clock, while the traffic goes on until every lane has ended two
-    # segments. A short timeout then ends every segment, so that the segment
-    # ending at the next reset has no beat from before this one.
     writer = Writer(model, rng)
     start(model)
 
+    # A segment end held in the FIFO: credits stop after 550 of the 641
+    # beats, so at most 64 more leave and the FIFO holds the last summary
+    # beat. The fabric reset drops it, and the record must be an abort.
+    writer.extent(5, STRIPE_BYTES)
+    assert model.beats_expected == 641
+    model.wait_beats(550)
+    model.set_credit_mode(MODE_NEVER)
+    model.idle(500)
+    model.set_credit_mode(0)
+    model.fabric_reset(6)
+
+    # Mixed traffic of 1000 to 2000-byte extents with a credit for every
+    # beat. Each armed fabric reset is asserted 0 to 3 core cycles after the
+    # next last summary beat on the port and held for at least 6 cycles of
+    # each clock. The traffic goes on until every lane has ended a segment
+    # and for 600 port beats more. A short timeout then ends every segment,
+    # so that the segment ending at the next reset has no beat from before
+    # this one.
     streams = list(range(64))
     rng.shuffle(streams)
     for delay in (0, 1, 2, 3):
         model.configure(CFG_TIMEOUT, 0)
         model.arm_fabric_reset(delay, 6)
-        targets = [lane.segment + 2 for lane in model.lanes]
+        targets = [lane.segment + 1 for lane in model.lanes]
+        stop = None
         slots = []
-        while any(lane.segment < target for lane, target in zip(model.lanes, targets)):
+        while stop is None or model.port_beats < stop:
+            if stop is None and all(lane.segment >= target
+                                    for lane, target in zip(model.lanes, targets)):
+                stop = model.port_beats + 600
             while len(slots) < 4:
                 busy = {slot.stream for slot in slots}
                 stream = next(s for s in streams if s not in busy)
