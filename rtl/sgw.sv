@@ -50,6 +50,7 @@ module sgw
   logic             core_reset_fabric_n;
   logic             core_reset;
   logic             fabric_reset;
+  logic             core_reset_fabric;
   logic             fifo_write_reset;
   logic             fifo_read_reset;
   logic [LANES-1:0] lane_reset_n;
@@ -83,10 +84,11 @@ module sgw
     .rst_out_n(core_reset_fabric_n)
   );
 
-  assign core_reset       = !core_reset_n;
-  assign fabric_reset     = !fabric_reset_n;
-  assign fifo_write_reset = !core_reset_n | !fabric_reset_core_n;
-  assign fifo_read_reset  = !fabric_reset_n | !core_reset_fabric_n;
+  assign core_reset        = !core_reset_n;
+  assign fabric_reset      = !fabric_reset_n;
+  assign core_reset_fabric = !core_reset_fabric_n;
+  assign fifo_write_reset  = !core_reset_n | !fabric_reset_core_n;
+  assign fifo_read_reset   = !fabric_reset_n | !core_reset_fabric_n;
 
   // Lane reset, one register per lane
   always_ff @(posedge clk_core) begin
@@ -418,6 +420,7 @@ module sgw
     .clk              (clk_fabric),
     .reset            (fabric_reset),
     .fifo_reset       (fifo_read_reset),
+    .core_reset       (core_reset_fabric),
     .test_enable      (scan_en),
     .fab_credit       (fab_credit),
     .fab_valid        (fab_valid),

@@ -8,6 +8,7 @@ module sgw_fabric_tx
   input  logic         clk,
   input  logic         reset,
   input  logic         fifo_reset,
+  input  logic         core_reset,
   input  logic         test_enable,
 
   // Fabric port
@@ -92,8 +93,11 @@ module sgw_fabric_tx
   // --------------------------------------------------------------------------
   logic [3:0] segment_ends;
 
+  // Only a core reset clears the count, together with its reader. A fabric
+  // reset leaves it, so that an end sent just before the reset still crosses
+  // and its segment is reported closed.
   always_ff @(posedge clk) begin
-    if (fifo_reset) begin
+    if (core_reset) begin
       segment_ends      <= 4'd0;
       segment_ends_gray <= 4'd0;
     end else if (output_valid && output_tag.segment_last) begin

@@ -59,7 +59,7 @@ module sgw_status
   );
 
   always_ff @(posedge clk) begin
-    if (reset || fifo_reset) begin
+    if (reset) begin
       ends_seen <= 4'd0;
     end else begin
       ends_seen[3] <= ends_synced[3];
@@ -82,6 +82,10 @@ module sgw_status
   logic [1:0]       head;
   logic [2:0]       used;
   logic [2:0]       used_next;
+  logic             fifo_reset_seen;
+  logic             abort_waiting;
+  logic [3:0]       ends_unreleased;
+  logic [SLOTS-1:0] slot_closes;
   logic             release_one;
   logic             segment_ready;
   logic             load;
@@ -105,9 +109,18 @@ module sgw_status
     end
 
     assign slot_record[i] = stored;
+
+    // Waiting slots run from the release pointer, the oldest first
+    assign slot_closes[i] = {2'b00, 2'(i) - release_pointer} < ends_unreleased;
   end
 
-  assign release_one   = !fifo_reset & (ends_seen != ends_released)
+  // A FIFO reset drops every beat still in the FIFO. Records still waiting
+  // become aborts only when the write side leaves reset, because an end sent
+  // just before the reset is still crossing when it starts.
+  assign abort_waiting   = fifo_reset_seen & !fifo_reset;
+  assign ends_unreleased = ends_seen - ends_released;
+
+  assign release_one   = !abort_waiting & (ends_seen != ends_released)
                        & (slot_state[release_pointer] == SLOT_WAITING);
   assign segment_ready = slot_state[head] == SLOT_READY;
   assign send_segment  = load & segment_ready;
@@ -124,8 +137,11 @@ module sgw_status
       head            <= 2'd0;
       used            <= 3'd0;
       ends_released   <= 4'd0;
+      fifo_reset_seen <= 1'b0;
       record_space    <= 1'b0;
     end else begin
+      fifo_reset_seen <= fifo_reset;
+
       if (record_valid) begin
         slot_state[tail]   <= SLOT_WAITING;
         slot_aborted[tail] <= 1'b0;
@@ -136,16 +152,16 @@ module sgw_status
         head             <= head + 2'd1;
       end
 
-      // A fabric reset drops every beat still in the FIFO, so waiting records become aborts
-      if (fifo_reset) begin
+      // Ends that have crossed but are not released yet close their records
+      if (abort_waiting) begin
         for (int i = 0; i < SLOTS; i++) begin
-          if (slot_state[i] == SLOT_WAITING || (record_valid && tail == 2'(i))) begin
+          if (slot_state[i] == SLOT_WAITING) begin
             slot_state[i]   <= SLOT_READY;
-            slot_aborted[i] <= 1'b1;
+            slot_aborted[i] <= !slot_closes[i];
           end
         end
-        release_pointer <= tail + 2'(record_valid);
-        ends_released   <= 4'd0;
+        release_pointer <= tail;
+        ends_released   <= ends_seen;
       end else if (release_one) begin
         slot_state[release_pointer] <= SLOT_READY;
         release_pointer             <= release_pointer + 2'd1;
@@ -161,8 +177,8 @@ module sgw_status
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
       assert (!(record_valid && used == 3'(SLOTS)));
-      assert (fifo_reset || ends_seen == ends_released
-              || slot_state[release_pointer] == SLOT_WAITING);
+      assert (ends_seen == ends_released || slot_state[release_pointer] == SLOT_WAITING);
+      assert (!(abort_waiting && record_valid));
     end
   end
 
