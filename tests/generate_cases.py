@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
-    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, MODE_NEVER,
+    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, ERROR_MISMATCH, MODE_NEVER,
     LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
@@ -31,11 +31,13 @@ WORKLOAD_WINDOW = (90, 810)
 # -----------------------------------------------------------------------------
 class Pending:
 
-    def __init__(self, stream, payload, mark_last=True):
+    def __init__(self, stream, payload, mark_last=True, surplus=0, full_as_zero=False):
         self.stream = stream
         self.payload = payload
         self.sent = 0
         self.mark_last = mark_last
+        self.surplus = surplus
+        self.full_as_zero = full_as_zero
 
     @property
     def done(self):
@@ -52,13 +54,14 @@ class Writer:
         self.model = model
         self.rng = rng
 
-    def open(self, stream, size, stated=None, lba=None, mark_last=True):
+    def open(self, stream, size, stated=None, lba=None, mark_last=True, surplus=0,
+             full_as_zero=False):
         rng = self.rng
         stated = size if stated is None else stated
         lba = rng.getrandbits(32) if lba is None else lba
         self.model.descriptor(stream, stated, lba=lba, checksum=rng.getrandbits(32),
                               original_blocks=rng.randint(1, 16), filler=rng.getrandbits(424))
-        return Pending(stream, rng.randbytes(size), mark_last)
+        return Pending(stream, rng.randbytes(size), mark_last, surplus, full_as_zero)
 
     def send(self, pending, beats=None):
         count = pending.beats_left if beats is None else min(beats, pending.beats_left)
@@ -66,7 +69,11 @@ class Writer:
             piece = pending.payload[pending.sent:pending.sent + PORT_BYTES]
             pending.sent += len(piece)
             last = pending.done and pending.mark_last
-            self.model.data(pending.stream, piece, last, filler=self.rng.randbytes(PORT_BYTES))
+            if pending.done and pending.surplus:
+                assert len(piece) + pending.surplus <= PORT_BYTES
+                piece += self.rng.randbytes(pending.surplus)
+            self.model.data(pending.stream, piece, last, filler=self.rng.randbytes(PORT_BYTES),
+                            zero_means_full=pending.full_as_zero)
 
     def extent(self, stream, size, **options):
         pending = self.open(stream, size, **options)
@@ -77,13 +84,15 @@ class Writer:
         self.model.data(stream, self.rng.randbytes(size), last, filler=self.rng.randbytes(PORT_BYTES))
 
     def interleave(self, extents, stop_after=None, slots=None):
-        # Up to four extents open at once, beats sent in random bursts
+        # Up to four extents open at once, beats sent in random bursts. An
+        # entry is a stream and a size, and may add a dictionary of options.
         queue = list(extents)
         slots = [] if slots is None else slots
         beats = 0
         while queue or slots:
             while queue and len(slots) < 4:
-                slots.append(self.open(*queue.pop(0)))
+                stream, size, *options = queue.pop(0)
+                slots.append(self.open(stream, size, **(options[0] if options else {})))
             slot = self.rng.choice(slots)
             burst = self.rng.randint(1, 6)
             self.send(slot, burst)
@@ -608,6 +617,96 @@ def case_segments(model, rng):
     finish(model)
 
 
+def case_surplus_bytes(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # Stated 3 bytes, last beat of 38: the extent closes at 3 bytes and 35
+    # are dropped, with no error and the mismatch flag clear
+    writer.send(writer.open(2, 3, surplus=35))
+    assert model.errors[ERROR_MISMATCH] == 0
+
+    # Last beats of 64 bytes, one with byte count 0, over 10 and 63 remaining
+    writer.send(writer.open(3, 74, surplus=54, full_as_zero=True))
+    writer.send(writer.open(4, 63, surplus=1))
+
+    # Random traffic, about half of the extents with surplus bytes on their
+    # last beat, some of those with a full beat sent as byte count 0
+    traffic = []
+    for index in range(160):
+        size = rng.randint(1, 2500)
+        tail = size - PORT_BYTES * ((size - 1) // PORT_BYTES)
+        options = {}
+        if tail < PORT_BYTES and rng.random() < 0.5:
+            surplus = rng.randint(1, PORT_BYTES - tail)
+            options = {"surplus": surplus,
+                       "full_as_zero": surplus == PORT_BYTES - tail and rng.random() < 0.5}
+        traffic.append((8 + index % 48, size, options))
+    writer.interleave(traffic)
+    assert model.errors[ERROR_MISMATCH] == 0
+
+    # A last beat short of the stated length is still a mismatch (code 5)
+    writer.extent(60, 100, stated=120)
+    assert model.errors[ERROR_MISMATCH] == 1
+
+    finish(model)
+
+
+def case_fabric_reset_end(model, rng):
+    writer = Writer(model, rng)
+    start(model)
+
+    # A segment end held in the FIFO: credits stop after 550 of the 641
+    # beats, so at most 64 more leave and the FIFO holds the last summary
+    # beat. The fabric reset drops it, and the record must be an abort.
+    writer.extent(5, STRIPE_BYTES)
+    assert model.beats_expected == 641
+    model.wait_beats(550)
+    model.set_credit_mode(MODE_NEVER)
+    model.idle(500)
+    model.set_credit_mode(0)
+    model.fabric_reset(6)
+
+    # Mixed traffic of 1000 to 2000-byte extents with a credit for every
+    # beat. Each armed fabric reset is asserted 0 to 3 core cycles after the
+    # next last summary beat on the port and held for at least 6 cycles of
+    # each clock. The traffic goes on until every lane has ended a segment
+    # and for 600 port beats more. A short timeout then ends every segment,
+    # so that the segment ending at the next reset has no beat from before
+    # this one.
+    streams = list(range(64))
+    rng.shuffle(streams)
+    for delay in (0, 1, 2, 3):
+        model.configure(CFG_TIMEOUT, 0)
+        model.arm_fabric_reset(delay, 6)
+        targets = [lane.segment + 1 for lane in model.lanes]
+        stop = None
+        slots = []
+        while stop is None or model.port_beats < stop:
+            if stop is None and all(lane.segment >= target
+                                    for lane, target in zip(model.lanes, targets)):
+                stop = model.port_beats + 600
+            while len(slots) < 4:
+                busy = {slot.stream for slot in slots}
+                stream = next(s for s in streams if s not in busy)
+                streams.remove(stream)
+                streams.append(stream)
+                slots.append(writer.open(stream, rng.randint(1000, 2000)))
+            slot = rng.choice(slots)
+            writer.send(slot, rng.randint(1, 6))
+            if slot.done:
+                slots.remove(slot)
+        writer.interleave([], slots=slots)
+
+        model.drain(300)
+        model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
+        model.idle(CLOSING_TIMEOUT + 2100)
+        assert all(not lane.headers for lane in model.lanes)
+        model.drain(500)
+
+    model.end()
+
+
 CASES = [
     ("workload", 0x5EED0001, case_workload),
     ("core_reset", 0x5EED0002, case_core_reset),
@@ -619,6 +718,8 @@ CASES = [
     ("header_region", 0x5EED0008, case_header_region),
     ("segments", 0x5EED0009, case_segments),
     ("header_credit", 0x5EED000A, case_header_credit),
+    ("surplus_bytes", 0x5EED000B, case_surplus_bytes),
+    ("fabric_reset_end", 0x5EED000C, case_fabric_reset_end),
 ]
 
 
