@@ -10,7 +10,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "four_state"
-RUNS = ["core_reset", "fabric_reset"]
+RUNS = ["core_reset", "fabric_reset", "fabric_reset_end"]
 
 
 def main():
