@@ -529,7 +529,10 @@ beat has not left the fabric port before the reset is reported as aborted
 (type 1). This includes a segment still being merged, whose remaining beats
 are still sent after the reset. A segment whose last beat left before the
 reset is reported as closed (type 0), even if its record is sent later. A
-segment with no beat in the FIFO is not affected.
+beat that is on ``fab_valid`` in the cycle in which the reset is asserted has
+left the port. The records of segments whose last beat the reset dropped are
+sent once the FIFO is out of reset on the core side, after ``rst_fabric_n``
+has risen. A segment with no beat in the FIFO is not affected.
 
 10.3 Ports during and after reset
 ---------------------------------

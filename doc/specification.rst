@@ -145,13 +145,22 @@ logic behind it is in reset.
 A core reset alone returns all core logic to its reset state and discards
 the extents, headers and segments it held, with no status record for them.
 The crossing FIFO is reset from both sides. The fabric side keeps its credit
-count and ``fab_online``, and sends nothing while the FIFO is in reset.
+count and ``fab_online``, and, after a beat that it had already read from the
+FIFO, sends nothing while the FIFO is in reset.
 
 A fabric reset alone resets the fabric side and the FIFO from both sides, and
 ``fab_online`` falls. The core side keeps its state and stalls the merge until
 the FIFO is out of reset on both sides. Every segment that had a beat in the
 FIFO and had not sent its last beat is reported as aborted, including one
 still being merged.
+
+The fabric side counts the segment ends that it has sent, and the status
+unit reads the Gray-coded count through a two-stage synchronizer. Only a core
+reset clears the count, so an end sent just before a fabric reset still
+crosses. The status unit decides between closed and aborted for the records
+still waiting in the first cycle after the FIFO write side leaves reset. By
+then every end sent before the reset has crossed, because a reset lasts at
+least 4 cycles of each clock.
 
 Credits on ``fab_credit`` carry no handshake, so a credit returned while the
 counter is still in reset would be lost. The block therefore drives
@@ -793,4 +802,16 @@ descriptor back a cycle when its lane has no credit left. An eighth, for
 the top's sign-off rtl check, which found no partner for 14 registers
 because synthesis kept the status unit's slot states as a memory whose read
 addresses were cloned registers without names, declares the slot states as
-a packed array (``5e0ace0``); the function is unchanged.
+a packed array (``5e0ace0``); the function is unchanged. A ninth, for the
+failing throughput and latency figures, has the merge serve first a lane
+whose input beat is held back (``6ea771d``); the order between lanes stays
+free. A tenth, for the bench case ``header_credit``, in which a truncating
+descriptor on a lane with all 128 header entries in use hung the block while
+the lane's previous stripe was still draining, lets the drain pass a data
+pair that waits for its odd word (``4ce871a``, section 4.3). An eleventh,
+for the bench case ``surplus_bytes``, sets the steering's mismatch flag on a
+last beat only when the beat carries fewer bytes than remain (``155cd01``).
+A twelfth, for the bench case ``fabric_reset_end``, lets only a core reset
+clear the fabric side's count of sent segment ends, and has the status unit
+mark waiting records aborted only once the FIFO write side leaves reset
+(``d5f3201``, section 2.3).
