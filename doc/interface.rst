@@ -338,7 +338,9 @@ ends after 64 headers, the region holds the segment being filled and the
 previous one waiting for its summary. The steering keeps a header credit
 count per lane, 128 after reset, takes one for every descriptor that opens an
 extent in that lane and gets one back for every freed entry. A descriptor
-whose lane has no credit waits (section 4.1).
+whose lane has no credit waits (section 4.1), also one that truncates an open
+extent (code 2) before it closes that extent. The older segment's parity and
+summary leave while it waits, so the wait always ends.
 
 6.3 Summary
 -----------
