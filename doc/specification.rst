@@ -54,8 +54,11 @@ The lane is larger than planned mainly in its parity banks (10,112 cells) and
 GF(2^8) multipliers (6,996). At the top, the two staging beats per lane and
 the merge's pair and summary buffers hold most of the 15,924 flip-flops.
 ``COLUMNS`` stays at 32. At 24 the lane shrinks by about 5%, still far above
-the planned size, while the workload's throughput falls from 45.88 to 40.06
-user bytes per cycle.
+the planned size, while the workload's median throughput over seeds 1 to 16
+falls from 46.44 to 40.34 user bytes per cycle (section 5.3; the figure at
+24 comes from a run of ``tests/throughput.py`` on a copy of the RTL before
+commit ``4ce871a`` with ``COLUMNS`` set to 24, whose figure at 32 was the
+same).
 
 1.3 Top units
 -------------
@@ -455,11 +458,30 @@ packing one million extents drawn at random at the other lengths.
 The workload run uses the reset value of one stripe per segment and 900
 extents of 512, 1024, 2048 and 4096 bytes in shares of 40, 30, 20 and 10%,
 four open at a time on 64 streams. Beats go to the lanes in bursts of one or
-two port beats (up to 128 bytes) in random order. For its measurement window
-the reference model gives an output-port bound of 49.26 user bytes per cycle,
-2.6% above the specification's limit. An all-512-byte stream fills one stripe
-with exactly 64 headers at any segment length and gives 49.95. A measured
-figure rests on the fake SRAM models and is an estimate.
+two port beats (up to 128 bytes) in random order, and a fabric credit is
+returned for every beat. Throughput is the number of user bytes accepted at
+the extent port between the 90th and the 810th descriptor, divided by the
+core cycles of that window. For the window of the bench's own workload case
+the reference model gives an output-port bound of 49.38 user bytes per
+cycle, 2.9% above the specification's limit. An all-512-byte stream fills
+one stripe with exactly 64 headers at any segment length and gives 49.95.
+
+The table below gives the figure that the RTL sustains on this workload
+(``make throughput``, RTL of commit ``747128b``). A measured figure rests on
+the fake SRAM models and is an estimate.
+
+==============================  ==========================================
+Quantity                        Value
+==============================  ==========================================
+Window                          90th to 810th descriptor
+Seeds                           1 to 16
+Median                          46.44 user bytes per cycle
+Range                           45.29 to 46.93 user bytes per cycle
+Bench case (seed 0x5EED0001)    46.38 user bytes per cycle
+Limit                           at least 48 user bytes per cycle
+==============================  ==========================================
+
+The median is 3.3% short of the limit, so the figure is a listed miss.
 
 5.4 Header store and merge rates
 --------------------------------

@@ -139,7 +139,8 @@ The main open items:
 - Flat timing: func setup -47.7 ps at SS on a path into lane 0 that the
   lane's Liberty view meets (route R1 with the seventh pass's lane); not
   run on the rebuilt lane.
-- Throughput (46.71 against 48 bytes per cycle) and steering latency (8
+- Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
+  against 48 bytes per cycle) and steering latency (8
   against 6 cycles), after the merge priority of `6ea771d`; no variant of
   the port, staging or merge that was measured meets both, since the only
   free lane for a descriptor is the one whose extent has just ended
@@ -153,7 +154,7 @@ The table compares each target with its measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained user bytes per core cycle | at least 48 | 46.71 (RTL of `6ea771d`) | bench `workload` | open |
+| Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (eleventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
