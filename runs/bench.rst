@@ -128,27 +128,70 @@ stay open with their best figures of 46.71 and 8.
 4. Mutants
 ==========
 
-Mutants run at both levels in CI. The top caught 27 of 30 over all modules
-and 17 of 20 in control logic; the lane 28 of 30 over all modules. The
-survivors and what would catch them are below.
+Mutants run at both levels in CI. In the latest draw the top caught 28 of 30
+over all modules and 19 of 20 in control logic, and the lane 27 of 30 over all
+modules and 20 of 20 in control logic. Two survivors of the previous draw are
+now caught by the ``segments`` run, which was extended by two parts with seeds
+of their own (0x5EED000D and 0x5EED000E). The bench already holds its twelve
+runs, so the parts follow the segment cases in the same run, which now takes
+about 4 s.
 
-=====================================================  ===============================================
-Survivor                                               Why no run fails
-=====================================================  ===============================================
-Lane macro clock inverted                              Zero-delay simulation reads the same data half
-                                                       a cycle early; only timing shows it
-``prefer_drain`` in the lane bank (two mutants)        Changes only the order between a stripe's parity
-                                                       and the next stripe's data, which is free
-Staging bypass and ``advance`` in the steering         Change only timing; the throughput figure falls,
-                                                       but no run fails on a figure
-``remaining == 0`` bit 10 in the stripe control        No case ends a data beat exactly where bit 10
-                                                       decides the fill compare
-``position`` bit 13 in the stripe control              Reached only by a full eight-stripe segment,
-                                                       which no case builds
-Error counter clear in the status unit                 Not yet understood; a reset value of 1 on the
-                                                       counter is caught by three runs
-=====================================================  ===============================================
+The first part writes eight-stripe segments on every lane with the timeout
+off. One round fills each segment exactly to offset 262144. A second round
+ends each segment inside stripe 7 at an odd word (1000, 32736, 32767 and 101
+bytes into the stripe), so that the padding reaches offset 262144 after an odd
+number of steps, and two of these segments are ended by a descriptor that does
+not fit. The second part closes an extent by a descriptor on its own stream
+with exactly 1024 bytes left in a one-stripe and a two-stripe segment, and
+ends data beats 1024 bytes short of a segment's end. A 1024-byte extent then
+fills each segment.
 
-A survivor of the fill compare (bit 18) was caught by a new part of the
-segments case, which ends segments by an exact fill with the timeout off and
-waits for their beats.
+Each survivor of the previous draw was also applied by hand to one lane in a
+scratch copy of the RTL and run through all twelve runs. The table gives the
+result.
+
+==========================================================  ====================================================
+Mutant                                                      Result
+==========================================================  ====================================================
+``position`` bit 13 in the stripe control, lane 0           ``segments`` fails: lane 0 data, expected segment 4
+                                                            stripe 0, seen segment 3 stripe 0 (op 37301)
+``remaining == 0`` bit 10 in the stripe control, lane 1     ``segments`` fails: lane 1 segment 4 chunk 7 beat 48,
+                                                            data byte 0 expected 59, seen 00 (op 39302)
+``remaining == 0`` bit 10 in the stripe control, lane 0     ``segments`` fails, as for lane 1 (op 39353)
+Other survivors in the table below                          Every run passes
+==========================================================  ====================================================
+
+The survivors of the latest draw and the reasons that no run fails are listed
+below.
+
+================================================  =====  =====================================================
+Survivor                                          Level  Why no run fails
+================================================  =====  =====================================================
+Lane macro clock inverted (lane 0, bank 4)        Top    The macro reads at the falling edge, half a cycle
+                                                         after the issue registers load. A macro is never read
+                                                         in two cycles in a row, so its output still holds the
+                                                         read when the update stage uses it. Only timing shows
+                                                         the half-cycle paths.
+``prefer_drain`` never cleared by a drain         Top    The drain then takes every turn while data has no
+                                                         pair open. Only the order between a stripe's parity
+                                                         and the next stripe's data changes, which the
+                                                         Interface (section 9.1) leaves free.
+``prefer_drain`` stuck at 1                       Lane   As above
+``prefer_drain`` set on every data word           Lane   As above
+Staging bypass off (staging 3)                    Top    Every beat for that lane goes through a staging slot,
+                                                         one cycle later. Only timing changes, and the
+                                                         throughput and latency figures fail no run.
+``idle_count`` reset value 2^18 in the lane       Lane   Unless a beat arrives in the first two cycles after
+input                                                    the lane's reset, the lane queues a timeout then,
+                                                         ahead of any beat. The stripe control pops it with no
+                                                         header in the segment, so nothing ends. The first
+                                                         beat clears the count, and from then on the lane runs
+                                                         as without the mutant. No lane port changes in any
+                                                         cycle.
+================================================  =====  =====================================================
+
+A survivor of the fill compare (bit 18) was caught earlier by a part of the
+segments case that ends segments by an exact fill with the timeout off and
+waits for their beats. An earlier draw left the error counter clear in the
+status unit, which this draw did not take, and its cause is still not
+understood.

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
     CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, ERROR_MISMATCH, MODE_NEVER,
-    LANES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
+    LANES, MAX_EXTENT_BYTES, MAX_STRIPES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
 
@@ -124,7 +124,6 @@ def finish(model):
     model.configure(CFG_TIMEOUT, CLOSING_TIMEOUT)
     model.idle(CLOSING_TIMEOUT + 2100)
     model.drain(500)
-    model.end()
 
 
 def same_outcome(model, cycles, action):
@@ -411,7 +410,6 @@ def case_backpressure(model, rng):
     model.idle(500)
     model.set_status_mode(0)
     model.drain(500)
-    model.end()
 
 
 def case_hazards(model, rng):
@@ -704,22 +702,129 @@ def case_fabric_reset_end(model, rng):
         assert all(not lane.headers for lane in model.lanes)
         model.drain(500)
 
-    model.end()
+
+def split_bytes(rng, total, count):
+    # Sizes of count extents, 1 to 32768 bytes each, that add up to total
+    assert count <= total <= count * MAX_EXTENT_BYTES
+    sizes = [total // count + (index < total % count) for index in range(count)]
+    for _ in range(4 * count):
+        give, take = rng.sample(range(count), 2)
+        amount = rng.randint(0, min(sizes[give] - 1, MAX_EXTENT_BYTES - sizes[take]))
+        sizes[give] -= amount
+        sizes[take] += amount
+    return sizes
 
 
+def lane_order(model):
+    return [model.lanes[(model.pointer + step) % LANES] for step in range(LANES)]
+
+
+def fill_in_turn(model, writer, plans, first_stream):
+    # Every extent ends before the next descriptor, so the lanes take them
+    # in turn, and extent k of each lane's plan goes to that lane
+    for index in range(len(plans[0][1])):
+        for lane, sizes in plans:
+            stream = first_stream + lane.number
+            pending = writer.open(stream, sizes[index])
+            expect_lane(model, stream, lane.number)
+            writer.send(pending)
+
+
+def case_full_stripes(model, rng):
+    # Eight-stripe segments on every lane, with the timeout off. The first
+    # round fills each segment exactly, so its last beat lands on offset
+    # 262144. The second ends each segment inside stripe 7 at an odd word,
+    # so that the padding takes an odd number of steps up to that offset.
+    writer = Writer(model, rng)
+    model.configure(CFG_TIMEOUT, 0)
+    model.configure(CFG_SEGMENT_STRIPES, 8)
+    segment_bytes = MAX_STRIPES * STRIPE_BYTES
+
+    order = lane_order(model)
+    assert all(not lane.headers for lane in order)
+    fill_in_turn(model, writer, [(lane, split_bytes(rng, segment_bytes, 12)) for lane in order], 0)
+    assert all(not lane.headers for lane in order)
+    model.wait_beats(model.beats_expected)
+
+    # Ends at 1000 (a part word), 32736 (the last word, no part word),
+    # 32767 (a part last word) and 101 bytes into stripe 7
+    ends = [7 * STRIPE_BYTES + offset for offset in (1000, 32736, 32767, 101)]
+    assert all((end // 32) % 2 == 1 for end in ends)
+    fill_in_turn(model, writer, [(lane, split_bytes(rng, end, 10)) for lane, end in zip(order, ends)], 8)
+    for lane, end in zip(order, ends):
+        assert lane.stripes == MAX_STRIPES and lane.position == end
+
+    # The first two lanes end by a descriptor that does not fit, the other
+    # two by the closing timeout
+    for lane, size in zip(order, (32000, 100)):
+        segment = lane.segment
+        pending = writer.open(16 + lane.number, size)
+        expect_lane(model, 16 + lane.number, lane.number)
+        assert lane.segment == segment + 1
+        writer.send(pending)
+    finish(model)
+
+
+def case_fill_compare(model, rng):
+    # A descriptor on an open stream closes its extent with exactly 1024
+    # bytes left in the segment, which bit 10 of the remaining count alone
+    # tells from a full segment. The new extent takes those 1024 bytes and
+    # fills the segment.
+    writer = Writer(model, rng)
+    model.configure(CFG_TIMEOUT, 0)
+    for stripes in (1, 2):
+        model.configure(CFG_SEGMENT_STRIPES, stripes)
+        order = lane_order(model)
+        assert all(not lane.headers for lane in order)
+        if stripes == 2:
+            fill_in_turn(model, writer, [(lane, [STRIPE_BYTES]) for lane in order], 20)
+        for lane in order:
+            pending = writer.open(20 + lane.number, STRIPE_BYTES - rng.randint(0, 1000))
+            expect_lane(model, 20 + lane.number, lane.number)
+            writer.send(pending, (STRIPE_BYTES - 1024) // PORT_BYTES)
+            assert lane.position == stripes * STRIPE_BYTES - 1024
+        for lane in order:
+            segment = lane.segment
+            pending = writer.open(20 + lane.number, 1024)
+            expect_lane(model, 20 + lane.number, lane.number)
+            assert lane.segment == segment
+            writer.send(pending)
+            assert lane.segment == segment + 1 and not lane.headers
+        model.wait_beats(model.beats_expected)
+
+    # A last data beat that leaves 1024 bytes, the lane's last 32-byte beat
+    # of each second extent holding 1 to 31 bytes. A 1024-byte extent then
+    # fills each segment.
+    model.configure(CFG_SEGMENT_STRIPES, 1)
+    order = lane_order(model)
+    plans = []
+    for lane in order:
+        first = 32 * rng.randint(1, 900) + rng.randint(1, 31)
+        plans.append((lane, [first, STRIPE_BYTES - 1024 - first, 1024]))
+    fill_in_turn(model, writer, [(lane, sizes[:2]) for lane, sizes in plans], 24)
+    assert all(lane.position == STRIPE_BYTES - 1024 for lane in order)
+    fill_in_turn(model, writer, [(lane, sizes[2:]) for lane, sizes in plans], 24)
+    assert all(not lane.headers for lane in order)
+    model.wait_beats(model.beats_expected)
+    finish(model)
+
+# A case is one bench run. The twelve runs that a bench may hold are all in
+# use, so later parts join an existing run, each with a seed of its own.
 CASES = [
-    ("workload", 0x5EED0001, case_workload),
-    ("core_reset", 0x5EED0002, case_core_reset),
-    ("fabric_reset", 0x5EED0003, case_fabric_reset),
-    ("timeouts", 0x5EED0004, case_timeouts),
-    ("protocol_errors", 0x5EED0005, case_protocol_errors),
-    ("backpressure", 0x5EED0006, case_backpressure),
-    ("hazards", 0x5EED0007, case_hazards),
-    ("header_region", 0x5EED0008, case_header_region),
-    ("segments", 0x5EED0009, case_segments),
-    ("header_credit", 0x5EED000A, case_header_credit),
-    ("surplus_bytes", 0x5EED000B, case_surplus_bytes),
-    ("fabric_reset_end", 0x5EED000C, case_fabric_reset_end),
+    ("workload", [(0x5EED0001, case_workload)]),
+    ("core_reset", [(0x5EED0002, case_core_reset)]),
+    ("fabric_reset", [(0x5EED0003, case_fabric_reset)]),
+    ("timeouts", [(0x5EED0004, case_timeouts)]),
+    ("protocol_errors", [(0x5EED0005, case_protocol_errors)]),
+    ("backpressure", [(0x5EED0006, case_backpressure)]),
+    ("hazards", [(0x5EED0007, case_hazards)]),
+    ("header_region", [(0x5EED0008, case_header_region)]),
+    ("segments", [(0x5EED0009, case_segments),
+                  (0x5EED000D, case_full_stripes),
+                  (0x5EED000E, case_fill_compare)]),
+    ("header_credit", [(0x5EED000A, case_header_credit)]),
+    ("surplus_bytes", [(0x5EED000B, case_surplus_bytes)]),
+    ("fabric_reset_end", [(0x5EED000C, case_fabric_reset_end)]),
 ]
 
 
@@ -738,9 +843,11 @@ def write_case(directory, name, model):
     write_lines(directory / f"{name}.err", model.error_lines())
 
 
-def build(name, seed, builder):
+def build(name, parts):
     model = SegmentWriterModel()
-    builder(model, random.Random(seed))
+    for seed, builder in parts:
+        builder(model, random.Random(seed))
+    model.end()
     write_case(CASE_DIRECTORY, name, model)
     return model
 
@@ -768,10 +875,10 @@ def describe(name, model):
 def main(names):
     CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
     total = 0
-    for name, seed, builder in CASES:
+    for name, parts in CASES:
         if names and name not in names:
             continue
-        model = build(name, seed, builder)
+        model = build(name, parts)
         print(describe(name, model))
         total += sum((CASE_DIRECTORY / f"{name}.{suffix}").stat().st_size
                      for suffix in ("stim", "fab", "sts", "err"))
