@@ -63,7 +63,9 @@
       "+test=hazards",
       "+test=header_region",
       "+test=segments",
-      "+test=header_credit"
+      "+test=header_credit",
+      "+test=surplus_bytes",
+      "+test=fabric_reset_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,8 +9,9 @@ Bench, throughput and steering latency
 1. Bench runs
 =============
 
-The self-checking bench (``tb/sgw_tb.sv``) replays the nine cases that
-``tests/generate_cases.py`` writes from the reference model. Every run passes
+The self-checking bench (``tb/sgw_tb.sv``) replays the twelve runs that
+``tests/generate_cases.py`` writes from the reference model, the most that
+the sign-off bench takes. Every run passes
 on the RTL at both levels (``signoff run --only lock,design,bench``; the lane
 is tested where it stands, as ``dut.u_lane0`` to ``u_lane3``). The reset runs
 also pass in Icarus with unknowns (``make four-state``), and all runs pass
@@ -195,3 +196,67 @@ segments case that ends segments by an exact fill with the timeout off and
 waits for their beats. An earlier draw left the error counter clear in the
 status unit, which this draw did not take, and its cause is still not
 understood.
+
+5. Three defects after the freeze
+=================================
+
+Three defects of the RTL of ``6ea771d`` were each reproduced by a new bench
+case first, then mended at their cause. Each case failed on the old RTL and
+passes on the new one (``signoff run signoff/sgw.toml --only
+lock,design,bench``, 16 of 16 runs on commit ``747128b``).
+
+=====================  ================================================  ==================================
+Case                   Before the mend                                   Mend
+=====================  ================================================  ==================================
+``header_credit``      ``watchdog: op 1236 (code 01) still running       ``4ce871a``, lane bank
+                       after 400000 cycles``, the block hung
+``surplus_bytes``      ``fabric beat mismatch in lane 1 summary ...      ``155cd01``, steering
+                       data byte 11 expected 03 seen 83`` (bit 95)
+``fabric_reset_end``   ``aborted record for a segment whose beats all    ``d5f3201``, status unit and
+                       left on one side of every fabric reset``          fabric side
+=====================  ================================================  ==================================
+
+``header_credit`` fills lane 0's 128 header entries, then truncates its
+open extent while segment 1's parity still drains and segment 2's bytes end
+inside the odd word of a pair. The drain waited for that odd word, the odd
+word for the truncating descriptor, and the descriptor for a header credit
+that only segment 1's summary returns. The lane bank now holds such an even
+word back in its update stage and lets the drain go on. Over 16 random
+draws of the case's step 3 the old RTL hung on 7, exactly those whose
+segment 2 bytes ended at 32 to 63 modulo 64, and the new RTL passed all 16.
+
+``surplus_bytes`` sends last beats that carry more bytes than remain, the
+reported one (3 bytes stated, 38 sent) among full 64-byte last beats and
+random traffic, with one short last beat that must still count as code 5.
+The reference model had the same defect and was mended with the RTL.
+
+``fabric_reset_end`` arms a fabric reset on the next last summary beat,
+asserted 0, 1, 2 and 3 core cycles after it, in traffic of 1,000 to
+2,000-byte extents, and opens with a segment whose last beat waits in the
+FIFO for credits so that the abort path is reached too. The bench now
+accepts an aborted record only for a segment that had a beat on each side
+of a reset. The old RTL failed at each of the four delays.
+
+6. Throughput over seeds
+========================
+
+``tests/throughput.py`` (``make throughput``) runs the workload of section 2
+over seeds 1 to 16 on one Verilator build, with the window from the 90th to
+the 810th descriptor, which the bench's own case now uses as well. On the
+RTL of ``747128b`` it reads the figures below and fails against 48.
+
+======  =====  ======  =====  ======  =====  ======  =====
+Seed    B/cyc  Seed    B/cyc  Seed    B/cyc  Seed    B/cyc
+======  =====  ======  =====  ======  =====  ======  =====
+1       46.63  5       46.36  9       46.47  13      46.47
+2       46.93  6       46.33  10      46.58  14      45.81
+3       46.40  7       45.78  11      45.29  15      46.70
+4       46.15  8       46.11  12      46.71  16      46.60
+======  =====  ======  =====  ======  =====  ======  =====
+
+The median is 46.44 and the range 45.29 to 46.93. The bench's case (seed
+0x5EED0001) reads 46.38 with this window, where the earlier window (extent
+40 to a parity-matched end) read 46.71 on the same traffic. The script was
+seen to fail with a bar above the figures (``--limit 47``), on a case with
+one data nibble changed (``seed 2: FAIL, run did not pass``) and on a
+missing case folder.
