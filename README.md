@@ -91,8 +91,8 @@ figures come from the flow of commit `189c7bb`; route R1's from the flow of
 commit `03ede24`; the kit ECO's from the flow of commit `05f5ead`; the
 lane's from its eleventh-pass build of commit `2cfcb13`.
 
-The RTL is frozen at commit `f14a660`. Nine later changes, each made for a
-reported path or check, are in the RTL: `1c70280` (the drain bus's
+The RTL is frozen at commit `f14a660`. Twelve later changes, each made for a
+reported path, check or failing test, are in the RTL: `1c70280` (the drain bus's
 select registers in 36 copies, and one word bus along the lane), `c3f2f28`
 (copies of the initialize gate's control beside each macro), `7e95b5d` (the
 packer forms its load enable from the stripe control's request and its own
@@ -109,10 +109,23 @@ for the next such path, -68.8 ps; a credit comes back one cycle later) and
 `5e0ace0` (the status unit's slot states as a packed array, for the top's
 rtl check; same function) and `6ea771d` (the merge serves first a lane
 whose input beat is held back, for the failing throughput and latency
-figures; the order between lanes stays free). Top bench, coverage and
-mutants pass on the last (13 of 13 runs, 46.71 bytes per cycle). The top's
+figures; the order between lanes stays free), `4ce871a` (the lane bank
+holds an even data word in its update stage while the drain goes on, for
+the bench case `header_credit`, on which a truncating descriptor with all
+128 header entries of its lane in use hung the block), `155cd01` (surplus
+bytes on a last beat no longer flag a length mismatch, case
+`surplus_bytes`) and `d5f3201` (a fabric reset keeps the count of sent
+segment ends, and the status unit decides between closed and aborted once
+the FIFO write side leaves reset, case `fabric_reset_end`). Each of the
+three cases failed before its change (`runs/bench.rst` section 5). On the
+RTL of `e09785c` the bench passes its twelve runs at both levels, coverage
+is 100% of lines and 99.36% of branches at the top (lane 100% / 98.74%),
+and the mutant runs catch 28 of 30 (control 19 of 20) at the top and 27 of
+30 (control 20 of 20) in the lane (CI run of that commit). The top's
 layouts of build D and route R1 were made from the RTL before `6ea771d`,
-build F from the RTL of `6ea771d`.
+build F from the RTL of `6ea771d`, and the lane and top of build G from the
+RTL of `747128b`, which the later commits change in tests and documents
+only.
 
 The main open items:
 
@@ -156,13 +169,13 @@ The table compares each target with its measured figure.
 |---|---|---|---|---|
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
-| Bench runs passing (RTL) | 9 of 9 | 9 of 9 | `signoff` bench, both levels | met |
+| Bench runs passing (RTL) | all | 12 of 12 at both levels (`e09785c`) | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (eleventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane proved (eleventh pass), top proved (fourth pass) | `signoff` equiv | met |
 | Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top proved (eighth pass, build D) | `signoff` rtl | met |
-| Mutants caught, all / control (top) | 85% / 70% | 90% / 85% (RTL of `6ea771d`) | `signoff` mutants, top | met |
-| Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.7%, top 99.5% / 98.9% (RTL of `6ea771d`) | `signoff` coverage | met |
+| Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`e09785c`) | `signoff` mutants, top | met |
+| Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`e09785c`) | `signoff` mutants, lane | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`e09785c`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
 | Scan shift through every chain | all chains | lane 6 of 6 (longest 737, rebuilt lane, twelfth pass, final database); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
