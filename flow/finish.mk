@@ -118,16 +118,16 @@ HANDOFF_SDC_RUN = $(call run,$(2)/handoff_sdc/logs/$(1)_$(3).log,env LEVEL=$(1) 
   $(OPENROAD) flow/handoff_sdc.tcl)
 
 $(LANE)/handoff_sdc/sgw_lane_func.sdc $(LANE)/handoff_sdc/sgw_lane_shift.sdc &: $(LANE)/handoff_sdc.stamp
-	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC_RUN,sgw_lane,$(LANE),$(mode))
-	)
+	$(call HANDOFF_SDC_RUN,sgw_lane,$(LANE),func)
+	$(call HANDOFF_SDC_RUN,sgw_lane,$(LANE),shift)
 
 $(LANE)/handoff_sdc.stamp: $(LANE)/8_final.odb flow/handoff_sdc.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                            constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/handoff_sdc/sgw_func.sdc $(TOP)/handoff_sdc/sgw_shift.sdc &: $(TOP)/handoff_sdc.stamp
-	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC_RUN,sgw,$(TOP),$(mode))
-	)
+	$(call HANDOFF_SDC_RUN,sgw,$(TOP),func)
+	$(call HANDOFF_SDC_RUN,sgw,$(TOP),shift)
 
 $(TOP)/handoff_sdc.stamp: $(TOP)/8_final.odb $(LANE)/views/sgw_lane.lef flow/handoff_sdc.tcl flow/setup.tcl \
                           constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
