@@ -548,3 +548,49 @@ Lane insertion SS / TT / FF (views)         n/r              451.1 / 344.4 /
 
 The figures of the lane's sign-off run on this layout are in
 ``runs/signoff.rst`` section 16.
+
+11. Thirteenth pass: build G on the mended lane bank
+====================================================
+
+The lane was built again from the checkout (``make lane-final lane-views
+THREADS=8``) on the RTL of ``747128b``, whose lane bank holds an even data
+word in its update stage while a drain goes on. Synthesis gives 34,748
+cells with 4,421 flip-flops (the eleventh pass: 34,697 and 4,419). The
+lane's flow is unchanged since the eleventh pass.
+
+Global routing ended with 48 overflow, all horizontal, in a row of
+gcells at y = 34.8 to 35.3 um over the drain chain's select nets
+(``u_bank/chain_take[1]`` among them), just north of the macros. The stage
+reported ``stop: 48 overflow``, but the lane's detailed routing does not
+read that verdict, and it ended with 0 violations after its stubborn-tiles
+iteration. The ECO rounds then closed setup as before.
+
+==========================================  ===============  ===============
+Figure (flow's own reports)                 Eleventh pass    Build G
+==========================================  ===============  ===============
+Tree: hold buffers                          2,598            2,463
+Global route: overflow, setup SS, hold FF   0, -69.1, -19.3  48, -25.7, +5.9
+Detailed route: violations, setup, hold     0, -69.8, -20.3  0, -58.8, -21.1
+After the first ECO: setup SS, hold FF      -5.9, +6.4       -13.5, +7.9
+After the hold round: setup, hold, slew     -6.5, +8.0, 37   -13.5, +7.9, 26
+Slew round: setup, hold, slew misses        -7.0, +6.6, 0    -13.9, +9.0, 2
+Threshold swaps: setup SS, hold FF          +10.7, +6.6      see below, +9.0
+Lane insertion SS / TT / FF (views)         451.1 / 344.4 /  441.4 / 335.1 /
+                                            285.6 ps         276.2 ps
+==========================================  ===============  ===============
+
+The swap stage made 19 swaps (2 for slew, 17 for setup). Its report gives
+setup -677.3 ps at SS after them from ``sta::worst_slack_scene``, while
+its own path listing in the same session starts at +11.1 ps
+(``u_output/slot[0].stored[242]_reg/D``) and sign-off reads setup met at
+every corner. The summary figure was not explained and is not used.
+
+The slew round left two pins over the 320 ps limit, the B inputs of two
+XOR2x2 gates (``u_bank/_19239_`` and ``u_bank/_18391_``) on
+``u_bank/net7759``, which an SLVT BUFx5 drives over about 17 um in the
+overflowed row. The sign-off run on this layout (``runs/signoff.rst``
+section 18) reads them at 338.2 ps at SS and also finds two clock pins at
+61.1 ps at TT against 60 ps, behind the leaf buffer
+``clkbuf_leaf_49_clk_core_regs`` (BUFx12f LVT, 14 sinks). Neither miss
+was repaired in this pass, since a change of the lane would have restarted
+the top's tree stage.
