@@ -115,4 +115,9 @@ sgw       F, route, first repair     global route    -4.0      -4.0       -36.4 
 sgw       F, second hold round       global route    -72.7     -514.5     -8.5 FF    0                n/r         top_route.rst
 sgw       F, and setup round         global route    +13.3     0          -8.5 FF    0                n/r         top_route.rst
 sgw       F, detailed route, 16 it.  detailed route                                            807    n/r         top_route.rst
+sgw_lane  G: mended lane bank        global route    -25.7     -186.2     +5.9 FF    48               n/r         lane_route.rst
+sgw_lane  G, detailed route          detailed route  -58.8     -1,888.8   -21.1 FF             0      n/r         lane_route.rst
+sgw_lane  G, ECO rounds and swaps    detailed route  +11.1                +9.0 FF              0      5,461       signoff.rst
+sgw       G: mended RTL, tree        clock tree      -9.7      -40.6      -54.9 FF                    n/r         top_route.rst
+sgw       G, route, both rounds      global route    +15.0     0          +0.8 FF    1                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
