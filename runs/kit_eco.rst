@@ -205,3 +205,37 @@ configuration was run again as K10 without ``--record``
   that the release adds (507 endpoints), need new buffers or the hold
   buffers' removal, which this metal-free stage does not make. Its whole
   sign-off run is still to be made.
+
+10. Thirteenth pass: the lane of build G
+========================================
+
+Run K11 took the release on the lane of build G (``make lane-kit-eco
+lane-kit-final eco-counts KIT_THREADS=4``, from ``build/sgw_lane/7_vt.odb``,
+about one hour beside the top's flow). The router's ECO pass needed no
+retry and ended with no violation.
+
+================================  ===================  =====================
+Figure                            K8 (seventh pass)    K11 (build G)
+================================  ===================  =====================
+Setup WNS SS, new RC (ps)         -20.1                -23.3
+Setup WNS SS after the ECO (ps)   +0.3                 +0.2
+Hold WNS FF (ps)                  +7.2                 +9.2
+Slew misses (flow)                0                    6
+Router markers                    64                   0
+Cells changed (``eco_counts``)    0.22% (93 of         0.24% (97 of 41,175:
+                                  42,166)              97 resized, 8 moved)
+================================  ===================  =====================
+
+``eco_counts`` passes: ``0 banned cells, 0.24% changed ... limit 5%; 8
+macros, 799 pins and the outline unchanged``. The ECO sign-off run
+(``signoff run signoff/sgw_lane_eco.toml -j 8``,
+``runs/excerpts/sgw_lane_eco_signoff.txt``) ends ``SIGNOFF FAIL`` with 27
+checks passed: setup +0.2 ps at SS and hold +9.2 ps at FF, frozen, DRC,
+LVS, IR (0.425%) and the changed-cell goal (0.255%) pass. Electrical fails
+on the frozen lane's two XOR inputs, now 361.4 ps at SS with the release's
+capacitance, and four more pins over 320 ps at SS. Clocks fails on the
+same leaf as the frozen lane, 65.6 ps at TT on 4 pins. Record fails
+because ``runs/signoff.csv`` still held the figures of the seventh pass's
+ECO lane (``changed_cells_pct: 0.25501, recorded as 0.22767``). The
+stage's slew repair sized 8 buffers but not the driver of
+``u_bank/net7759``, whose miss the frozen lane already has.

@@ -14,82 +14,89 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
-seventh pass): the eight parity macros along the south edge in four facing
+build G, thirteenth pass): the eight parity macros along the south edge in four facing
 pairs, the word buses in the band north of them. The top of the tenth pass
 (route R1 with its threshold ECO), M3 and M4 of its GDS with the four lanes
 merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The lane is: built again from the
-checkout on an empty build folder (eleventh pass, lane flow unchanged since
-commit `40288cd`), its whole sign-off run in both modes at SS, TT and FF
-ends SIGNOFF PASS with 28 checks passed, setup +10.7 ps at SS and hold
-+6.6 ps at FF (`runs/signoff.rst` section 16,
-`runs/excerpts/sgw_lane_signoff.txt`). Its own checks pass on that layout
-(twelfth pass, `runs/signoff.rst` section 17): scan shift through all 6
-chains, SLVT share 0.99%, IR share 0.392% at the workload's activity.
+The design is **not signed off**. The present layouts are build G
+(thirteenth pass), made on the RTL of `747128b`, which mends three defects
+that the bench now covers: a hang of the block on a truncating descriptor
+whose lane had all 128 header entries in use, a length-mismatch error on
+surplus bytes of a last beat, and aborted records for segments that had
+left before a fabric reset.
 
-The top's layout is now build F (twelfth pass, `runs/top_route.rst`
-section 17), on the rebuilt lane and the RTL of `6ea771d`. Its tree stage
-gives each clock gate whose registers spread over more than 150 um a copy
-for each band of about 80 um (the FIFO's pending gate, whose single branch
-had left build E 97.5 ps short of hold at FF, and the fabric output gate),
-and its global-route stage repairs hold a second time once the repair's
-nets are routed, then takes setup back without removing a buffer. Build F
-reached global routing with setup +13.3 ps at SS (-9.5 ps in a session
-with SS alone) and hold -8.5 ps at FF, against build E's -23.8 and
--51.4 ps. Its detailed route (at most 20 router iterations, `make top-route
-THREADS=12`) fell more slowly than build E's and route R1's: 55,241
-markers after the first iteration, 4,200 after four, 1,907 after nine and
-800 after seventeen (route R1: 37), then 3,642 after its eighteenth
-iteration and 1,327 after its nineteenth, and it was still running when these records were written. Build F therefore has no finished route,
-GDS, extracted timing or sign-off run yet, and the places of its markers
-were not read.
+The lane of build G (`make lane-final lane-views THREADS=8`,
+`runs/lane_route.rst` section 11) has its whole sign-off run at SS, TT and
+FF in both modes. It ends **SIGNOFF FAIL** with 25 checks passed: setup
++11.1 ps at SS, hold +9.0 ps at FF, DRC, LVS, routing, equivalence, rtl,
+the bench on the netlist, power and IR pass, but two data pins read
+338.2 ps against the 320 ps slew limit and two clock pins 61.1 ps at TT
+against 60 ps (`runs/signoff.rst` section 18,
+`runs/excerpts/sgw_lane_signoff.txt`). Both need a scripted ECO on the
+routed lane, which this pass did not run. Its own checks pass for scan
+shift (6 chains) and SLVT share (1.06%), and fail for IR share (0.572%
+against 0.5%, at the register tree's buffers). The eleventh pass's lane,
+on the RTL before `4ce871a`, had signed off with SIGNOFF PASS; its
+database is replaced.
 
-Route R1 (tenth pass) stays the top's last layout with sign-off
-figures: setup met at every corner in both modes (+0.1 ps at SS), hold
--8.0 ps at SS and -6.7 ps at FF, 21 routing violations and 4 LVS shorts
-in the ingress at the west edge (`runs/signoff.rst` section 15). Its DRC
-run did not finish, so the top's DRC figure is still build D's.
+The top of build G (`make top-groute THREADS=8`, `runs/top_route.rst`
+section 18) reached global routing after both repair rounds with setup
++15.0 ps at SS in the stage's session with both corners (-5.8 ps, 6
+endpoints, in a session with SS alone) and hold +0.8 ps at FF (+2.6 ps
+with FF alone), but with 1 overflow on M2 after the repair's incremental
+route. The stage therefore stops before detailed routing, and build G has
+no routed top, GDS, extraction or top sign-off run. Its global route is
+1,039,568 um long, of the order of build F's detailed route and 16 to 20%
+above route R1's, so the longer wiring is already in the placement.
 
-| Check | Route R1 (tenth pass, partial runs) | Build F (twelfth pass) |
-|---|---|---|
-| Global route after repair: setup SS (scan held) / hold FF | -45.5 / -2.1 ps (build D's guides) | +13.3 / -8.5 ps |
-| Router markers after 16 iterations | 37 | 807 |
-| Router markers at the end | 21 after 20 iterations | route not finished |
-| Setup / hold on the routed top (`signoff` slack) | +0.1 ps SS / -8.0 ps SS, -6.7 ps FF (threshold ECO) | not run |
-| Port registers from the mean, SS (`signoff` clocks) | 62.9 ps, 65 of 657 over | not run |
-| LVS / routing (`signoff`) | 4 shorts / 21 violations | not run |
-
-Route R1's database was lost with the old machine's build folder. Build
-D's whole sign-off run (`signoff run signoff/sgw.toml --record`, eighth
-pass) ended SIGNOFF FAIL with 21 checks passed (`runs/signoff.rst` section
-12, `runs/excerpts/sgw_signoff.txt`); the checks that neither route R1 nor
-build F has been run through (function on the netlist, equivalence, power,
-IR, grid and the rest) are known only from that run.
+The top's last layouts with sign-off figures are older: route R1 (tenth
+pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at SS),
+hold -8.0 ps at SS and -6.7 ps at FF, port registers 62.9 ps from the
+mean (limit 50), 21 routing violations and 4 LVS shorts in the ingress at
+the west edge (`runs/signoff.rst` section 15), and build D's whole
+sign-off run (eighth pass, SIGNOFF FAIL with 21 checks passed,
+`runs/signoff.rst` section 12), from which alone the top's function on the
+netlist, equivalence, power and IR figures are known. Build F (twelfth
+pass) reached 800 router markers after 17 of 20 iterations and did not
+finish. None of these databases is kept.
 
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
-cell, so both stages repair timing for the new wire capacitance. Both ran
-on earlier layouts, not on the rebuilt lane or build F.
+cell, so both stages repair timing for the new wire capacitance.
 
-- Lane (`make lane-kit-eco lane-kit-final eco-counts`, on the seventh
-  pass's lane): setup -20.1 ps at SS with the new extraction, +0.3 ps after
-  the ECO, hold +7.2 ps at FF, no slew miss; 93 of 42,166 cells changed
-  (0.22%). Its sign-off run ended **SIGNOFF PASS** with 30 checks passed
-  (run K10, `runs/kit_eco.rst` section 8,
-  `runs/excerpts/sgw_lane_eco_signoff.txt`).
-- Top (`make lane-kit-views top-kit-eco top-kit-final top-eco-counts`, on
-  build D): setup -72.8 ps at SS (507 endpoints), hold -4.4 ps at FF, 913
-  of 69,743 cells changed (1.31%). Its sign-off run was stopped after 20
-  checks: frozen, rtl and equiv passed, slack and electrical failed as in
-  the flow.
+- Lane of build G (`make lane-kit-eco lane-kit-final eco-counts
+  KIT_THREADS=4`): setup -23.3 ps at SS with the new extraction, +0.2 ps
+  after the ECO, hold +9.2 ps at FF, 6 slew misses left in the flow's
+  count; `eco_counts sgw_lane: PASS 0 banned cells, 0.24% changed (97 of
+  41,175 cells)`, macros, pins and outline unchanged (`runs/kit_eco.rst`
+  section 10). Its sign-off run (K11) ends **SIGNOFF FAIL** with 27
+  checks passed: setup +0.2 ps at SS, hold +9.2 ps at FF, frozen, DRC,
+  LVS and IR pass; the frozen lane's slew misses grow with the release's
+  capacitance (361.4 ps on the same data pins, 65.6 ps on 4 clock pins at
+  TT), and its record check read the figures of the seventh pass's ECO
+  lane (`runs/excerpts/sgw_lane_eco_signoff.txt`).
+- Top: not run on build G, which has no routed top. The top's stage last
+  ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743 cells
+  changed (1.31%), its sign-off run stopped after 20 checks.
 
-Every known miss stands in `signoff/pending` with its figure. Build F's
-figures come from the flow of commit `189c7bb`; route R1's from the flow of
-commit `03ede24`; the kit ECO's from the flow of commit `05f5ead`; the
-lane's from its eleventh-pass build of commit `2cfcb13`.
+`make signoff` now builds both levels through the kit ECO and runs the
+sign-off command on the frozen design and on the ECO, the ECO counts and
+the project's own checks on both, and fails at the end if any step failed.
+It was not run whole in this pass, since the top does not reach detailed
+routing. The hand-off SDC of each level and mode is written by the timer
+from the final layout (`flow/handoff_sdc.tcl`); the lane's two were read
+alone in a plain OpenSTA session with its extraction (setup +7.5 ps,
+hold +14.4 ps at SS in func), and the top's wait for a routed top.
+
+Every known miss stands in `signoff/pending` with its figure. Build G's
+figures come from the flow of commit `189c7bb` (the lane's flow unchanged
+since `2cfcb13`); route R1's from the flow of commit `03ede24`, whose
+repair stages (`make top-repair top-repair-eco`) stay in the tree for that
+route and are not part of build G's flow; the older kit ECO figures from
+the flow of commit `05f5ead`.
 
 The RTL is frozen at commit `f14a660`. Twelve later changes, each made for a
 reported path, check or failing test, are in the RTL: `1c70280` (the drain bus's
@@ -129,39 +136,36 @@ only.
 
 The main open items:
 
-- Top routing: build F's detailed route had 800 markers after 17 of its 20
-  iterations (route R1: 37) and 3,642 after the eighteenth when recorded; route R1 ended with 21
-  markers and 4 LVS shorts in the ingress at the west edge. Most of build F's
-  markers are M3 shorts and spacing, its wire length is 16.8% above route
-  R1's, and its late iterations ran on about one worker, so the markers
-  stand in a few places; their places and the cause were not found.
-- Top hold: -8.5 ps at FF on build F's global route (two lane 0 outputs
-  into `u_merge` registers); route R1 read -8.0 ps at SS and -6.7 ps at FF.
-- The top's port registers lie up to 62.9 ps from the mean clock arrival
-  on route R1 (limit 50). The lane leads and strips are corrected on
-  global-route estimates, which differ from extraction; build F's figures
-  on extracted wires are not known.
-- The flow's sessions with both corners read setup at SS 22.8 ps better
-  than a session with SS alone on build F's global route. The extent
+- Top routing: build G's global route keeps 1 overflow on M2 after the
+  repair, so its detailed route has not started. Route R1 ended with 21
+  markers and 4 LVS shorts in the ingress at the west edge, build F with
+  800 after 17 iterations. Builds E to G route 16 to 20% more wire than
+  route R1, a difference already present in the global route; its cause
+  was not found.
+- Lane electrical and clock slew on build G: 2 data pins at 338.2 ps
+  (limit 320) and 2 clock pins at 61.1 ps at TT (limit 60), for an ECO on
+  the routed lane.
+- Top clocks: the lane branches arrive 68 to 91 ps late at SS on build G's
+  global routes, more than build F's, and route R1's port registers lay up
+  to 62.9 ps from the mean (limit 50).
+- The flow's sessions with both corners read setup at SS better than a
+  session with SS alone (build G: +15.0 against -5.8 ps). The extent
   port's delays take as reference the register nearest the mean arrival
   over both corners, so the ingress paths' budgets differ between the two
   sessions; sign-off reads one corner a session.
 - Own IR check: the top reads 2.362% against 1.5% at the workload's
-  activity of its own cells (`runs/signoff.rst` section 14), bound by its
-  grid and feed points; the lane passes at 0.392%.
-- Flat timing: func setup -47.7 ps at SS on a path into lane 0 that the
-  lane's Liberty view meets (route R1 with the seventh pass's lane); not
-  run on the rebuilt lane.
+  activity of its own cells (route R1's predecessor, build D,
+  `runs/signoff.rst` section 14); the lane of build G reads 0.572%
+  against 0.5%.
+- Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
+  pass's lane; not run on build G.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
-  against 48 bytes per cycle) and steering latency (8
-  against 6 cycles), after the merge priority of `6ea771d`; no variant of
-  the port, staging or merge that was measured meets both, since the only
-  free lane for a descriptor is the one whose extent has just ended
-  (`runs/bench.rst` section 3).
-- Kit ECO: not run on the rebuilt lane or on build F; the top's stage now
-  starts from the top's finish input (`TOP_FINAL_INPUT`, build F's route).
-- The top's scan shift and SLVT share were run on build F's global-route
-  database (both pass), its IR share last on build D.
+  against 48 bytes per cycle) and steering latency (8 against 6 cycles);
+  no variant of the port, staging or merge that was measured meets both,
+  since the only free lane for a descriptor is the one whose extent has
+  just ended (`runs/bench.rst` section 3).
+- Top kit ECO, top sign-off, `make signoff` whole and the top's hand-off
+  views: not run on build G.
 
 The table compares each target with its measured figure.
 
@@ -170,36 +174,36 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | all | 12 of 12 at both levels (`e09785c`) | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 18 of 18 items (eleventh pass), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (eleventh pass), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (10 of 4,433 registers on random cycles); top proved (eighth pass, build D) | `signoff` rtl | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build G), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (build G, 6 of 6 items), top proved (fourth pass) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (build G, 7 of 7 items); top proved (eighth pass, build D) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`e09785c`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`e09785c`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`e09785c`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, rebuilt lane, twelfth pass, final database); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, build G's final database, thirteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 0.99% (rebuilt lane, final database), top 23.31% (build F's global-route database), twelfth pass | `flow/slvt_share.py` | met |
+| SLVT share | at most 32% | lane 1.06% (build G, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | 0, reserved M7 tracks free (twelfth pass, build F) | `runs/top_route.rst` | met |
-| Top detailed routing | no violation | 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass, route R1); build F 800 after 17 and 3,642 after 18 of 20 iterations, unfinished when recorded | `runs/top_route.rst` section 15, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (576,360 um, eleventh pass) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +6.6 ps FF | `signoff` slack, lane (eleventh pass) | met |
-| Lane port registers from the mean clock arrival | at most 50 ps | 26.9 ps (SS, eleventh pass) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 37.0 ps (eleventh pass) | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 316.2 ps, no pin over (eleventh pass) | `signoff` electrical, lane | met |
+| Top global routing | no overflow | build G: 1 overflow on M2 after the repair rounds, reserved M7 tracks free (thirteenth pass); build F: 0 | `runs/top_route.rst` section 18 | open |
+| Top detailed routing | no violation | build G not started (overflow); route R1: 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass); build F 800 after 17 of 20 iterations, unfinished | `runs/top_route.rst` sections 15 to 18, `signoff` routing | open |
+| Lane detailed routing | no violation | 0 (569,810 um, build G) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +9.0 ps FF (build G) | `signoff` slack, lane | met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build G) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 61.1 ps at TT, 2 of 4,421 pins over (build G) | `signoff` clocks, lane | open |
+| Lane data slew | at most 320 ps | 338.2 ps at SS, 2 pins over (build G) | `signoff` electrical, lane | open |
 | Top setup / hold | no violation | setup +0.1 ps SS, met at every corner / hold -8.0 ps SS, -6.7 ps FF (4 and 6 endpoints, scan inputs and two data inputs), tenth pass, route R1 with its threshold ECO | `signoff` slack, top (partial run); `runs/signoff.rst` section 15 | setup met, hold open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 62.9 ps SS (65 of 657 over), TT met / met (tenth pass, route R1) | `signoff` clocks, top | skew open, slew met |
-| Lane clock insertion | planned 200 ps | 474.1 ps SS, mean of the port registers' arrivals (eleventh pass) | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.74 mW (eleventh pass), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.308% VDD, 0.369% VSS (eleventh pass); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.392% at the workload's activity (rebuilt lane, twelfth pass, 36.3 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 17 | lane met, top open |
-| DRC | clean | lane: no marker outside the stock classes, all 258 rules run (eleventh pass); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean; top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
+| Lane clock insertion | planned 200 ps | 466.7 ps SS, mean of the port registers' arrivals (build G) | `signoff` clocks, lane | plan exceeded |
+| Power at TT on the workload | figure | lane 36.71 mW (build G), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build G); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build G, 35.5 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 18 | open at both levels |
+| DRC | clean | lane: no marker outside the stock classes (build G); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean (build G); top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane (ninth pass, K9): 0 banned cells, 0.22% changed, setup +0.3 ps SS, hold +7.2 ps FF, no slew miss, DRC, LVS and routing clean, figures recorded; top (eighth pass): 0 banned cells, 1.31% changed, setup -72.8 ps SS (507 endpoints), sign-off run stopped after 20 checks | `runs/kit_eco.rst` sections 7 and 8 | lane signed off (SIGNOFF PASS), top open |
+| Kit-update ECO | all limits | lane of build G (K11): 0 banned cells, 0.24% changed, setup +0.2 ps SS, hold +9.2 ps FF, DRC, LVS and IR clean, 6 data pins and 4 clock pins over their slew limits (the frozen lane's misses); top: not run on build G (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 10 | open at both levels |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
