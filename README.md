@@ -50,7 +50,7 @@ with FF alone), but with 1 overflow on M2 after the repair's incremental
 route. The stage therefore stops before detailed routing, and build G has
 no routed top, GDS, extraction or top sign-off run. Its global route is
 1,039,568 um long, of the order of build F's detailed route and 16 to 20%
-above route R1's, so the longer wiring is already in the placement.
+above route R1's, which points at the placement for the longer wiring.
 
 The top's last layouts with sign-off figures are older: route R1 (tenth
 pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at SS),
@@ -82,7 +82,7 @@ cell, so both stages repair timing for the new wire capacitance.
   ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743 cells
   changed (1.31%), its sign-off run stopped after 20 checks.
 
-`make signoff` now builds both levels through the kit ECO and runs the
+`make signoff` builds both levels through the kit ECO and runs the
 sign-off command on the frozen design and on the ECO, the ECO counts and
 the project's own checks on both, and fails at the end if any step failed.
 It was not run whole in this pass, since the top does not reach detailed
