@@ -236,6 +236,10 @@ on the frozen lane's two XOR inputs, now 361.4 ps at SS with the release's
 capacitance, and four more pins over 320 ps at SS. Clocks fails on the
 same leaf as the frozen lane, 65.6 ps at TT on 4 pins. Record fails
 because ``runs/signoff.csv`` still held the figures of the seventh pass's
-ECO lane (``changed_cells_pct: 0.25501, recorded as 0.22767``). The
+ECO lane (``changed_cells_pct: 0.25501, recorded as 0.22767``). Run K12,
+the same configuration with ``--record``
+(``runs/excerpts/sgw_lane_eco_signoff.txt``), wrote build G's figures and
+ends ``SIGNOFF FAIL sgw_lane_eco (not signed off): 27 passed; failed:
+clocks, electrical``. The
 stage's slew repair sized 8 buffers but not the driver of
 ``u_bank/net7759``, whose miss the frozen lane already has.

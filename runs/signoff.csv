@@ -26,17 +26,17 @@ sgw_lane,setup_slack_ns,0.011089
 sgw_lane,synth_cells,34748
 sgw_lane,timed_endpoints,22912
 sgw_lane,wire_length_um,569807
-sgw_lane_eco,bench_user_bytes_per_cycle,45.88
-sgw_lane_eco,cell_area_um2,5569.82
-sgw_lane_eco,changed_cells_pct,0.227672
+sgw_lane_eco,bench_user_bytes_per_cycle,46.38
+sgw_lane_eco,cell_area_um2,5461.46
+sgw_lane_eco,changed_cells_pct,0.255009
 sgw_lane_eco,core_area_um2,32626.5
 sgw_lane_eco,die_area_um2,32798.4
 sgw_lane_eco,excepted_endpoints,0
 sgw_lane_eco,exceptions,1
-sgw_lane_eco,hold_slack_ns,0.007172
+sgw_lane_eco,hold_slack_ns,0.009224
 sgw_lane_eco,period_ns,1
-sgw_lane_eco,power_mw,37.0103
-sgw_lane_eco,setup_slack_ns,0.00032
-sgw_lane_eco,synth_cells,34697
-sgw_lane_eco,timed_endpoints,22904
-sgw_lane_eco,wire_length_um,576396
+sgw_lane_eco,power_mw,37.0421
+sgw_lane_eco,setup_slack_ns,0.000246
+sgw_lane_eco,synth_cells,34748
+sgw_lane_eco,timed_endpoints,22912
+sgw_lane_eco,wire_length_um,569734

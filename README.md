@@ -76,8 +76,9 @@ cell, so both stages repair timing for the new wire capacitance.
   checks passed: setup +0.2 ps at SS, hold +9.2 ps at FF, frozen, DRC,
   LVS and IR pass; the frozen lane's slew misses grow with the release's
   capacitance (361.4 ps on the same data pins, 65.6 ps on 4 clock pins at
-  TT), and its record check read the figures of the seventh pass's ECO
-  lane (`runs/excerpts/sgw_lane_eco_signoff.txt`).
+  TT). A second run with `--record` (K12) wrote its figures and ends
+  SIGNOFF FAIL on clocks and electrical alone
+  (`runs/excerpts/sgw_lane_eco_signoff.txt`).
 - Top: not run on build G, which has no routed top. The top's stage last
   ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743 cells
   changed (1.31%), its sign-off run stopped after 20 checks.
