@@ -145,10 +145,11 @@ $(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/setup.tcl constra
                       constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-# A third round for slew on the hold round's layout, then threshold swaps
-# alone for setup, clock gate enables among the paths
+# A third round for slew on the hold round's layout, clock pins at TT among
+# them, then threshold swaps alone for setup, clock gate enables among the
+# paths
 $(LANE)/7_fix.odb: $(LANE)/7_fix.stamp $(KIT)/kit.tcl
-	$(call run,$(LANE)/logs/7_fix.log,env OUT_DIR=$(LANE) CORNERS="SS FF" \
+	$(call run,$(LANE)/logs/7_fix.log,env OUT_DIR=$(LANE) CORNERS="SS TT FF" \
 	  $(OPENROAD) flow/lane_fix.tcl)
 	@head -n 10 $(LANE)/7_fix_timing.txt
 

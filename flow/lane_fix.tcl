@@ -114,7 +114,7 @@ set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_
                   BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
                   BUFx24_ASAP7_75t}
 set split_count 0
-proc split_net {driver net} {
+proc split_net {driver net {master_name BUFx12f_ASAP7_75t_SL}} {
   set block  [ord::get_db_block]
   set source [sta::sta_to_db_inst $driver]
   lassign [$source getLocation] x0 y0
@@ -132,7 +132,7 @@ proc split_net {driver net} {
     incr sum_x [lindex $load 3]
     incr sum_y [lindex $load 4]
   }
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster $master_name]
   set feed [[$source findITerm Y] getNet]
   set number [incr ::split_count]
   set buffer [odb::dbInst_create $block $master slew_split_$number]
@@ -162,6 +162,9 @@ foreach line [split $slew_text "\n"] {
     utl::warn FLW 402 "slew at $pin: driver $name ($master) is no buffer and keeps its size"
     continue
   }
+  # Sizes off the ladder take the step of the size below them (build G:
+  # a BUFx5 from placement, 338 ps at two loads 30 um away, kept its size)
+  set size [string map {BUFx4_ BUFx4f_ BUFx5_ BUFx4f_ BUFx12_ BUFx12f_} $size]
   set index [lsearch -exact $buffer_sizes $size]
   set fanout [llength [get_pins -of_objects $net -filter "direction==input"]]
   if {$index >= 0 && ($index + 2 >= [llength $buffer_sizes] || $fanout > 24)} {
@@ -181,6 +184,37 @@ foreach line [split $slew_text "\n"] {
   replace_cell $driver [lindex [get_lib_cells */$bigger] 0]
   dict set resized $name $bigger
   utl::report "slew at $pin: $name $master -> $bigger"
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps at TT. A leaf net whose far sinks pass
+# 55 ps there (build G: 61.1 ps at bank 5's initialize registers, 18 to 23
+# um from a BUFx12f whose own output slew was 21.4 ps) hands its farther
+# half to a copy of the leaf buffer at their centre. The copy is fed from
+# the leaf net, so those sinks lose the wire's delay and gain the buffer's.
+# The session loads TT for this (slew_max is the largest over its corners).
+if {"TT" ni $flow_corners} {
+  error "lane_fix: the clock slew step needs TT among the corners, not $flow_corners"
+}
+set clock_limit 55.0
+set clock_split {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_limit} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  set name [get_full_name $driver]
+  if {[dict exists $resized $name]} continue
+  set master [get_property $driver ref_name]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
+    utl::warn FLW 404 "clock slew at [get_full_name $pin]: driver $name ($master) is no buffer"
+    continue
+  }
+  utl::report [format "clock slew at %s: %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  split_net $driver $net $master
+  dict set resized $name split
+  lappend clock_split $name
 }
 
 # ----------------------------------------------------------------------------
@@ -334,7 +368,8 @@ foreach label {"setup WNS SS (ps)" "setup TNS SS (ps)" "hold WNS FF (ps)" "hold 
 }
 puts $report [format "%-22s %10d %10d" "slew misses" $slew_before [sta::max_slew_violation_count]]
 puts $report [format "threshold swaps        %d" $swapped]
-puts $report [format "buffers sized up       %d" [dict size $resized]]
+puts $report [format "buffers sized up       %d" [expr {[dict size $resized] - [llength $clock_split]}]]
+puts $report [format "clock leaves split     %d" [llength $clock_split]]
 puts $report [format "new cells              %d" $new_cells]
 puts $report [format "moved                  %d" $changed_cells]
 puts $report [format "cells beside them      %d" $near]
