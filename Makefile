@@ -131,7 +131,7 @@ $(LANE)/7_eco.odb: $(LANE)/7_eco.stamp $(KIT)/kit.tcl
 	$(call run,$(LANE)/logs/7_eco.log,env OUT_DIR=$(LANE) CORNERS="SS FF" $(OPENROAD) flow/lane_eco.tcl)
 	@head -n 10 $(LANE)/7_eco_timing.txt
 
-$(LANE)/7_eco.stamp: $(LANE)/7_route.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+$(LANE)/7_eco.stamp: $(LANE)/7_route.odb flow/lane_eco.tcl flow/slew_steps.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                      constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -141,7 +141,7 @@ $(LANE)/7_hold.odb: $(LANE)/7_hold.stamp $(KIT)/kit.tcl
 	  $(OPENROAD) flow/lane_eco.tcl)
 	@head -n 10 $(LANE)/7_hold_timing.txt
 
-$(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+$(LANE)/7_hold.stamp: $(LANE)/7_eco.odb flow/lane_eco.tcl flow/slew_steps.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                       constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -153,7 +153,7 @@ $(LANE)/7_fix.odb: $(LANE)/7_fix.stamp $(KIT)/kit.tcl
 	  $(OPENROAD) flow/lane_fix.tcl)
 	@head -n 10 $(LANE)/7_fix_timing.txt
 
-$(LANE)/7_fix.stamp: $(LANE)/7_hold.odb flow/lane_fix.tcl flow/setup.tcl constraints/sgw_lane.sdc \
+$(LANE)/7_fix.stamp: $(LANE)/7_hold.odb flow/lane_fix.tcl flow/slew_steps.tcl flow/setup.tcl constraints/sgw_lane.sdc \
                      constraints/sgw_lane_scan.sdc $(KIT)/kit.stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -107,9 +107,7 @@ foreach inst [$block getInsts] {
 # nets of 94 to 111 um in the bank, 4 pins at 324 to 337 ps in the third
 # pass) is sized up. The new master has other pins, so the cell is legalized
 # again and its nets are routed again below.
-set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
-                  BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
-                  BUFx24_ASAP7_75t}
+source [file join [file dirname [info script]] slew_steps.tcl]
 set resized [dict create]
 set slew_text ""
 if {$first_round} {
@@ -122,11 +120,11 @@ foreach line [split $slew_text "\n"] {
   set master [get_property $driver ref_name]
   set name [get_full_name $driver]
   if {[dict exists $resized $name]} continue
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(.)$} $master -> size flavor]} {
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_(R|L|SL)$} $master -> size flavor]} {
     utl::warn FLW 402 "slew at $pin: driver $name ($master) is no buffer and keeps its size"
     continue
   }
-  set index [lsearch -exact $buffer_sizes $size]
+  set index [ladder_index $size]
   if {$index < 0 || $index + 2 >= [llength $buffer_sizes]} {
     utl::warn FLW 403 "slew at $pin: no larger buffer for $name ($master)"
     continue

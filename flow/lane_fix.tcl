@@ -110,44 +110,7 @@ foreach inst [$block getInsts] {
 # nets of 94 to 111 um in the bank, 4 pins at 324 to 337 ps in the third
 # pass) is sized up. The new master has other pins, so the cell is legalized
 # again and its nets are routed again below.
-set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
-                  BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
-                  BUFx24_ASAP7_75t}
-set split_count 0
-proc split_net {driver net {master_name BUFx12f_ASAP7_75t_SL}} {
-  set block  [ord::get_db_block]
-  set source [sta::sta_to_db_inst $driver]
-  lassign [$source getLocation] x0 y0
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $inst [get_property $pin lib_pin_name] $x $y]
-  }
-  set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    incr sum_x [lindex $load 3]
-    incr sum_y [lindex $load 4]
-  }
-  set master [[ord::get_db] findMaster $master_name]
-  set feed [[$source findITerm Y] getNet]
-  set number [incr ::split_count]
-  set buffer [odb::dbInst_create $block $master slew_split_$number]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block slew_split_net_$number]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $branch
-  foreach load $far {
-    set iterm [[lindex $load 1] findITerm [lindex $load 2]]
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  utl::report "slew: [llength $far] of [llength $loads] loads of [$feed getName] moved behind [$buffer getName]"
-}
+source [file join [file dirname [info script]] slew_steps.tcl]
 set resized [dict create]
 set slew_text ""
 tee -quiet -variable slew_text {report_check_types -max_slew -violators}
@@ -162,10 +125,7 @@ foreach line [split $slew_text "\n"] {
     utl::warn FLW 402 "slew at $pin: driver $name ($master) is no buffer and keeps its size"
     continue
   }
-  # Sizes off the ladder take the step of the size below them (build G:
-  # a BUFx5 from placement, 338 ps at two loads 30 um away, kept its size)
-  set size [string map {BUFx4_ BUFx4f_ BUFx5_ BUFx4f_ BUFx12_ BUFx12f_} $size]
-  set index [lsearch -exact $buffer_sizes $size]
+  set index [ladder_index $size]
   set fanout [llength [get_pins -of_objects $net -filter "direction==input"]]
   if {$index >= 0 && ($index + 2 >= [llength $buffer_sizes] || $fanout > 24)} {
     # The largest buffers, and any buffer with many loads, keep their size
@@ -189,33 +149,7 @@ foreach line [split $slew_text "\n"] {
 # ----------------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------------
-# Sign-off holds clock pins to 60 ps at TT. A leaf net whose far sinks pass
-# 55 ps there (build G: 61.1 ps at bank 5's initialize registers, 18 to 23
-# um from a BUFx12f whose own output slew was 21.4 ps) hands its farther
-# half to a copy of the leaf buffer at their centre. The copy is fed from
-# the leaf net, so those sinks lose the wire's delay and gain the buffer's.
-# The session loads TT for this (slew_max is the largest over its corners).
-if {"TT" ni $flow_corners} {
-  error "lane_fix: the clock slew step needs TT among the corners, not $flow_corners"
-}
-set clock_limit 55.0
-set clock_split {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $clock_limit} continue
-  set net [get_nets -of_objects $pin]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
-  set name [get_full_name $driver]
-  if {[dict exists $resized $name]} continue
-  set master [get_property $driver ref_name]
-  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
-    utl::warn FLW 404 "clock slew at [get_full_name $pin]: driver $name ($master) is no buffer"
-    continue
-  }
-  utl::report [format "clock slew at %s: %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
-  split_net $driver $net $master
-  dict set resized $name split
-  lappend clock_split $name
-}
+set clock_split [split_clock_leaves resized]
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -86,9 +86,7 @@ repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip
 # steps, and its nets are routed again below. The first kit ECO sized only
 # buffers and left u_pack/rotated[173]_reg (SDFHx1) at 346.4 ps on its
 # five loads at SS.
-set buffer_sizes {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t \
-                  BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t \
-                  BUFx24_ASAP7_75t}
+source [file join [file dirname [info script]] slew_steps.tcl]
 set flop_sizes   {SDFHx1_ASAP7_75t SDFHx2_ASAP7_75t SDFHx3_ASAP7_75t SDFHx4_ASAP7_75t}
 set resized [dict create]
 tee -quiet -variable electrical_text {report_check_types -max_slew -max_capacitance -violators}
@@ -107,7 +105,11 @@ foreach line [split $electrical_text "\n"] {
     utl::warn FLW 412 "limit at $pin: driver $name ($master) is no buffer or scan flip-flop and keeps its size"
     continue
   }
-  set index [lsearch -exact $sizes $size]
+  if {$sizes eq $buffer_sizes} {
+    set index [ladder_index $size]
+  } else {
+    set index [lsearch -exact $sizes $size]
+  }
   if {$index < 0 || $index + 1 >= [llength $sizes]} {
     utl::warn FLW 413 "limit at $pin: no larger cell for $name ($master)"
     continue
@@ -117,6 +119,9 @@ foreach line [split $electrical_text "\n"] {
   dict set resized $name $bigger
   utl::report "limit at $pin: $name $master -> $bigger"
 }
+
+# Clock pins at TT, as in the lane's own slew round
+set clock_split [split_clock_leaves resized]
 
 # ----------------------------------------------------------------------------
 # Hold at FF
@@ -332,7 +337,8 @@ puts $report [format "%-24s %10d %10d" "capacitance misses" $cap_before [sta::ma
 puts $report [format "banned cells replaced    %d" [dict size $replaced]]
 puts $report [format "banned cells left        %d" $banned_left]
 puts $report [format "cells swapped            %d" $swapped]
-puts $report [format "buffers sized up         %d" [dict size $resized]]
+puts $report [format "buffers sized up         %d" [expr {[dict size $resized] - [llength $clock_split]}]]
+puts $report [format "clock leaves split       %d" [llength $clock_split]]
 puts $report [format "new cells                %d" $new_cells]
 puts $report [format "cells beside them        %d" $near]
 puts $report [format "nets routed again        %d" $rerouted]
