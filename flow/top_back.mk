@@ -47,11 +47,13 @@ $(TOP)/6_groute.odb: $(TOP)/6_groute.stamp $(KIT)/kit.tcl
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/6_groute_repair.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute_repair \
 	  $(OPENROAD) flow/top_route.tcl)
+	$(call run,$(TOP)/logs/6_groute_clear.log,env OUT_DIR=$(TOP) CORNERS="SS FF" STAGE=groute_clear \
+	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/6_groute_SS.log,env OUT_DIR=$(TOP) CORNERS=SS STAGE=groute_timing \
 	  $(OPENROAD) flow/top_route.tcl)
 	$(call run,$(TOP)/logs/6_groute_FF.log,env OUT_DIR=$(TOP) CORNERS=FF STAGE=groute_timing \
 	  $(OPENROAD) flow/top_route.tcl)
-	@head -n 9 $(TOP)/reports/6_groute.txt
+	@head -n 11 $(TOP)/reports/6_groute.txt
 	@head -n 2 $(TOP)/reports/6_groute_SS.txt $(TOP)/reports/6_groute_FF.txt
 
 $(TOP)/6_groute.stamp: $(TOP)/5_cts.odb flow/top_route.tcl flow/top_common.tcl flow/top_bands.tcl flow/setup.tcl constraints/sgw.sdc \

@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(OUT_DIR)
 set stage   $::env(STAGE)
-set inputs  {groute 5_cts groute_repair 6_1_groute route 6_groute groute_timing 6_groute route_timing 7_route
+set inputs  {groute 5_cts groute_repair 6_1_groute groute_clear 6_groute route 6_groute groute_timing 6_groute
+             route_timing 7_route
              eco_timing 7_eco kit_timing 7_kit repair_timing 7_repair
              repair_eco_timing 7_repair_eco}
 if {![dict exists $inputs $stage]} {
@@ -63,6 +64,14 @@ if {$stage eq "groute"} {
   set_global_routing_layer_adjustment M3 0.15
   set_global_routing_layer_adjustment M5 0.15
   set_global_routing_layer_adjustment M7 0.15
+  # The router keeps no routes between sessions, so an incremental route
+  # opened on a database sees none of the other nets' usage: build G's
+  # repair left 1 overflow on M2 by that count, and the same placement
+  # routed whole afterwards read setup -149.2 ps against +15.0 ps. The
+  # whole top is therefore routed again here with the first route's
+  # settings before the repair, which then works on the routes that the
+  # incremental routes extend.
+  global_route -resistance_aware -congestion_iterations 30 -allow_congestion
   # Layer assignment and detours change the tree's estimate: in the third
   # pass, unrepaired, setup at SS read -103.7 ps here, on west-to-east nets
   # of 490 um with repeaters 115 um apart (u_steer error events into
@@ -245,6 +254,81 @@ if {$stage eq "groute"} {
   tee -quiet -append -file $timing_report {report_checks -path_delay min -scenes FF -group_path_count 3 \
     -format full_clock_expanded -digits 1}
   utl::info FLW 210 "global routing: $overflow overflow, setup WNS [format %.1f $signoff_wns] ps, $verdict"
+} elseif {$stage eq "groute_clear"} {
+  # --------------------------------------------------------------------------
+  # Overflow left by the repair
+  # --------------------------------------------------------------------------
+  # The repair's incremental routes run no congestion iterations, and build
+  # G's second one left 1 overflow on M2. Every net is then routed again
+  # with the first route's settings on the repaired placement, and the
+  # report's overflow, gate and verdict are taken anew.
+  set timing_report $out_dir/reports/6_groute.txt
+  set handle [open $timing_report]
+  set report_text [read $handle]
+  close $handle
+  if {![regexp -line {^overflow\s+(\d+)} $report_text -> overflow_before]} {
+    error "top_route: no overflow line in $timing_report"
+  }
+  if {$overflow_before == 0} {
+    utl::info FLW 231 "global routing left no overflow after repair, no full route"
+  } else {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M3 0.15
+    set_global_routing_layer_adjustment M5 0.15
+    set_global_routing_layer_adjustment M7 0.15
+    tee -variable route_log [list global_route -resistance_aware -congestion_iterations 30 -allow_congestion -verbose]
+    set totals [regexp -all -inline -line {^Total\M.*/\s*(\d+)\s*$} $route_log]
+    if {![llength $totals]} {
+      error "top_route: no overflow total in the full route's log"
+    }
+    set overflow [lindex $totals end]
+    set hits [reserved_wires $block $m7]
+    if {[llength $hits]} {
+      error "top_route: [llength $hits] nets on reserved M7 tracks, first [lindex $hits 0]"
+    }
+    write_db $out_dir/6_groute.odb
+
+    estimate_parasitics -global_routing
+    top_constraints
+    set free_line [slack_line "full route, scan free"]
+    set_case_analysis 0 $test_ports
+    set held_line [slack_line "full route, scan held at 0"]
+    set lane_scan_outs {}
+    for {set k 0} {$k < 24} {incr k} {
+      lappend lane_scan_outs [get_ports "scan_out\[$k\]"]
+    }
+    set_false_path -to $lane_scan_outs
+    set gate_wns [expr {[sta::worst_slack_scene SS max] * 1e12}]
+    unset_path_exceptions -to $lane_scan_outs
+    unset_case_analysis $test_ports
+
+    # The same verdict as after the repair
+    set verdict "detailed routing may follow"
+    if {$overflow > 0} {
+      set verdict "stop: $overflow overflow"
+    } elseif {$gate_wns < -30.0 && !$placed_lane_views} {
+      set verdict "stop: setup WNS under -30 ps"
+    } elseif {$gate_wns < -30.0} {
+      set verdict "detailed routing may follow, setup not judged on views of the placed lane"
+    }
+    set lines {}
+    foreach line [split [string trimright $report_text \n] \n] {
+      if {[string match "overflow *" $line]} {
+        set line [format "overflow                   %d (%d after the repair's incremental routes, all nets routed again)" \
+          $overflow $overflow_before]
+      } elseif {[string match "setup gate, SS *" $line]} {
+        lappend lines $free_line $held_line
+        set line [format "setup gate, SS             %7.1f ps without the lane chains' scan outputs" $gate_wns]
+      } elseif {[string match "verdict *" $line]} {
+        set line "verdict                    $verdict"
+      }
+      lappend lines $line
+    }
+    set handle [open $timing_report w]
+    puts $handle [join $lines \n]
+    close $handle
+    utl::info FLW 232 "global routing again: $overflow overflow (from $overflow_before), setup gate [format %.1f $gate_wns] ps, $verdict"
+  }
 } elseif {$stage in {groute_timing route_timing eco_timing kit_timing repair_timing repair_eco_timing}} {
   # --------------------------------------------------------------------------
   # Timing of one corner
