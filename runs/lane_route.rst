@@ -594,3 +594,51 @@ section 18) reads them at 338.2 ps at SS and also finds two clock pins at
 ``clkbuf_leaf_49_clk_core_regs`` (BUFx12f LVT, 14 sinks). Neither miss
 was repaired in this pass, since a change of the lane would have restarted
 the top's tree stage.
+
+12. Fourteenth pass: build H, slew round on off-ladder buffers and clock leaves
+===============================================================================
+
+Build H keeps build G's lane up to its detailed route
+(``build/sgw_lane/7_route.odb``, RTL of ``747128b``) and runs its ECO
+rounds again with two changes to the slew steps, now shared by the first
+round, the slew round and the kit ECO (``flow/slew_steps.tcl``).
+
+- Buffers off the sizing ladder. Build G's BUFx5 ``u_bank/place7759``,
+  left by placement, drove two XOR inputs 30 um away at 338.2 ps. The
+  ladder held BUFx2, x3, x4f, x6f and up, so the first round and the slew
+  round both warned ``FLW-0403 no larger buffer`` and kept its size. An
+  off-ladder size (BUFx4, x5, x12) now takes the place of the size below
+  it. The first round's flavour match also read one-letter flavours only,
+  so it never sized an SLVT buffer; it takes R, L and SL now.
+- Clock leaves. Sign-off holds clock pins to 60 ps at TT, which no round
+  measured. The slew round now loads TT beside SS and FF, and a leaf net
+  whose sinks pass 55 ps hands its farther half to a copy of its leaf
+  buffer placed at their centre and fed from the leaf net. Build G's leaf
+  ``clkbuf_leaf_49_clk_core_regs`` (BUFx12f, output slew 21.4 ps) read
+  61.1 ps at TT at bank 5's initialize registers, 18 to 23 um east of it
+  behind 13.4 fF of wire.
+
+In build H the first round sized ``place7759`` to BUFx8 along with four
+other bank buffers, and the slew round split leaf 49 (7 of its 14 sinks,
+66.2 ps before, largest over the three corners). The table gives the
+flow's own figures.
+
+==========================================  ===============  ===============
+Figure (flow's own reports)                 Build G          Build H
+==========================================  ===============  ===============
+After the first ECO: setup SS, hold FF      -13.5, +7.9      -13.8, +7.9
+After the hold round: setup, hold, slew     -13.5, +7.9, 26  -13.8, +7.9, 24
+Slew round: setup, hold, slew misses        -13.9, +9.0, 2   -14.0, +8.9, 0
+Slew round: clock leaves split              (no such step)   1
+Threshold swaps: setup SS, hold FF          see 11, +9.0     +11.1, +8.9
+Router violations after each round          0                0
+Lane insertion SS / TT / FF (views)         441.4 / 335.1 /  441.4 / 335.1 /
+                                            276.2 ps         276.2 ps
+==========================================  ===============  ===============
+
+The abstract LEF of build H is byte for byte that of build G, and the
+insertion delays agree to 0.1 ps, so the top of build H, placed and
+given its tree on build G's views, takes build H's lane without a change
+of pins or leads. A build from a clean checkout gives the top its tree on
+build H's views, whose timing arcs differ slightly; that tree was not
+built in this pass.
