@@ -44,7 +44,7 @@ $(LANE_KIT)/7_kit_start.stamp: flow/lane_kit_rc.tcl flow/setup.tcl $(KIT_UPDATE)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(FROZEN_ROUTE) $(KIT)/kit.tcl
 
 $(LANE_KIT)/7_kit.odb: $(LANE_KIT)/7_kit.stamp $(LANE_KIT)/7_kit_start.spef $(KIT_UPDATE)/kit_update.tcl
-	$(call run,$(LANE_KIT)/logs/7_kit.log,env OUT_DIR=$(LANE_KIT) IN_DB=$(FROZEN_ROUTE) CORNERS="SS TT FF" \
+	$(call run,$(LANE_KIT)/logs/7_kit.log,env OUT_DIR=$(LANE_KIT) IN_DB=$(FROZEN_ROUTE) CORNERS="SS FF" \
 	  KIT_UPDATE_TCL=$(abspath $(KIT_UPDATE)/kit_update.tcl) $(KIT_OPENROAD) flow/lane_kit_eco.tcl)
 	@head -n 17 $(LANE_KIT)/7_kit_timing.txt
 

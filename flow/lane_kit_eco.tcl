@@ -75,7 +75,9 @@ set replaced [kit_replace_banned]
 # ----------------------------------------------------------------------------
 # Threshold-voltage swaps alone, as in the lane's own ECO: they keep each
 # cell's footprint and pins, so its wires stay
-repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+# A margin of 10 ps: build H's run with 5 ps read -1.2 ps at SS on its
+# final extraction, after the new and resized cells' nets were routed.
+repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
@@ -88,8 +90,14 @@ repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip
 # five loads at SS.
 source [file join [file dirname [info script]] slew_steps.tcl]
 set flop_sizes   {SDFHx1_ASAP7_75t SDFHx2_ASAP7_75t SDFHx3_ASAP7_75t SDFHx4_ASAP7_75t}
+# Drivers within 10 ps of the slew limit are taken too, since the nets that
+# the ECO routes again move: build H's run, which took only the pins over
+# the limit, left two others at 328.7 and 324.6 ps after its route
+# (u_bank/_18533_/B, u_bank/_19381_/B).
 set resized [dict create]
+set_max_transition 310 [current_design]
 tee -quiet -variable electrical_text {report_check_types -max_slew -max_capacitance -violators}
+set_max_transition 320 [current_design]
 foreach line [split $electrical_text "\n"] {
   if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
   set net [get_nets -of_objects [get_pins $pin]]
@@ -120,8 +128,9 @@ foreach line [split $electrical_text "\n"] {
   utl::report "limit at $pin: $name $master -> $bigger"
 }
 
-# Clock pins at TT, as in the lane's own slew round
-set clock_split [split_clock_leaves resized]
+# The clock tree stays as frozen (sign-off's frozen check), so clock pin
+# slew is left to the margin that the lane's own slew round keeps at TT
+set clock_split {}
 
 # ----------------------------------------------------------------------------
 # Hold at FF
