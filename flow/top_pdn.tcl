@@ -211,11 +211,58 @@ set edge_limit [expr {[[$block getCoreArea] xMin] + round(8.0 * $dbu)}]
 set stack_low  [expr {$pin_low - round(1.0 * $dbu)}]
 set stack_high [expr {$pin_high + round(1.0 * $dbu)}]
 set stack_layers {M2 M3 M4}
+
+# Only rails that reach a stack east of the strip lose theirs. Rows that a
+# macro cuts short of the next straps keep their own, or their rails are fed
+# from nowhere: build H's top lost 59 rail pieces so, x = 1.1 to 9.6 um and
+# y = 167.7 to 199.0 um with 1,326 cells on them, which the finish stage's
+# grid check found after routing.
+proc box_centre_y {box} {
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set fed [dict create]
+foreach net_name {VDD VSS} {
+  set east_vias [dict create]
+  set rails {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getBottomLayer] getName] eq "M2" && [$box xMin] > $edge_limit} {
+          dict lappend east_vias [box_centre_y $box] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box xMin] < $edge_limit} {
+        lappend rails $box
+      }
+    }
+  }
+  foreach rail $rails {
+    set centre [box_centre_y $rail]
+    set reached 0
+    if {[dict exists $east_vias $centre]} {
+      foreach x [dict get $east_vias $centre] {
+        if {$x >= [$rail xMin] && $x <= [$rail xMax]} {
+          set reached 1
+          break
+        }
+      }
+    }
+    if {$reached} {
+      dict set fed "$net_name $centre" 1
+    }
+  }
+}
+
 set removed 0
+set kept_rails [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box xMax] > $edge_limit || [$box yMax] < $stack_low || [$box yMin] > $stack_high} continue
+      if {![dict exists $fed "$net_name [box_centre_y $box]"]} {
+        dict set kept_rails "$net_name [box_centre_y $box]" 1
+        continue
+      }
       if {[$box isVia]} {
         set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
         set bottom [[$via getBottomLayer] getName]
@@ -235,8 +282,8 @@ foreach net_name {VDD VSS} {
 if {$removed == 0} {
   utl::error FLW 124 "no rail stack found under the extent pins"
 }
-utl::info FLW 125 [format "%d rail stack shapes taken out within 8 um of the west edge, y %.1f to %.1f um" \
-  $removed [expr {$stack_low / double($dbu)}] [expr {$stack_high / double($dbu)}]]
+utl::info FLW 125 [format "%d rail stack shapes taken out within 8 um of the west edge, y %.1f to %.1f um, %d rails keep theirs" \
+  $removed [expr {$stack_low / double($dbu)}] [expr {$stack_high / double($dbu)}] [dict size $kept_rails]]
 
 # ----------------------------------------------------------------------------
 # Feed points
@@ -280,4 +327,8 @@ foreach net {VDD VSS} first [list [expr {$row + 25.0}] $row] {
 }
 close $sources
 
+# Every shape of both supplies reaches the straps
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 write_db $out_dir/3_pdn.odb
