@@ -243,3 +243,50 @@ ends ``SIGNOFF FAIL sgw_lane_eco (not signed off): 27 passed; failed:
 clocks, electrical``. The
 stage's slew repair sized 8 buffers but not the driver of
 ``u_bank/net7759``, whose miss the frozen lane already has.
+
+11. Fourteenth pass: the lane of build H
+========================================
+
+Run K13 took the release on the lane of build H (``make lane-kit-eco
+lane-kit-final eco-counts KIT_THREADS=4``), with the shared slew steps:
+off-ladder buffers sized (``u_bank/place7755``, BUFx5 to BUFx8, which K11
+had left) and a clock leaf split for sinks over 55 ps with TT loaded.
+
+================================  =====================  =====================
+Figure                            K11 (build G)          K13 (build H)
+================================  =====================  =====================
+Setup WNS SS, new RC (ps)         -23.3                  -23.2
+Setup WNS SS after the ECO (ps)   +0.2                   -1.2
+Hold WNS FF (ps)                  +9.2                   +9.2
+Slew misses (flow)                6                      2
+Clock leaves split                (no such step)         1
+Router markers                    0                      0
+Cells changed (``eco_counts``)    0.24% (97 of 41,175)   0.23% (96 of 41,176:
+                                                         1 added, 95 resized)
+================================  =====================  =====================
+
+``eco_counts`` passed, but the ECO sign-off run
+(``signoff run signoff/sgw_lane_eco.toml``) failed on three counts and
+was stopped after 17 checks had passed:
+
+- frozen: ``fail clock_tree: 2 changes: clone_1_u_stripe_u_header_gate_u_icg
+  (was ... on wire9285.Y ..., is ... on slew_split_4.Y ...), slew_split_4
+  (added)``. The clock step had split a leaf with one sink, the clone of the
+  header clock gate, at 56.4 ps over the corners, while sign-off's TT figure
+  there was under 60 ps (clocks passed, with its pending row left empty).
+- slack: ``setup/func/SS: -0.001185 ns ... u_bank/quarter[3].u_take_first/q_reg/QN
+  to u_output/slot[0].stored[295]_reg/D; 2 of 10968 endpoints miss``.
+- electrical: ``u_bank/_18533_/B 0.3287 ns``, ``u_bank/_19381_/B 0.3246 ns``
+  at SS, two pins that were under the limit before the ECO's route.
+
+The kit ECO now leaves the clock tree alone, sizes drivers within 10 ps
+of the slew limit (310 ps) since its route moves wires, and makes its
+setup swaps to a 10 ps margin. Run K14 repeats the stage with these
+changes.
+
+Run K14 (``KIT_THREADS=6``, flow of ``bfe836c``) gave setup +3.0 ps at SS
+after the ECO (-23.2 ps with the new extraction before it), hold +9.2 ps
+at FF, no slew miss in the flow's count, no clock leaf split, 18 buffers
+sized, and a clean router pass; ``eco_counts sgw_lane: PASS 0 banned
+cells, 0.34% changed (138 of 41,176 cells: 0 added, 0 removed, 138
+resized, 11 moved) ... 8 macros, 799 pins and the outline unchanged``.

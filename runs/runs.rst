@@ -120,4 +120,7 @@ sgw_lane  G, detailed route          detailed route  -58.8     -1,888.8   -21.1 
 sgw_lane  G, ECO rounds and swaps    detailed route  +11.1                +9.0 FF              0      5,461       signoff.rst
 sgw       G: mended RTL, tree        clock tree      -9.7      -40.6      -54.9 FF                    n/r         top_route.rst
 sgw       G, route, both rounds      global route    +15.0     0          +0.8 FF    1                n/r         top_route.rst
+sgw_lane  H: ECO rounds, slew steps  detailed route  +11.1                +8.9 FF              0      5,461       signoff.rst
+sgw       H: repair on every route   global route    -15.2     -15.2      +7.8 FF    0                n/r         top_route.rst
+sgw       H, detailed route, 20 it.  detailed route  -45.1     -367.2     -17.4 FF             1      n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

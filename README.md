@@ -14,90 +14,89 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
-build G, thirteenth pass): the eight parity macros along the south edge in four facing
+build H, fourteenth pass): the eight parity macros along the south edge in four facing
 pairs, the word buses in the band north of them. The top of the tenth pass
 (route R1 with its threshold ECO), M3 and M4 of its GDS with the four lanes
 merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The present layouts are build G
-(thirteenth pass), made on the RTL of `747128b`, which mends three defects
-that the bench now covers: a hang of the block on a truncating descriptor
-whose lane had all 128 header entries in use, a length-mismatch error on
-surplus bytes of a last beat, and aborted records for segments that had
-left before a fabric reset.
+The design is **not signed off**. The present layouts are build H
+(fourteenth pass), made on the RTL of `747128b`.
 
-The lane of build G (`make lane-final lane-views THREADS=8`,
-`runs/lane_route.rst` section 11) has its whole sign-off run at SS, TT and
-FF in both modes. It ends **SIGNOFF FAIL** with 25 checks passed: setup
-+11.1 ps at SS, hold +9.0 ps at FF, DRC, LVS, routing, equivalence, rtl,
-the bench on the netlist, power and IR pass, but two data pins read
-338.2 ps against the 320 ps slew limit and two clock pins 61.1 ps at TT
-against 60 ps (`runs/signoff.rst` section 18,
-`runs/excerpts/sgw_lane_signoff.txt`). Both need a scripted ECO on the
-routed lane, which this pass did not run. Its own checks pass for scan
-shift (6 chains) and SLVT share (1.06%), and fail for IR share (0.572%
-against 0.5%, at the register tree's buffers). The eleventh pass's lane,
-on the RTL before `4ce871a`, had signed off with SIGNOFF PASS; its
-database is replaced.
+The lane of build H signs off: `SIGNOFF PASS sgw_lane: 27 passed`
+(`signoff run signoff/sgw_lane.toml --record`, `runs/signoff.rst` section
+19, `runs/excerpts/sgw_lane_signoff.txt`), with setup +11.1 ps at SS, hold
++8.9 ps at FF, clock pin slew 38.6 ps at TT, data slew 316.7 ps at worst
+against 320 ps, port registers within 35.5 ps of the mean, IR drop 0.414%,
+36.72 mW at TT on the workload, and DRC, LVS, equivalence, rtl and the
+bench on the netlist passing. Its ECO rounds now size buffers that lie off
+the sizing ladder and split clock leaves whose sinks pass 55 ps
+(`flow/slew_steps.tcl`, `runs/lane_route.rst` section 12); build G's lane
+had failed on two data pins at 338.2 ps and two clock pins at 61.1 ps.
+Of the project's own checks on it, scan shift (6 chains) and SLVT share
+(1.06%) pass and the IR share fails (0.572% against 0.5%, at the register
+tree's buffers at x = 401.7 um), so the lane is not complete either.
 
-The top of build G (`make top-groute THREADS=8`, `runs/top_route.rst`
-section 18) reached global routing after both repair rounds with setup
-+15.0 ps at SS in the stage's session with both corners (-5.8 ps, 6
-endpoints, in a session with SS alone) and hold +0.8 ps at FF (+2.6 ps
-with FF alone), but with 1 overflow on M2 after the repair's incremental
-route. The stage therefore stops before detailed routing, and build G has
-no routed top, GDS, extraction or top sign-off run. Its global route is
-1,039,568 um long, of the order of build F's detailed route and 16 to 20%
-above route R1's, which points at the placement for the longer wiring.
+The top of build H (`runs/top_route.rst` section 19) keeps build G's
+placement and tree. Its repair session now routes the whole top before
+the repair, since an incremental route opened on a database had seen none
+of the other nets: global routing then ended with 0 overflow, setup +9.0
+ps at the gate and hold +7.8 ps at FF. The detailed route ran its 20
+iterations in 3 h 16 min and left 1 marker (M3 spacing at the west edge),
+with 923,582 um of wire, 6.2% above route R1's where builds E to G had been
+16 to 20% above. On its extraction, one corner a session, setup reads
+-45.1 ps at SS (lane 3's `lin_ready` into the steering's staging
+registers) and hold -25.2 ps at SS and -17.4 ps at FF (ingress scan and
+data inputs). The finish stage then stopped on the grid check: 59 rail
+pieces west of a macro at x = 1.1 to 9.6 um had lost their only stacks to
+the grid stage's change of build E under the extent pins, so 1,326 cells
+were unpowered. The grid stage now keeps those stacks and checks both
+supplies (every shape connected on build H's floorplan), but the routed
+top keeps the old grid, so build H has no top GDS, top sign-off run, top
+kit ECO or top hand-off views. The top routed with these figures and the
+lane of build H were made with the flow of commit `b50964b`; the grid fix
+came after it.
 
-The top's last layouts with sign-off figures are older: route R1 (tenth
-pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at SS),
-hold -8.0 ps at SS and -6.7 ps at FF, port registers 62.9 ps from the
+The top's last figures from the sign-off command are older: route R1
+(tenth pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at
+SS), hold -8.0 ps at SS and -6.7 ps at FF, port registers 62.9 ps from the
 mean (limit 50), 21 routing violations and 4 LVS shorts in the ingress at
 the west edge (`runs/signoff.rst` section 15), and build D's whole
 sign-off run (eighth pass, SIGNOFF FAIL with 21 checks passed,
-`runs/signoff.rst` section 12), from which alone the top's function on the
-netlist, equivalence, power and IR figures are known. Build F (twelfth
-pass) reached 800 router markers after 17 of 20 iterations and did not
-finish. None of these databases is kept.
+`runs/signoff.rst` section 12). None of these databases is kept.
 
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
 cell, so both stages repair timing for the new wire capacitance.
 
-- Lane of build G (`make lane-kit-eco lane-kit-final eco-counts
-  KIT_THREADS=4`): setup -23.3 ps at SS with the new extraction, +0.2 ps
-  after the ECO, hold +9.2 ps at FF, 6 slew misses left in the flow's
-  count; `eco_counts sgw_lane: PASS 0 banned cells, 0.24% changed (97 of
-  41,175 cells)`, macros, pins and outline unchanged (`runs/kit_eco.rst`
-  section 10). Its sign-off run (K11) ends **SIGNOFF FAIL** with 27
-  checks passed: setup +0.2 ps at SS, hold +9.2 ps at FF, frozen, DRC,
-  LVS and IR pass; the frozen lane's slew misses grow with the release's
-  capacitance (361.4 ps on the same data pins, 65.6 ps on 4 clock pins at
-  TT). A second run with `--record` (K12) wrote its figures and ends
-  SIGNOFF FAIL on clocks and electrical alone
-  (`runs/excerpts/sgw_lane_eco_signoff.txt`).
-- Top: not run on build G, which has no routed top. The top's stage last
-  ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743 cells
-  changed (1.31%), its sign-off run stopped after 20 checks.
+- Lane of build H, run K14 (`make lane-kit-eco lane-kit-final eco-counts
+  KIT_THREADS=6`, flow of commit `bfe836c`): setup -23.2 ps at SS with the new extraction, +3.0 ps
+  after the ECO, hold +9.2 ps at FF, no slew miss in the flow's count,
+  router clean; `eco_counts sgw_lane: PASS 0 banned cells, 0.34% changed
+  (138 of 41,176 cells)`, macros, pins and outline unchanged
+  (`runs/kit_eco.rst` section 11). Its sign-off run was still running
+  when these figures were written. The run before it (K13) failed its
+  sign-off on a clock leaf split in the frozen tree, setup -1.2 ps and two
+  new slew misses, which the stage now avoids.
+- Top: not run on build H, which has no finished top. The top's stage
+  last ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743
+  cells changed (1.31%), its sign-off run stopped after 20 checks.
 
 `make signoff` builds both levels through the kit ECO and runs the
 sign-off command on the frozen design and on the ECO, the ECO counts and
 the project's own checks on both, and fails at the end if any step failed.
-It was not run whole in this pass, since the top does not reach detailed
-routing. The hand-off SDC of each level and mode is written by the timer
-from the final layout (`flow/handoff_sdc.tcl`); the lane's two were read
-alone in a plain OpenSTA session with its extraction (setup +7.5 ps,
-hold +14.4 ps at SS in func), and the top's wait for a routed top.
+It was not run whole in this pass, since the top does not finish. The
+hand-off SDC of each level and mode is written by the timer from the final
+layout (`flow/handoff_sdc.tcl`); the lane's two were read alone in a plain
+OpenSTA session with its extraction (func setup +7.6 ps, hold +14.4 ps at
+SS), and the top's wait for a finished top.
 
-Every known miss stands in `signoff/pending` with its figure. Build G's
-figures come from the flow of commit `189c7bb` (the lane's flow unchanged
-since `2cfcb13`); route R1's from the flow of commit `03ede24`, whose
-repair stages (`make top-repair top-repair-eco`) stay in the tree for that
-route and are not part of build G's flow; the older kit ECO figures from
-the flow of commit `05f5ead`.
+Every known miss stands in `signoff/pending` with its figure. Route R1's
+figures come from the flow of commit `03ede24`, whose repair stages (`make
+top-repair top-repair-eco`) stay in the tree for that route and are not
+part of build H's flow; the older kit ECO figures from the flow of commit
+`05f5ead`.
 
 The RTL is frozen at commit `f14a660`. Twelve later changes, each made for a
 reported path, check or failing test, are in the RTL: `1c70280` (the drain bus's
@@ -131,42 +130,41 @@ is 100% of lines and 99.36% of branches at the top (lane 100% / 98.74%),
 and the mutant runs catch 28 of 30 (control 19 of 20) at the top and 27 of
 30 (control 20 of 20) in the lane (CI run of that commit). The top's
 layouts of build D and route R1 were made from the RTL before `6ea771d`,
-build F from the RTL of `6ea771d`, and the lane and top of build G from the
+build F from the RTL of `6ea771d`, and the lanes and tops of builds G and H from the
 RTL of `747128b`, which the later commits change in tests and documents
 only.
 
 The main open items:
 
-- Top routing: build G's global route keeps 1 overflow on M2 after the
-  repair, so its detailed route has not started. Route R1 ended with 21
-  markers and 4 LVS shorts in the ingress at the west edge, build F with
-  800 after 17 iterations. Builds E to G route 16 to 20% more wire than
-  route R1, a difference already present in the global route; its cause
-  was not found.
-- Lane electrical and clock slew on build G: 2 data pins at 338.2 ps
-  (limit 320) and 2 clock pins at 61.1 ps at TT (limit 60), for an ECO on
-  the routed lane.
-- Top clocks: the lane branches arrive 68 to 91 ps late at SS on build G's
-  global routes, more than build F's, and route R1's port registers lay up
-  to 62.9 ps from the mean (limit 50).
-- The flow's sessions with both corners read setup at SS better than a
-  session with SS alone (build G: +15.0 against -5.8 ps). The extent
-  port's delays take as reference the register nearest the mean arrival
-  over both corners, so the ingress paths' budgets differ between the two
-  sessions; sign-off reads one corner a session.
+- Top: build H's routed top has the old grid and is not finished; the
+  next top is built from the grid stage on with the mended grid. Its
+  detailed route left 1 marker, setup -45.1 ps at SS and hold -25.2 ps
+  at SS and -17.4 ps at FF on the flow's extraction; the top's ECO stage
+  and sign-off were not run on it.
+- Top clocks: the lane branches arrive 68 to 91 ps late at SS on build
+  G's and H's global routes, and route R1's port registers lay up to 62.9
+  ps from the mean (limit 50).
+- The flow's sessions with both corners read setup at SS differently from
+  a session with SS alone (build H: -15.2 against -12.3 ps at global
+  route), since the extent port's reference register is chosen over the
+  corners loaded; sign-off reads one corner a session.
 - Own IR check: the top reads 2.362% against 1.5% at the workload's
-  activity of its own cells (route R1's predecessor, build D,
-  `runs/signoff.rst` section 14); the lane of build G reads 0.572%
-  against 0.5%.
+  activity of its own cells (build D, `runs/signoff.rst` section 14); the
+  lane of build H reads 0.572% against 0.5%, while sign-off's own IR check
+  passes at 0.414%.
 - Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
-  pass's lane; not run on build G.
+  pass's lane; not run on build H.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
   against 48 bytes per cycle) and steering latency (8 against 6 cycles);
   no variant of the port, staging or merge that was measured meets both,
   since the only free lane for a descriptor is the one whose extent has
   just ended (`runs/bench.rst` section 3).
 - Top kit ECO, top sign-off, `make signoff` whole and the top's hand-off
-  views: not run on build G.
+  views: not run on build H.
+- The clock leaf step of the lane's slew round splits a leaf whatever its
+  fanout; on a leaf with one sink it puts a buffer in series, which the
+  kit ECO's first run (K13) showed. The frozen lane of build H has no such
+  split.
 
 The table compares each target with its measured figure.
 
@@ -175,36 +173,36 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | all | 12 of 12 at both levels (`e09785c`) | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build G), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (build G, 6 of 6 items), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (build G, 7 of 7 items); top proved (eighth pass, build D) | `signoff` rtl | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build H), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (build H, 6 of 6 items), top proved (fourth pass) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (build H, 7 of 7 items); top proved (eighth pass, build D) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`e09785c`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`e09785c`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`e09785c`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, build G's final database, thirteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, build H's final database, fourteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 1.06% (build G, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
+| SLVT share | at most 32% | lane 1.06% (build H, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | build G: 1 overflow on M2 after the repair rounds, reserved M7 tracks free (thirteenth pass); build F: 0 | `runs/top_route.rst` section 18 | open |
-| Top detailed routing | no violation | build G not started (overflow); route R1: 21 router markers after 20 iterations, all in the ingress at the west edge (tenth pass); build F 800 after 17 of 20 iterations, unfinished | `runs/top_route.rst` sections 15 to 18, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (569,810 um, build G) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +9.0 ps FF (build G) | `signoff` slack, lane | met |
-| Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build G) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 61.1 ps at TT, 2 of 4,421 pins over (build G) | `signoff` clocks, lane | open |
-| Lane data slew | at most 320 ps | 338.2 ps at SS, 2 pins over (build G) | `signoff` electrical, lane | open |
+| Top global routing | no overflow | build H: 0 after both repair rounds, reserved M7 tracks free (fourteenth pass); build G: 1 on M2 | `runs/top_route.rst` section 19 | met (build H) |
+| Top detailed routing | no violation | build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15 and 19, `signoff` routing | open |
+| Lane detailed routing | no violation | 0 (569,806 um, build H) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +8.9 ps FF (build H) | `signoff` slack, lane | met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build H) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 38.6 ps at TT (build H) | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 316.7 ps at SS (build H) | `signoff` electrical, lane | met |
 | Top setup / hold | no violation | setup +0.1 ps SS, met at every corner / hold -8.0 ps SS, -6.7 ps FF (4 and 6 endpoints, scan inputs and two data inputs), tenth pass, route R1 with its threshold ECO | `signoff` slack, top (partial run); `runs/signoff.rst` section 15 | setup met, hold open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 62.9 ps SS (65 of 657 over), TT met / met (tenth pass, route R1) | `signoff` clocks, top | skew open, slew met |
-| Lane clock insertion | planned 200 ps | 466.7 ps SS, mean of the port registers' arrivals (build G) | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.71 mW (build G), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build G); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build G, 35.5 mW); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 18 | open at both levels |
-| DRC | clean | lane: no marker outside the stock classes (build G); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean (build G); top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
+| Lane clock insertion | planned 200 ps | 466.8 ps SS, mean of the port registers' arrivals (build H) | `signoff` clocks, lane | plan exceeded |
+| Power at TT on the workload | figure | lane 36.72 mW (build H), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build H); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build H); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 19 | open at both levels |
+| DRC | clean | lane: no marker outside the stock classes (build H); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
+| LVS | clean | lane clean (build H); top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane of build G (K11): 0 banned cells, 0.24% changed, setup +0.2 ps SS, hold +9.2 ps FF, DRC, LVS and IR clean, 6 data pins and 4 clock pins over their slew limits (the frozen lane's misses); top: not run on build G (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 10 | open at both levels |
+| Kit-update ECO | all limits | lane of build H (K14): 0 banned cells, 0.34% changed, setup +3.0 ps SS, hold +9.2 ps FF, no slew miss, router clean (flow's figures; its sign-off run not finished when written); top: not run on build H (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | open at both levels |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
