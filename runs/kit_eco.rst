@@ -290,3 +290,27 @@ at FF, no slew miss in the flow's count, no clock leaf split, 18 buffers
 sized, and a clean router pass; ``eco_counts sgw_lane: PASS 0 banned
 cells, 0.34% changed (138 of 41,176 cells: 0 added, 0 removed, 138
 resized, 11 moved) ... 8 macros, 799 pins and the outline unchanged``.
+
+K14's first sign-off run (``signoff run signoff/sgw_lane_eco.toml -j 12``)
+ended ``SIGNOFF FAIL sgw_lane_eco (not signed off): 27 passed; failed:
+clocks, electrical``, each with ``nothing fails under the pending row
+...: remove the row``. With the two rows taken out of ``signoff/pending``
+the second run (``-j 10 --record``, ``runs/excerpts/sgw_lane_eco_signoff.txt``)
+ends ``SIGNOFF PASS sgw_lane_eco: 29 passed``.
+
+==================================  =====================
+Figure (sign-off, K14)              Value
+==================================  =====================
+Setup, worst corner                 +3.0 ps SS
+Hold, worst corner                  +9.2 ps FF
+Clock pin slew at TT                41.0 ps
+Port registers from the mean        37.5 ps
+Worst data slew                     318.7 ps SS (limit 320)
+IR drop                             0.425%
+Power at TT                         37.05 mW
+Changed cells (goal)                0.362% (at most 5%)
+Frozen ports, logic, tree, pins     0 changes each
+==================================  =====================
+
+The worst data slew stands 1.3 ps under the limit on the same bank
+input as in the frozen lane (``u_bank/_18494_/B``).

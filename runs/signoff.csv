@@ -27,16 +27,16 @@ sgw_lane,synth_cells,34748
 sgw_lane,timed_endpoints,22912
 sgw_lane,wire_length_um,569806
 sgw_lane_eco,bench_user_bytes_per_cycle,46.38
-sgw_lane_eco,cell_area_um2,5461.46
-sgw_lane_eco,changed_cells_pct,0.255009
+sgw_lane_eco,cell_area_um2,5462.54
+sgw_lane_eco,changed_cells_pct,0.361861
 sgw_lane_eco,core_area_um2,32626.5
 sgw_lane_eco,die_area_um2,32798.4
 sgw_lane_eco,excepted_endpoints,0
 sgw_lane_eco,exceptions,1
-sgw_lane_eco,hold_slack_ns,0.009224
+sgw_lane_eco,hold_slack_ns,0.009236
 sgw_lane_eco,period_ns,1
-sgw_lane_eco,power_mw,37.0421
-sgw_lane_eco,setup_slack_ns,0.000246
+sgw_lane_eco,power_mw,37.0502
+sgw_lane_eco,setup_slack_ns,0.003023
 sgw_lane_eco,synth_cells,34748
 sgw_lane_eco,timed_endpoints,22912
-sgw_lane_eco,wire_length_um,569734
+sgw_lane_eco,wire_length_um,569670

@@ -75,8 +75,11 @@ cell, so both stages repair timing for the new wire capacitance.
   after the ECO, hold +9.2 ps at FF, no slew miss in the flow's count,
   router clean; `eco_counts sgw_lane: PASS 0 banned cells, 0.34% changed
   (138 of 41,176 cells)`, macros, pins and outline unchanged
-  (`runs/kit_eco.rst` section 11). Its sign-off run was still running
-  when these figures were written. The run before it (K13) failed its
+  (`runs/kit_eco.rst` section 11). Its sign-off run ends **SIGNOFF
+  PASS sgw_lane_eco: 29 passed** (setup +3.0 ps at SS, hold +9.2 ps at FF,
+  clock pin slew 41.0 ps, data slew 318.7 ps at worst, IR 0.425%, 0.362%
+  of cells changed, frozen ports, logic, tree and pins unchanged;
+  `runs/excerpts/sgw_lane_eco_signoff.txt`). The run before it (K13) failed its
   sign-off on a clock leaf split in the frozen tree, setup -1.2 ps and two
   new slew misses, which the stage now avoids.
 - Top: not run on build H, which has no finished top. The top's stage
@@ -202,7 +205,7 @@ The table compares each target with its measured figure.
 | DRC | clean | lane: no marker outside the stock classes (build H); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
 | LVS | clean | lane clean (build H); top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane of build H (K14): 0 banned cells, 0.34% changed, setup +3.0 ps SS, hold +9.2 ps FF, no slew miss, router clean (flow's figures; its sign-off run not finished when written); top: not run on build H (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | open at both levels |
+| Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on build H (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
