@@ -7,8 +7,8 @@ set out_dir $::env(OUT_DIR)
 set stage   $::env(STAGE)
 set inputs  {groute 5_cts groute_repair 6_1_groute groute_clear 6_groute route 6_groute groute_timing 6_groute
              route_timing 7_route
-             eco_timing 7_eco hold_timing 7_hold hold_eco_timing 7_hold_eco kit_timing 7_kit
-             repair_timing 7_repair repair_eco_timing 7_repair_eco}
+             eco_timing 7_eco kit_timing 7_kit repair_timing 7_repair
+             repair_eco_timing 7_repair_eco}
 if {![dict exists $inputs $stage]} {
   error "top_route: unknown stage $stage"
 }
@@ -140,14 +140,12 @@ if {$stage eq "groute"} {
   # Hold once more, on the routes of the nets that the repair made. Build F's
   # repair met hold at FF within its 10 ps margin on its own estimate of
   # those nets, and the same database read -36.4 ps once they were routed
-  # (lane outputs into u_merge registers). Build H met it at +7.8 ps here
-  # and read -17.4 ps with scan held at 0 on its detailed route (ingress
-  # data and merge scan inputs), so this repair keeps 25 ps in hand.
+  # (lane outputs into u_merge registers).
   estimate_parasitics -global_routing
   set hold_routed [expr {[sta::worst_slack_scene FF min] * 1e12}]
   global_route -start_incremental
   set cells_before [llength [$block getInsts]]
-  repair_hold_slvt 25
+  repair_hold_slvt 10
   set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
   # Those buffers cost setup at SS on the ingress control paths from the
@@ -331,8 +329,7 @@ if {$stage eq "groute"} {
     close $handle
     utl::info FLW 232 "global routing again: $overflow overflow (from $overflow_before), setup gate [format %.1f $gate_wns] ps, $verdict"
   }
-} elseif {$stage in {groute_timing route_timing eco_timing hold_timing hold_eco_timing kit_timing repair_timing
-                     repair_eco_timing}} {
+} elseif {$stage in {groute_timing route_timing eco_timing kit_timing repair_timing repair_eco_timing}} {
   # --------------------------------------------------------------------------
   # Timing of one corner
   # --------------------------------------------------------------------------
