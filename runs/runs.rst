@@ -123,4 +123,8 @@ sgw       G, route, both rounds      global route    +15.0     0          +0.8 F
 sgw_lane  H: ECO rounds, slew steps  detailed route  +11.1                +8.9 FF              0      5,461       signoff.rst
 sgw       H: repair on every route   global route    -15.2     -15.2      +7.8 FF    0                n/r         top_route.rst
 sgw       H, detailed route, 20 it.  detailed route  -45.1     -367.2     -17.4 FF             1      n/r         top_route.rst
+sgw       H, hold ECO trial          stopped                                                          n/r         top_route.rst
+sgw       I: mended grid, tree       clock tree      +10.5     0          -24.3 FF                    n/r         top_route.rst
+sgw       I, 25 ps hold round        stopped                                                          n/r         top_route.rst
+sgw       I, route, both rounds      global route    -59.0     -59.0      -8.5 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
