@@ -21,8 +21,9 @@ merged in, is in `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The present layouts are build H
-(fourteenth pass), made on the RTL of `747128b`.
+The design is **not signed off**. The present layouts are the lane of
+build H (fourteenth pass) and the top of build I (fifteenth pass), both
+made on the RTL of `747128b`.
 
 The lane of build H signs off: `SIGNOFF PASS sgw_lane: 27 passed`
 (`signoff run signoff/sgw_lane.toml --record`, `runs/signoff.rst` section
@@ -30,33 +31,31 @@ The lane of build H signs off: `SIGNOFF PASS sgw_lane: 27 passed`
 +8.9 ps at FF, clock pin slew 38.6 ps at TT, data slew 316.7 ps at worst
 against 320 ps, port registers within 35.5 ps of the mean, IR drop 0.414%,
 36.72 mW at TT on the workload, and DRC, LVS, equivalence, rtl and the
-bench on the netlist passing. Its ECO rounds now size buffers that lie off
+bench on the netlist passing. Its ECO rounds size buffers that lie off
 the sizing ladder and split clock leaves whose sinks pass 55 ps
-(`flow/slew_steps.tcl`, `runs/lane_route.rst` section 12); build G's lane
-had failed on two data pins at 338.2 ps and two clock pins at 61.1 ps.
+(`flow/slew_steps.tcl`, `runs/lane_route.rst` section 12).
 Of the project's own checks on it, scan shift (6 chains) and SLVT share
-(1.06%) pass and the IR share fails (0.572% against 0.5%, at the register
-tree's buffers at x = 401.7 um), so the lane is not complete either.
+(1.06%) pass and the IR share fails (0.572% against 0.5%), so the lane is
+not complete either. The drop is set by 36 `BUFx12f` delay stages and 4
+root buffers of the output slots' clock branches, which the lane's tree
+stage stacks in about 15 um2 at x = 399 to 402 um; the grid there is
+regular (`runs/signoff.rst` section 20). The mend is a change to the
+tree stage and a new lane layout.
 
-The top of build H (`runs/top_route.rst` section 19) keeps build G's
-placement and tree. Its repair session now routes the whole top before
-the repair, since an incremental route opened on a database had seen none
-of the other nets: global routing then ended with 0 overflow, setup +9.0
-ps at the gate and hold +7.8 ps at FF. The detailed route ran its 20
-iterations in 3 h 16 min and left 1 marker (M3 spacing at the west edge),
-with 923,582 um of wire, 6.2% above route R1's where builds E to G had been
-16 to 20% above. On its extraction, one corner a session, setup reads
--45.1 ps at SS (lane 3's `lin_ready` into the steering's staging
-registers) and hold -25.2 ps at SS and -17.4 ps at FF (ingress scan and
-data inputs). The finish stage then stopped on the grid check: 59 rail
-pieces west of a macro at x = 1.1 to 9.6 um had lost their only stacks to
-the grid stage's change of build E under the extent pins, so 1,326 cells
-were unpowered. The grid stage now keeps those stacks and checks both
-supplies (every shape connected on build H's floorplan), but the routed
-top keeps the old grid, so build H has no top GDS, top sign-off run, top
-kit ECO or top hand-off views. The top routed with these figures and the
-lane of build H were made with the flow of commit `b50964b`; the grid fix
-came after it.
+The top of build I (`runs/top_route.rst` section 20) is build H's
+floorplan with the mended grid, whose stage now keeps the rail stacks of
+the rails west of a macro under the extent pins and reads every shape of
+both supplies connected. Build H's top had stopped at its finish stage on
+59 unfed rail pieces. Build I's tree and global route are new. Global
+routing ended with 0 overflow, setup +17.0 ps at the gate (the lane
+chains' scan outputs aside, which read -29.8 ps at SS) and hold -8.5 ps
+at FF. Its detailed route was running when these figures were written
+(`make top-route THREADS=14`, flow of commit `4f9241a`), so build I has no finished top, top
+sign-off run, top kit ECO or top hand-off views yet. A hold ECO with new
+buffers on a routed top was tried on build H's route and stopped. It
+costs about what a full route costs, and so the top's hold has to be met
+before detailed routing. Build H's detailed route ended with 1 marker,
+setup -45.1 ps at SS and hold -17.4 ps at FF on its extraction.
 
 The top's last figures from the sign-off command are older: route R1
 (tenth pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at
@@ -133,19 +132,20 @@ is 100% of lines and 99.36% of branches at the top (lane 100% / 98.74%),
 and the mutant runs catch 28 of 30 (control 19 of 20) at the top and 27 of
 30 (control 20 of 20) in the lane (CI run of that commit). The top's
 layouts of build D and route R1 were made from the RTL before `6ea771d`,
-build F from the RTL of `6ea771d`, and the lanes and tops of builds G and H from the
+build F from the RTL of `6ea771d`, and the lanes and tops of builds G to I from the
 RTL of `747128b`, which the later commits change in tests and documents
 only.
 
 The main open items:
 
-- Top: build H's routed top has the old grid and is not finished; the
-  next top is built from the grid stage on with the mended grid. Its
-  detailed route left 1 marker, setup -45.1 ps at SS and hold -25.2 ps
-  at SS and -17.4 ps at FF on the flow's extraction; the top's ECO stage
-  and sign-off were not run on it.
-- Top clocks: the lane branches arrive 68 to 91 ps late at SS on build
-  G's and H's global routes, and route R1's port registers lay up to 62.9
+- Top: build I's detailed route, its finish, the top's ECO stage and
+  the top's sign-off run. Its global route leaves hold at -8.5 ps at FF,
+  and build H's detailed route read 25 ps of hold worse than its global
+  route. A repair with a 25 ps margin there met 12,440 endpoints and did
+  not end in 85 minutes, and a hold ECO after routing costs a whole route.
+- Top clocks: the lane branches arrive 84 to 102 ps late at SS on build
+  I's global route (68 to 91 ps on build G's), which that stage corrects
+  with 5 or 6 delay stages, and route R1's port registers lay up to 62.9
   ps from the mean (limit 50).
 - The flow's sessions with both corners read setup at SS differently from
   a session with SS alone (build H: -15.2 against -12.3 ps at global
@@ -153,17 +153,17 @@ The main open items:
   corners loaded; sign-off reads one corner a session.
 - Own IR check: the top reads 2.362% against 1.5% at the workload's
   activity of its own cells (build D, `runs/signoff.rst` section 14); the
-  lane of build H reads 0.572% against 0.5%, while sign-off's own IR check
-  passes at 0.414%.
+  lane of build H reads 0.572% against 0.5% at the stacked delay stages of
+  its tree, while sign-off's own IR check passes at 0.414%.
 - Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
-  pass's lane; not run on build H.
+  pass's lane; not run on builds H and I.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
   against 48 bytes per cycle) and steering latency (8 against 6 cycles);
   no variant of the port, staging or merge that was measured meets both,
   since the only free lane for a descriptor is the one whose extent has
   just ended (`runs/bench.rst` section 3).
 - Top kit ECO, top sign-off, `make signoff` whole and the top's hand-off
-  views: not run on build H.
+  views: not run on builds H and I.
 - The clock leaf step of the lane's slew round splits a leaf whatever its
   fanout; on a leaf with one sink it puts a buffer in series, which the
   kit ECO's first run (K13) showed. The frozen lane of build H has no such
@@ -189,8 +189,8 @@ The table compares each target with its measured figure.
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | build H: 0 after both repair rounds, reserved M7 tracks free (fourteenth pass); build G: 1 on M2 | `runs/top_route.rst` section 19 | met (build H) |
-| Top detailed routing | no violation | build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15 and 19, `signoff` routing | open |
+| Top global routing | no overflow | build I: 0 after both repair rounds, reserved M7 tracks free (fifteenth pass); build H: 0 | `runs/top_route.rst` sections 19 and 20 | met (build I) |
+| Top detailed routing | no violation | build I: running when recorded; build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15, 19 and 20, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (569,806 um, build H) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +8.9 ps FF (build H) | `signoff` slack, lane | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build H) | `signoff` clocks, lane | met |
