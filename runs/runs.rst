@@ -127,4 +127,5 @@ sgw       H, hold ECO trial          stopped                                    
 sgw       I: mended grid, tree       clock tree      +10.5     0          -24.3 FF                    n/r         top_route.rst
 sgw       I, 25 ps hold round        stopped                                                          n/r         top_route.rst
 sgw       I, route, both rounds      global route    -59.0     -59.0      -8.5 FF    0                n/r         top_route.rst
+sgw       I, detailed route, 20 it.  detailed route  -88.1     -200.3     -35.3 SS             10     n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -49,8 +49,12 @@ both supplies connected. Build H's top had stopped at its finish stage on
 59 unfed rail pieces. Build I's tree and global route are new. Global
 routing ended with 0 overflow, setup +17.0 ps at the gate (the lane
 chains' scan outputs aside, which read -29.8 ps at SS) and hold -8.5 ps
-at FF. Its detailed route had 50 markers after 16 of its 20 iterations and was still running when these figures were written
-(`make top-route THREADS=14`, flow of commit `4f9241a`), so build I has no finished top, top
+at FF. Its detailed route (`make top-route THREADS=14`, flow of commit `4f9241a`)
+ended after 20 iterations with 10 markers on M3 at the north end of the
+extent pins (x = 4.5 to 6.9 um, y = 227.5 to 232.5 um), against the rail
+stacks that the mended grid keeps there. With SS alone it reads setup
+-26.8 ps on the first data path and hold -35.3 ps at SS (ingress scan and
+data inputs). Build I has no finished top, top
 sign-off run, top kit ECO or top hand-off views yet. A hold ECO with new
 buffers on a routed top was tried on build H's route and stopped. It
 costs about what a full route costs, and so the top's hold has to be met
@@ -138,8 +142,9 @@ only.
 
 The main open items:
 
-- Top: build I's detailed route, its finish, the top's ECO stage and
-  the top's sign-off run. Its global route leaves hold at -8.5 ps at FF,
+- Top: build I's 10 router markers at the north end of the extent pins,
+  against the kept rail stacks, then its ECO stage, finish and sign-off
+  run. Its global route leaves hold at -8.5 ps at FF,
   and build H's detailed route read 25 ps of hold worse than its global
   route. A repair with a 25 ps margin there met 12,440 endpoints and did
   not end in 85 minutes, and a hold ECO after routing costs a whole route.
@@ -190,7 +195,7 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | build I: 0 after both repair rounds, reserved M7 tracks free (fifteenth pass); build H: 0 | `runs/top_route.rst` sections 19 and 20 | met (build I) |
-| Top detailed routing | no violation | build I: 50 router markers after 16 of 20 iterations, running when recorded; build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15, 19 and 20, `signoff` routing | open |
+| Top detailed routing | no violation | build I: 10 router markers after 20 iterations, on M3 at the west edge, x = 4.5 to 6.9 um, y = 227.5 to 232.5 um, 925,483 um; build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15, 19 and 20, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (569,806 um, build H) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +8.9 ps FF (build H) | `signoff` slack, lane | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build H) | `signoff` clocks, lane | met |
