@@ -187,8 +187,10 @@ utl::info FLW 122 "M7 straps: $bridges gaps bridged, $dropped V7 arrays dropped,
 # each M5 strap's stack down to the rails puts M3 and M4 pads on those
 # tracks at every rail. Route R1's last 21 router markers all stood against
 # the stacks of the second strap there. The stacks of the straps within 8 um
-# of the west edge are taken out over the pins' span, so that those rails
-# are fed from the next straps to the east.
+# of the west edge are taken out over the pins' span and 5.4 um (one M6
+# strap step) beyond each end of it, so that those rails are fed from the
+# next straps to the east: with 1 um beyond the ends, the wires that leave
+# the northmost pins met the first stacks kept north of them.
 set pin_low  ""
 set pin_high ""
 foreach bterm [$block getBTerms] {
@@ -208,8 +210,8 @@ if {$pin_low eq ""} {
   utl::error FLW 123 "no extent pin on the die"
 }
 set edge_limit [expr {[[$block getCoreArea] xMin] + round(8.0 * $dbu)}]
-set stack_low  [expr {$pin_low - round(1.0 * $dbu)}]
-set stack_high [expr {$pin_high + round(1.0 * $dbu)}]
+set stack_low  [expr {$pin_low - round(5.4 * $dbu)}]
+set stack_high [expr {$pin_high + round(5.4 * $dbu)}]
 set stack_layers {M2 M3 M4}
 
 # Only rails that reach a stack east of the strip lose theirs. Rows that a
