@@ -181,6 +181,56 @@ proc clock_driver {load_pin} {
   error "top_common: no driver ahead of $load_pin"
 }
 
+# Every net of the clock trees is typed CLOCK, so that the global router
+# keeps it on the clock layers (M4 to M7). The nets that insert_buffer and
+# the resizer make in the tree stage are typed SIGNAL: build I's east trunk
+# (five nets of about 80 um) lay on M2, where the global-route estimate
+# read 62.9 ps a stage at SS against 36.5 ps on the detailed route's
+# extraction, and the strip correction made from it put four stages on the
+# wrong side. The walk goes from the clock ports through buffers, inverters
+# and clock gates and stops at any other cell.
+proc mark_clock_nets {} {
+  set block  [ord::get_db_block]
+  set queue  {}
+  foreach port {clk_core clk_fabric} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "top_common: no net on clock port $port"
+    }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  set marked 0
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  utl::info FLW 240 "clock nets: [dict size $seen] in the trees, $marked typed CLOCK here"
+  return $marked
+}
+
 # Stages ahead of a clock pin, made in the database
 proc add_stages {load_pin stages prefix} {
   set block  [ord::get_db_block]

@@ -38,6 +38,7 @@ if {$stage eq "groute"} {
       $net setNonDefaultRule NULL
     }
   }
+  mark_clock_nets
   set congestion_report $out_dir/reports/6_groute_congestion.rpt
   file delete -force $congestion_report
   # Layers are assigned with their resistance counted. On the sixth pass's
@@ -71,6 +72,7 @@ if {$stage eq "groute"} {
   # whole top is therefore routed again here with the first route's
   # settings before the repair, which then works on the routes that the
   # incremental routes extend.
+  mark_clock_nets
   global_route -resistance_aware -congestion_iterations 30 -allow_congestion
   # Layer assignment and detours change the tree's estimate: in the third
   # pass, unrepaired, setup at SS read -103.7 ps here, on west-to-east nets
@@ -146,6 +148,12 @@ if {$stage eq "groute"} {
   global_route -start_incremental
   set cells_before [llength [$block getInsts]]
   repair_hold_slvt 10
+  # Hold buffers from the tree stage and both rounds drive lane outputs'
+  # fanout: on build I's routed top 135 pins at SS were over the 320 ps slew
+  # limit (u_merge lane 2 slot registers behind hold22818, 436.6 ps), and no
+  # repair of slew followed the hold rounds. Slew and capacitance are
+  # repaired once more here, before the setup repair.
+  repair_design -slew_margin 20 -cap_margin 20
   set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
   # Those buffers cost setup at SS on the ingress control paths from the
@@ -276,6 +284,7 @@ if {$stage eq "groute"} {
     set_global_routing_layer_adjustment M3 0.15
     set_global_routing_layer_adjustment M5 0.15
     set_global_routing_layer_adjustment M7 0.15
+    mark_clock_nets
     tee -variable route_log [list global_route -resistance_aware -congestion_iterations 30 -allow_congestion -verbose]
     set totals [regexp -all -inline -line {^Total\M.*/\s*(\d+)\s*$} $route_log]
     if {![llength $totals]} {
