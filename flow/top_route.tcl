@@ -78,17 +78,15 @@ if {$stage eq "groute"} {
   # pass, unrepaired, setup at SS read -103.7 ps here, on west-to-east nets
   # of 490 um with repeaters 115 um apart (u_steer error events into
   # u_status), and hold at FF -74.3 ps on merge shift paths. Setup is
-  # repaired with scan enable and test mode held at 0 and the lane chains'
-  # scan outputs left out (see the gate below), hold with both free so that
-  # shift paths are repaired too. The router keeps its state, so that the
+  # repaired with scan enable and test mode held at 0, hold with both free
+  # so that shift paths are repaired too. The lane chains' scan outputs are
+  # repaired with the rest, since sign-off times them in both modes: left
+  # out, build I's read -88.1 ps at SS in func (lane 3's chain into
+  # scan_out[18] over two BUFx3 repeaters, one of 191 ps). The router keeps its state, so that the
   # nets of new, moved and resized cells are routed incrementally.
   estimate_parasitics -global_routing
   top_constraints
   set repair_before [slack_line "before repair"]
-  set lane_scan_outs {}
-  for {set k 0} {$k < 24} {incr k} {
-    lappend lane_scan_outs [get_ports "scan_out\[$k\]"]
-  }
   set cells_before [llength [$block getInsts]]
 
   # Strips and lane leads on global routes, measured before any edit. The
@@ -107,9 +105,7 @@ if {$stage eq "groute"} {
   apply_clock_plan $clock_plan
 
   set_case_analysis 0 $test_ports
-  set_false_path -to $lane_scan_outs
   repair_timing -setup -setup_margin 20
-  unset_path_exceptions -to $lane_scan_outs
   unset_case_analysis $test_ports
   repair_hold_slvt 10
   set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
@@ -160,9 +156,7 @@ if {$stage eq "groute"} {
   # extent port (build F: -72.7 ps), which a setup repair that keeps every
   # buffer takes back
   set_case_analysis 0 $test_ports
-  set_false_path -to $lane_scan_outs
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
-  unset_path_exceptions -to $lane_scan_outs
   unset_case_analysis $test_ports
   incr crossing_repair [separate_bands $block 1]
   detailed_placement
