@@ -186,11 +186,15 @@ utl::info FLW 122 "M7 straps: $bridges gaps bridged, $dropped V7 arrays dropped,
 # The extent pins take every M4 track of the west edge over about 90 um, and
 # each M5 strap's stack down to the rails puts M3 and M4 pads on those
 # tracks at every rail. Route R1's last 21 router markers all stood against
-# the stacks of the second strap there. The stacks of the straps within 8 um
-# of the west edge are taken out over the pins' span and 5.4 um (one M6
-# strap step) beyond each end of it, so that those rails are fed from the
-# next straps to the east: with 1 um beyond the ends, the wires that leave
-# the northmost pins met the first stacks kept north of them.
+# the stacks of the second strap there, 5.6 um from the edge. The stacks
+# of the straps between 3 and 8 um from the west edge are taken out over the
+# pins' span and 5.4 um (one M6 strap step) beyond each end of it, so that
+# those rails are fed from the edge strap and the next straps to the east:
+# with 1 um beyond the ends, the wires that leave the northmost pins met
+# the first stacks kept north of them. The edge strap keeps its stacks,
+# against which no marker stood: with them out too, the rails' west ends
+# were fed from 11 um away, and sign-off read 1.81% VDD drop (limit 1.5%)
+# at a cell 0.3 um from the edge.
 set pin_low  ""
 set pin_high ""
 foreach bterm [$block getBTerms] {
@@ -210,6 +214,7 @@ if {$pin_low eq ""} {
   utl::error FLW 123 "no extent pin on the die"
 }
 set edge_limit [expr {[[$block getCoreArea] xMin] + round(8.0 * $dbu)}]
+set edge_keep  [expr {[[$block getCoreArea] xMin] + round(3.0 * $dbu)}]
 set stack_low  [expr {$pin_low - round(5.4 * $dbu)}]
 set stack_high [expr {$pin_high + round(5.4 * $dbu)}]
 set stack_layers {M2 M3 M4}
@@ -260,7 +265,8 @@ set kept_rails [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box xMax] > $edge_limit || [$box yMax] < $stack_low || [$box yMin] > $stack_high} continue
+      if {[$box xMax] > $edge_limit || [$box xMin] < $edge_keep
+          || [$box yMax] < $stack_low || [$box yMin] > $stack_high} continue
       if {![dict exists $fed "$net_name [box_centre_y $box]"]} {
         dict set kept_rails "$net_name [box_centre_y $box]" 1
         continue
@@ -284,7 +290,7 @@ foreach net_name {VDD VSS} {
 if {$removed == 0} {
   utl::error FLW 124 "no rail stack found under the extent pins"
 }
-utl::info FLW 125 [format "%d rail stack shapes taken out within 8 um of the west edge, y %.1f to %.1f um, %d rails keep theirs" \
+utl::info FLW 125 [format "%d rail stack shapes taken out 3 to 8 um from the west edge, y %.1f to %.1f um, %d rails keep theirs" \
   $removed [expr {$stack_low / double($dbu)}] [expr {$stack_high / double($dbu)}] [dict size $kept_rails]]
 
 # ----------------------------------------------------------------------------
