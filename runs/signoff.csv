@@ -1,18 +1,18 @@
 name,figure,value
-sgw,bench_user_bytes_per_cycle,45.88
-sgw,cell_area_um2,11235.1
+sgw,bench_user_bytes_per_cycle,46.38
+sgw,cell_area_um2,11135.9
 sgw,core_area_um2,212773
 sgw,die_area_um2,214880
 sgw,excepted_endpoints,96
 sgw,exceptions,9
-sgw,hold_slack_ns,-0.004543
+sgw,hold_slack_ns,-0.035332
 sgw,max_delays_ns,1
 sgw,period_ns,1
-sgw,power_mw,235.036
-sgw,setup_slack_ns,-0.05354
-sgw,synth_cells,44576
-sgw,timed_endpoints,69685
-sgw,wire_length_um,869765
+sgw,power_mw,235.658
+sgw,setup_slack_ns,-0.088122
+sgw,synth_cells,44756
+sgw,timed_endpoints,69724
+sgw,wire_length_um,925484
 sgw_lane,bench_user_bytes_per_cycle,46.38
 sgw_lane,cell_area_um2,5461.13
 sgw_lane,core_area_um2,32626.5
