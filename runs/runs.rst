@@ -128,4 +128,8 @@ sgw       I: mended grid, tree       clock tree      +10.5     0          -24.3 
 sgw       I, 25 ps hold round        stopped                                                          n/r         top_route.rst
 sgw       I, route, both rounds      global route    -59.0     -59.0      -8.5 FF    0                n/r         top_route.rst
 sgw       I, detailed route, 20 it.  detailed route  -88.1     -200.3     -35.3 SS             10     n/r         top_route.rst
+sgw       I, threshold ECO           detailed route  -88.1     -96.9      -35.3 SS             10     n/r         signoff.rst
+sgw       I, sign-off run            sign-off        -88.1                -35.3 SS             10     11,136      signoff.rst
+sgw       J: grid, clock nets, tree  clock tree      +10.5     0          -24.3 FF                    n/r         top_route.rst
+sgw       J, route, both rounds      global route    +21.9     0          +9.3 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
