@@ -258,6 +258,7 @@ foreach line $macro_report {
 set branch_tolerance 10.0
 set macro_tolerance  6.0
 set stage_delay      18.0
+set delay_stage_cell BUFx4f_ASAP7_75t_L
 set tap_radius       80.0
 
 proc iterm_name {iterm} {
@@ -544,7 +545,10 @@ proc remove_stage {buffer} {
 }
 
 # Delay stages at the top of a branch until it is within half a stage. Each
-# stage stands beside the pin that it drives. A stage that leaves the branch
+# stage stands beside the pin that it drives and drives that one pin alone,
+# so it is a BUFx4f: the branches of the output slots start at the same
+# gates, and 36 BUFx12f stages of theirs stacked in about 15 um2 set the
+# lane's worst rail drop (4.00 mV VSS, 0.572% at the workload's activity). A stage that leaves the branch
 # further from its goal than before (the clone of the header gate went from
 # 35 ps early to 141 ps late on one stage in the third pass) is taken out,
 # and the branch stays as it was.
@@ -557,7 +561,7 @@ proc move_later {branch goal} {
     set top_iterm [branch_head $head]
     set top [iterm_name $top_iterm]
     lassign [$top_iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $top] \
+    insert_buffer -buffer_cell $::delay_stage_cell -load_pins [get_pins $top] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
       -buffer_name clkbuf_branch -net_name clknet_branch
     set next [branch_arrival $branch]
