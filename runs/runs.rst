@@ -132,4 +132,5 @@ sgw       I, threshold ECO           detailed route  -88.1     -96.9      -35.3 
 sgw       I, sign-off run            sign-off        -88.1                -35.3 SS             10     11,136      signoff.rst
 sgw       J: grid, clock nets, tree  clock tree      +10.5     0          -24.3 FF                    n/r         top_route.rst
 sgw       J, route, both rounds      global route    +21.9     0          +9.3 FF    0                n/r         top_route.rst
+sgw       K: edge strap kept, route  global route    +20.6     0          -0.6 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============
