@@ -642,3 +642,46 @@ given its tree on build G's views, takes build H's lane without a change
 of pins or leads. A build from a clean checkout gives the top its tree on
 build H's views, whose timing arcs differ slightly; that tree was not
 built in this pass.
+
+13. Sixteenth pass: lane J, delay stages of BUFx4f
+==================================================
+
+Lane J keeps build H's placement (``build/sgw_lane/4_place.odb``, RTL of
+``747128b``) and runs the tree stage and every stage after it with the
+tree stage of commit ``62599ba``: the delay stages that move a branch
+later are ``BUFx4f`` instead of ``BUFx12f``, since each drives one pin
+(``make lane-cts`` and ``make lane-final``, 6 threads, beside the top's
+runs). The stages that move a branch earlier keep ``BUFx12f``, as they
+drive a tap's wire. The final layout holds 94 ``BUFx4f`` and 28
+``BUFx12f`` branch stages, where build H held 118 ``BUFx12f``.
+
+==========================================  ===============  ===============
+Figure (flow's own reports)                 Build H          Lane J
+==========================================  ===============  ===============
+Tree: insertion SS, register spread         463.0 ps, 37.9   460.8 ps, 35.3
+Tree: setup SS, hold FF                     +8.4, +4.0       -4.5, -1.0
+Tree: hold buffers                          2,463            2,409
+Global route: overflow, setup SS, hold FF   48, -25.7, +5.9  0, -27.4, -23.5
+Detailed route: violations, setup, hold     0, -58.8, -21.1  0, -39.1, -18.2
+After the first ECO: setup SS, hold FF      -13.8, +7.9      -1.4, +2.3
+After the hold round: setup, hold, slew     -13.8, +7.9, 24  -1.2, +2.9, 14
+Slew round: setup, hold, slew misses        -14.0, +8.9, 0   -1.9, +1.4, 0
+Slew round: clock leaves split              1                2
+Threshold swaps                             17 (setup)       17 (setup)
+Final: instances, fill and decap            41,184, 80,593   41,556, 80,626
+Router violations after each round          0                0
+==========================================  ===============  ===============
+
+Build H's tree and routes are build G's (section 12). The threshold-swap stage's report reads -1,339.3 ps of setup after its
+swaps, from ``sta::worst_slack_scene``, the figure that section 11 found
+wrong for build G's stage; sign-off's figure stands for it (section 22 of
+``runs/signoff.rst``).
+
+The lane's own IR check on lane J's final database (``flow/workload_vcd.py``
+and ``flow/ir_share.py`` as ``make ir-share`` runs them for the lane)
+passes: ``ir_share sgw_lane: PASS worst 0.481% (3.37 mV, VSS, liberty
+power) of 0.7 V at TT, limit 0.5%``, 136,559 of 136,563 pins annotated,
+35.2 mW (macros 22.6 mW). The worst node is now
+``clkbuf_1_1_0_clk_core_regs`` (x = 293.7 um), where sign-off's own IR
+check also puts it; build H read 0.572% at the stacked delay stages at x
+= 401.7 um.

@@ -133,4 +133,8 @@ sgw       I, sign-off run            sign-off        -88.1                -35.3 
 sgw       J: grid, clock nets, tree  clock tree      +10.5     0          -24.3 FF                    n/r         top_route.rst
 sgw       J, route, both rounds      global route    +21.9     0          +9.3 FF    0                n/r         top_route.rst
 sgw       K: edge strap kept, route  global route    +20.6     0          -0.6 FF    0                n/r         top_route.rst
+sgw_lane  J: BUFx4f delay stages     global route    -27.4     -114.4     -23.5 FF   0                n/r         lane_route.rst
+sgw_lane  J, detailed route          detailed route  -39.1     -1,000.2   -18.2 FF             0      n/r         lane_route.rst
+sgw_lane  J, ECO rounds and swaps    sign-off        +10.7                +1.4 FF              0      5,492       signoff.rst
+sgw       J, detailed route, 20 it.  detailed route                                            6      n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -22,8 +22,9 @@ merged in, is in `runs/pictures/sgw_route.png`.
 ## Status
 
 The design is **not signed off**. The present layouts are the lane of
-build H (fourteenth pass) and the top of build I (fifteenth pass), both
-made on the RTL of `747128b`.
+build H (fourteenth pass) and the top of build I (fifteenth pass,
+finished and taken through the whole sign-off run in the sixteenth),
+both made on the RTL of `747128b`.
 
 The lane of build H signs off: `SIGNOFF PASS sgw_lane: 27 passed`
 (`signoff run signoff/sgw_lane.toml --record`, `runs/signoff.rst` section
@@ -39,35 +40,74 @@ Of the project's own checks on it, scan shift (6 chains) and SLVT share
 not complete either. The drop is set by 36 `BUFx12f` delay stages and 4
 root buffers of the output slots' clock branches, which the lane's tree
 stage stacks in about 15 um2 at x = 399 to 402 um; the grid there is
-regular (`runs/signoff.rst` section 20). The mend is a change to the
-tree stage and a new lane layout.
+regular (`runs/signoff.rst` section 20). The tree stage now makes those
+delay stages `BUFx4f`, since each drives one pin (commit `62599ba`); the
+lane of build H was made before that change. Lane J, made with it from
+build H's placement, passes both: `SIGNOFF PASS sgw_lane: 28 passed`
+(setup +10.7 ps at SS, hold +1.4 ps at FF, IR 0.370%; `runs/signoff.rst`
+section 22, `runs/excerpts/sgw_lane_j_signoff.txt`) and the own IR check
+at 0.481% (`runs/lane_route.rst` section 13). The top is still built on
+build H's views, so lane J is not yet part of a top layout, and its scan
+shift and SLVT share checks, abstract, views and kit ECO were not run.
 
-The top of build I (`runs/top_route.rst` section 20) is build H's
-floorplan with the mended grid, whose stage now keeps the rail stacks of
-the rails west of a macro under the extent pins and reads every shape of
-both supplies connected. Build H's top had stopped at its finish stage on
-59 unfed rail pieces. Build I's tree and global route are new. Global
-routing ended with 0 overflow, setup +17.0 ps at the gate (the lane
-chains' scan outputs aside, which read -29.8 ps at SS) and hold -8.5 ps
-at FF. Its detailed route (`make top-route THREADS=14`, flow of commit `4f9241a`)
-ended after 20 iterations with 10 markers on M3 at the north end of the
-extent pins (x = 4.5 to 6.9 um, y = 227.5 to 232.5 um), against the rail
-stacks that the mended grid keeps there. With SS alone it reads setup
--26.8 ps on the first data path and hold -35.3 ps at SS (ingress scan and
-data inputs). Build I has no finished top, top
-sign-off run, top kit ECO or top hand-off views yet. A hold ECO with new
-buffers on a routed top was tried on build H's route and stopped. It
-costs about what a full route costs, and so the top's hold has to be met
-before detailed routing. Build H's detailed route ended with 1 marker,
-setup -45.1 ps at SS and hold -17.4 ps at FF on its extraction.
+The top of build I was taken through its threshold ECO, finish stage and
+the whole sign-off run (flow of commit `fd8b295`, `runs/signoff.rst`
+section 21, `runs/excerpts/sgw_i_signoff.txt`): `SIGNOFF FAIL sgw (not
+signed off): 21 passed; failed: ir, drc; open: routing, lvs, slack,
+clocks, electrical, goals`. The bench (16 of 16), the bench on the final
+netlist (24 of 24), rtl, equivalence, grid, power (235.66 mW at TT),
+crossings, mutants and coverage pass. DRC finds no marker outside the
+stock classes on the 437 of 2,183 windows that the deck ran; it failed
+only on the pending row of build D's markers, which is taken out. The
+misses, each with its cause:
 
-The top's last figures from the sign-off command are older: route R1
-(tenth pass, RTL before `6ea771d`): setup met at every corner (+0.1 ps at
-SS), hold -8.0 ps at SS and -6.7 ps at FF, port registers 62.9 ps from the
-mean (limit 50), 21 routing violations and 4 LVS shorts in the ingress at
-the west edge (`runs/signoff.rst` section 15), and build D's whole
-sign-off run (eighth pass, SIGNOFF FAIL with 21 checks passed,
-`runs/signoff.rst` section 12). None of these databases is kept.
+- Setup -88.1 ps at SS in func, on lane 3's scan chain output into
+  `scan_out[18]`: the global-route stage repaired setup with the lane
+  chains' scan outputs left out. Every register-to-register path meets
+  setup.
+- Hold -35.3 ps at SS, -18.2 ps at TT and -12.2 ps at FF on the ingress's
+  input registers, and port registers up to 71.3 ps from the mean (limit
+  50): on the detailed route's extraction the west strip arrives 74.5 ps
+  after the east, because the global-route stage put 4 delay stages ahead
+  of it. Its estimate had read the east 96 ps slow, since the east trunk
+  lay on M2: the tree stage's own nets were typed SIGNAL, which the
+  router's clock layers (M4 to M7) do not hold.
+- 134 pins over the 320 ps slew limit at SS (hold-buffered lane outputs
+  in `u_merge`): no slew repair followed the hold rounds.
+- IR drop 1.81% (VDD) against 1.5% at the west edge, where the grid took
+  out the rail stacks of both M5 straps within 8 um of the edge under the
+  extent pins.
+- 10 routing violations and 2 LVS shorts on M3 at the north end of the
+  extent pins, within 2.5 um of the end of the window in which the grid
+  takes rail stacks out.
+
+Each cause is mended in the flow: every clock tree net typed CLOCK before
+global routing (`ec5dada`), the lane chains' scan outputs in the setup
+repair and slew repaired after the hold rounds (`ec5dada`, `7f1569c`), the
+stack window 5.4 um beyond the pins' span (`ab6bcb0`), and the edge
+strap's stacks kept (`02ce146`). On build I's tree, with the clock nets
+typed, the global route's strips read 690.1 and 632.6 ps at SS (3 stages
+east) where they had read 738.4 and 813.8 ps (4 stages west).
+
+Build J has the first three mends on build I's floorplan (placement and
+tree come out the same): its global route ends with 0 overflow, setup
++21.9 ps at SS with scan held (lane chains' scan outputs included), hold
++9.3 ps at FF with both corners loaded (-0.4 ps with FF alone, +11.2 ps at
+SS alone), and no slew or capacitance violator (`runs/top_route.rst`
+section 21). Its detailed route (`make top-route THREADS=12`, 20
+iterations) ends with 6 router markers against build I's 10, all on M2
+and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, between pairs of
+signal nets (`ext_data[283]`, `u_ingress/_0441_`) at the north end of the
+extent pins, with 917,458 um of wire; none touches a supply. Build K adds the edge strap's stacks
+(1,016 stack shapes out against 2,032). Its global route (flow of
+`02ce146`) ends with 0 overflow, setup +20.6 ps at SS with scan held, hold
+-0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K is the
+top's next layout; its detailed route, ECO, finish, sign-off run, top
+kit ECO and hand-off views are still to be made.
+
+Earlier top sign-off figures (route R1, tenth pass, and build D, eighth
+pass, `runs/signoff.rst` sections 12 and 15) came from databases that are
+no longer kept.
 
 The late kit release is taken by scripted ECO stages at both levels
 (`flow/kit_eco.mk`, `runs/kit_eco.rst`). Neither level holds a banned
@@ -85,18 +125,18 @@ cell, so both stages repair timing for the new wire capacitance.
   `runs/excerpts/sgw_lane_eco_signoff.txt`). The run before it (K13) failed its
   sign-off on a clock leaf split in the frozen tree, setup -1.2 ps and two
   new slew misses, which the stage now avoids.
-- Top: not run on build H, which has no finished top. The top's stage
-  last ran on build D (eighth pass): setup -72.8 ps at SS, 913 of 69,743
-  cells changed (1.31%), its sign-off run stopped after 20 checks.
+- Top: not run on builds H and I; the next layout takes it. The top's
+  stage last ran on build D (eighth pass): setup -72.8 ps at SS, 913 of
+  69,743 cells changed (1.31%), its sign-off run stopped after 20 checks.
 
 `make signoff` builds both levels through the kit ECO and runs the
 sign-off command on the frozen design and on the ECO, the ECO counts and
 the project's own checks on both, and fails at the end if any step failed.
-It was not run whole in this pass, since the top does not finish. The
-hand-off SDC of each level and mode is written by the timer from the final
-layout (`flow/handoff_sdc.tcl`); the lane's two were read alone in a plain
-OpenSTA session with its extraction (func setup +7.6 ps, hold +14.4 ps at
-SS), and the top's wait for a finished top.
+It was not run whole in this pass, since no top passes its sign-off yet.
+The hand-off SDC of each level and mode is written by the timer from the
+final layout (`flow/handoff_sdc.tcl`); the lane's two were read alone in a
+plain OpenSTA session with its extraction (func setup +7.6 ps, hold +14.4
+ps at SS), and the top's were not written for build I.
 
 Every known miss stands in `signoff/pending` with its figure. Route R1's
 figures come from the flow of commit `03ede24`, whose repair stages (`make
@@ -142,16 +182,16 @@ only.
 
 The main open items:
 
-- Top: build I's 10 router markers at the north end of the extent pins,
-  against the kept rail stacks, then its ECO stage, finish and sign-off
-  run. Its global route leaves hold at -8.5 ps at FF,
-  and build H's detailed route read 25 ps of hold worse than its global
-  route. A repair with a 25 ps margin there met 12,440 endpoints and did
-  not end in 85 minutes, and a hold ECO after routing costs a whole route.
-- Top clocks: the lane branches arrive 84 to 102 ps late at SS on build
-  I's global route (68 to 91 ps on build G's), which that stage corrects
-  with 5 or 6 delay stages, and route R1's port registers lay up to 62.9
-  ps from the mean (limit 50).
+- Top: a layout that passes its sign-off. Build I's misses and their
+  mends are above; build K, which has all the mends, is still to be
+  routed and signed off, and hold after detailed routing is the risk
+  (build H lost 25 ps from its global route, build I's ECO stage found no
+  cell left to slow on 11 endpoints). Build J's detailed route still
+  leaves 6 markers between signal nets at the north end of the extent
+  pins, without a supply net among them, so the wires that leave the
+  northmost pins need more room there than builds I to K give them.
+- The top is built on build H's lane; lane J, which also passes the
+  lane's own IR check, needs its views and a top built on them.
 - The flow's sessions with both corners read setup at SS differently from
   a session with SS alone (build H: -15.2 against -12.3 ps at global
   route), since the extent port's reference register is chosen over the
@@ -159,7 +199,8 @@ The main open items:
 - Own IR check: the top reads 2.362% against 1.5% at the workload's
   activity of its own cells (build D, `runs/signoff.rst` section 14); the
   lane of build H reads 0.572% against 0.5% at the stacked delay stages of
-  its tree, while sign-off's own IR check passes at 0.414%.
+  its tree, and lane J, with smaller delay stages, 0.481%; the top is
+  still built on build H's lane.
 - Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
   pass's lane; not run on builds H and I.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
@@ -167,8 +208,8 @@ The main open items:
   no variant of the port, staging or merge that was measured meets both,
   since the only free lane for a descriptor is the one whose extent has
   just ended (`runs/bench.rst` section 3).
-- Top kit ECO, top sign-off, `make signoff` whole and the top's hand-off
-  views: not run on builds H and I.
+- Top kit ECO, `make signoff` whole and the top's hand-off views: not run
+  on builds H and I.
 - The clock leaf step of the lane's slew round splits a leaf whatever its
   fanout; on a leaf with one sink it puts a buffer in series, which the
   kit ECO's first run (K13) showed. The frozen lane of build H has no such
@@ -181,9 +222,9 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | all | 12 of 12 at both levels (`e09785c`) | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build H), top 18 of 18 items (fourth pass) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (build H, 6 of 6 items), top proved (fourth pass) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (build H, 7 of 7 items); top proved (eighth pass, build D) | `signoff` rtl | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build H), top 24 of 24 items (build I) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (build H, 6 of 6 items), top proved (build I, 6 of 6 items) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (build H, 7 of 7 items); top proved (build I, 6 of 6 items) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`e09785c`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`e09785c`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`e09785c`) | `signoff` coverage | met |
@@ -194,23 +235,24 @@ The table compares each target with its measured figure.
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | build I: 0 after both repair rounds, reserved M7 tracks free (fifteenth pass); build H: 0 | `runs/top_route.rst` sections 19 and 20 | met (build I) |
-| Top detailed routing | no violation | build I: 10 router markers after 20 iterations, on M3 at the west edge, x = 4.5 to 6.9 um, y = 227.5 to 232.5 um, 925,483 um; build H: 1 router marker after 20 iterations (M3 spacing at x = 6.83 um, y = 231.6 um), 923,582 um, not finished (grid); route R1: 21 markers (tenth pass) | `runs/top_route.rst` sections 15, 19 and 20, `signoff` routing | open |
+| Top global routing | no overflow | build J: 0 after both repair rounds (sixteenth pass); build I: 0, reserved M7 tracks free | `runs/top_route.rst` sections 20 and 21 | met (builds I and J) |
+| Top detailed routing | no violation | build I: 10 violations in sign-off, the router's markers after 20 iterations, on M3 at the west edge, x = 4.5 to 6.9 um, y = 227.5 to 232.5 um, 925,483 um; build J: 6 router markers after 20 iterations, on M2 and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, signal nets only, 917,458 um (sixteenth pass) | `runs/top_route.rst` sections 20 and 21, `signoff` routing | open |
 | Lane detailed routing | no violation | 0 (569,806 um, build H) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +8.9 ps FF (build H) | `signoff` slack, lane | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build H) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 38.6 ps at TT (build H) | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 316.7 ps at SS (build H) | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | setup +0.1 ps SS, met at every corner / hold -8.0 ps SS, -6.7 ps FF (4 and 6 endpoints, scan inputs and two data inputs), tenth pass, route R1 with its threshold ECO | `signoff` slack, top (partial run); `runs/signoff.rst` section 15 | setup met, hold open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 62.9 ps SS (65 of 657 over), TT met / met (tenth pass, route R1) | `signoff` clocks, top | skew open, slew met |
+| Top setup / hold | no violation | build I with its threshold ECO: setup -88.1 ps SS in func on a lane chain's scan output, every register path met / hold -35.3 ps SS, -18.2 ps TT, -12.2 ps FF on the ingress's input registers | `signoff` slack, top; `runs/signoff.rst` section 21 | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 71.3 ps SS (236 of 657 over) / met (build I) | `signoff` clocks, top | skew open, slew met |
+| Top data slew / capacitance | at most 320 ps / the cells' limits | 134 pins over at SS, 83 at TT, 81 at FF; one pin 25.6 fF against 23.04 fF (build I) | `signoff` electrical, top | open |
 | Lane clock insertion | planned 200 ps | 466.8 ps SS, mean of the port registers' arrivals (build H) | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.72 mW (build H), top 235.04 mW (eighth pass, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build H); top 1.26% VDD, 0.80% VSS (eighth pass) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build H); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 19 | open at both levels |
-| DRC | clean | lane: no marker outside the stock classes (build H); top (eighth pass, build D) 15 markers outside the stock classes, in the ingress, on the 437 windows that the deck ran; route R1's DRC run did not finish | `signoff` drc | lane met, top open |
-| LVS | clean | lane clean (build H); top (tenth pass, route R1) 4 shorts in the ingress | `signoff` lvs | lane met, top open |
+| Power at TT on the workload | figure | lane 36.72 mW (build H), top 235.66 mW (build I, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build H); top 1.81% VDD, 1.64% VSS at the west edge (build I; build D 1.26%) | `signoff` ir | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build H), 0.481% (lane J, not yet under a top); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 19 | open at both levels |
+| DRC | clean | lane: no marker outside the stock classes (build H); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build I) | `signoff` drc | met |
+| LVS | clean | lane clean (build H); top 2 shorts at the router's markers (build I) | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on build H (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
+| Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on builds H and I (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
