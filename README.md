@@ -98,7 +98,10 @@ section 21). Its detailed route (`make top-route THREADS=12`, 20
 iterations) ends with 6 router markers against build I's 10, all on M2
 and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, between pairs of
 signal nets (`ext_data[283]`, `u_ingress/_0441_`) at the north end of the
-extent pins, with 917,458 um of wire; none touches a supply. Build K adds the edge strap's stacks
+extent pins, with 917,458 um of wire; none touches a supply. On its
+extraction, with both corners in one session, it reads setup -8.5 ps at
+SS (the lane 3 chain's scan output; build I -97.6 ps) and hold -7.3 ps at
+FF on 3 endpoints (TNS -50.3 ps; build I -12.7 ps, TNS -659.1 ps). Build K adds the edge strap's stacks
 (1,016 stack shapes out against 2,032). Its global route (flow of
 `02ce146`) ends with 0 overflow, setup +20.6 ps at SS with scan held, hold
 -0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K is the
