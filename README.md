@@ -15,9 +15,11 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
 build H, fourteenth pass): the eight parity macros along the south edge in four facing
-pairs, the word buses in the band north of them. The top of the tenth pass
-(route R1 with its threshold ECO), M3 and M4 of its GDS with the four lanes
-merged in, is in `runs/pictures/sgw_route.png`.
+pairs, the word buses in the band north of them. The top of build I
+(sixteenth pass, finished from its threshold ECO), M3 and M4 of its GDS
+with the four lanes merged in, is in `runs/pictures/sgw_route_build_i.png`
+(by the same script); route R1's (tenth pass) is in
+`runs/pictures/sgw_route.png`.
 
 ## Status
 
@@ -101,7 +103,9 @@ signal nets (`ext_data[283]`, `u_ingress/_0441_`) at the north end of the
 extent pins, with 917,458 um of wire; none touches a supply. On its
 extraction, with both corners in one session, it reads setup -8.5 ps at
 SS (the lane 3 chain's scan output; build I -97.6 ps) and hold -7.3 ps at
-FF on 3 endpoints (TNS -50.3 ps; build I -12.7 ps, TNS -659.1 ps). Build K adds the edge strap's stacks
+FF on 3 endpoints (TNS -50.3 ps; build I -12.7 ps, TNS -659.1 ps); one
+corner a session, hold reads -16.2 ps at SS on 4 scan inputs of the
+steering staging (build I -35.3 ps) and -7.8 ps at FF. Build K adds the edge strap's stacks
 (1,016 stack shapes out against 2,032). Its global route (flow of
 `02ce146`) ends with 0 overflow, setup +20.6 ps at SS with scan held, hold
 -0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K is the
