@@ -508,13 +508,17 @@ No  Requests that meet                    Outcome
 10.1 Core reset alone
 ---------------------
 
-A core reset returns all core logic to its reset state: ingress, steering,
-the context valid bits, the configuration registers, the lanes, the header
-store, the merge and the status unit. Extents in flight, filed headers and
-unsent segments are lost, and no status record is sent for them. The
-crossing FIFO is reset from both sides and its contents are discarded. The
-fabric side keeps its credit count and ``fab_online``, and, after a beat that
-it had already read from the FIFO, sends nothing while the FIFO is in reset.
+A core reset returns all core logic to its reset state: ingress, steering, the
+context valid bits, the configuration registers, the lanes, the header store,
+the merge and the status unit. Extents in flight, filed headers and unsent
+segments are lost, and no status record is sent for them. The error counters
+clear, so every error not yet sent in a record is lost, including the errors
+of beats still in the steering and a record still held on ``sts_`` when the
+reset acts. After the reset, an error record counts only errors of beats
+accepted after it. The crossing FIFO is reset from both sides and its contents
+are discarded. The fabric side keeps its credit count and ``fab_online``, and,
+after a beat that it had already read from the FIFO, sends nothing while the
+FIFO is in reset.
 
 10.2 Fabric reset alone
 -----------------------

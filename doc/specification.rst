@@ -147,7 +147,8 @@ logic behind it is in reset.
 
 A core reset alone returns all core logic to its reset state and discards
 the extents, headers and segments it held, with no status record for them.
-The crossing FIFO is reset from both sides. The fabric side keeps its credit
+Its error counts not yet sent in a record are discarded as well. The
+crossing FIFO is reset from both sides. The fabric side keeps its credit
 count and ``fab_online``, and, after a beat that it had already read from the
 FIFO, sends nothing while the FIFO is in reset.
 

@@ -354,6 +354,7 @@ class SegmentWriterModel:
         self.fabric = []
         self.status = []
         self.errors = [0] * (ERROR_CODES + 1)
+        self.unsent_errors = [0] * (ERROR_CODES + 1)
         self.credit_mode = 0
         self.status_mode = 0
         self.beats_expected = 0
@@ -387,6 +388,8 @@ class SegmentWriterModel:
 
     def error(self, code):
         self.errors[code] += 1
+        if self.status_mode == MODE_NEVER:
+            self.unsent_errors[code] += 1
 
     def add_op(self, word):
         assert not self.ended, "op after END"
@@ -548,9 +551,15 @@ class SegmentWriterModel:
                 lane.vouched = True
 
     def core_reset(self, cycles):
+        # With sts_ready held low no error record has left, so the reset
+        # discards every error counted since the port was held. The caller
+        # drains before holding the port, so that no earlier error is pending.
         self.add_op(stimulus_word(OP_CORE_RESET, cycles))
         self.fabric.append(None)
         self.status.append(None)
+        if self.status_mode == MODE_NEVER:
+            self.errors = [total - lost for total, lost in zip(self.errors, self.unsent_errors)]
+        self.unsent_errors = [0] * (ERROR_CODES + 1)
         self.reset_core_state()
 
     def fabric_reset(self, cycles):
@@ -573,6 +582,8 @@ class SegmentWriterModel:
 
     def set_status_mode(self, mode):
         self.add_op(stimulus_word(OP_STATUS_MODE, mode))
+        if mode == MODE_NEVER and self.status_mode != MODE_NEVER:
+            self.unsent_errors = [0] * (ERROR_CODES + 1)
         self.status_mode = mode
 
     def drain(self, cycles):

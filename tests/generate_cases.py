@@ -11,8 +11,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sgw_model import (  # noqa: E402
-    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, ERROR_MISMATCH, MODE_NEVER,
-    LANES, MAX_EXTENT_BYTES, MAX_STRIPES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
+    CFG_SEGMENT_STRIPES, CFG_STREAM_SEQUENCE, CFG_TIMEOUT, ERROR_BAD_KIND, ERROR_MISMATCH,
+    ERROR_NO_EXTENT, ERROR_ZERO_LENGTH, MODE_NEVER, LANES, MAX_EXTENT_BYTES, MAX_STRIPES, PORT_BYTES, STRIPE_BYTES, SegmentWriterModel)
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
 
@@ -223,6 +223,35 @@ def case_core_reset(model, rng):
     writer.send(short)
     writer.extent(10, 900)
 
+    finish(model)
+
+
+def case_reset_errors(model, rng):
+    # Core reset while no record can leave. Each round holds sts_ready low,
+    # sends 16 beats that are each a protocol error and resets the core
+    # right after the last one, so that its error is still on its way to the
+    # counters when the reset acts. None of them may be reported. The port
+    # is then released, and a beat presented in the first cycle after the
+    # reset gives the one error of the round that is reported.
+    writer = Writer(model, rng)
+    rounds = (
+        (ERROR_NO_EXTENT, lambda stream: writer.stray(stream)),
+        (ERROR_ZERO_LENGTH, lambda stream: model.descriptor(stream, 0)),
+        (ERROR_BAD_KIND, lambda stream: model.reserved(stream, rng.getrandbits(512))),
+    )
+    for code, error_beat in rounds:
+        model.drain(300)
+        model.set_status_mode(MODE_NEVER)
+        before = model.errors[code]
+        for stream in range(16):
+            error_beat(stream)
+        model.core_reset(10)
+        assert model.errors[code] == before
+        model.set_status_mode(0)
+        error_beat(rng.randrange(64))
+        assert model.errors[code] == before + 1
+
+    writer.extent(3, 700)
     finish(model)
 
 
@@ -812,7 +841,8 @@ def case_fill_compare(model, rng):
 # use, so later parts join an existing run, each with a seed of its own.
 CASES = [
     ("workload", [(0x5EED0001, case_workload)]),
-    ("core_reset", [(0x5EED0002, case_core_reset)]),
+    ("core_reset", [(0x5EED0002, case_core_reset),
+                    (0x5EED000F, case_reset_errors)]),
     ("fabric_reset", [(0x5EED0003, case_fabric_reset)]),
     ("timeouts", [(0x5EED0004, case_timeouts)]),
     ("protocol_errors", [(0x5EED0005, case_protocol_errors)]),

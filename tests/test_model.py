@@ -159,6 +159,27 @@ def test_own_stream_checked_before_four_open():
     assert (truncated["truncated"], truncated["mismatch"]) == (1, 0)
 
 
+def test_core_reset_discards_unsent_errors():
+    model = sgw.SegmentWriterModel()
+    model.data(3, payload(64, 1), last=False)
+    model.core_reset(10)
+    assert model.errors[sgw.ERROR_NO_EXTENT] == 1
+
+    # Held port: the reset discards the errors counted since, and only those
+    model.set_status_mode(sgw.MODE_NEVER)
+    model.data(4, payload(64, 2), last=False)
+    model.reserved(5)
+    model.core_reset(10)
+    assert model.errors[sgw.ERROR_NO_EXTENT] == 1
+    assert model.errors[sgw.ERROR_BAD_KIND] == 0
+
+    model.reserved(6)
+    model.set_status_mode(0)
+    model.drain(300)
+    model.core_reset(10)
+    assert model.errors[sgw.ERROR_BAD_KIND] == 1
+
+
 def test_surplus_bytes_on_last_beat():
     model = sgw.SegmentWriterModel()
     park_lanes(model)
