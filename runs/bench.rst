@@ -260,3 +260,55 @@ The median is 46.44 and the range 45.29 to 46.93. The bench's case (seed
 seen to fail with a bar above the figures (``--limit 47``), on a case with
 one data nibble changed (``seed 2: FAIL, run did not pass``) and on a
 missing case folder.
+
+7. Error events at a core reset
+===============================
+
+With the reset of the status unit's entry register of the error events
+removed (``rtl/sgw_status.sv``, line 204, ``event_in <= '0;`` made empty),
+every bench run passed on the RTL of ``14d5947``. The register then keeps
+through a reset the event that it took at the last edge before it, and the
+first edge after the reset counts that error, which a record later reports.
+No run had a protocol error in flight when a core reset acted, so no run
+could show it.
+
+A second part of the ``core_reset`` run (seed 0x5EED000F) now holds
+``sts_ready`` low, sends 16 beats that are each a protocol error and asserts
+``rst_core_n`` right after the last one is accepted. Since the errors come
+one per cycle, an event stands in the entry register at the last edge
+before the reset whatever the pipeline depth. The Interface (section 10.1)
+discards every error not yet sent in a record, so none of them may be
+reported. The port is then released, and a beat presented in the first
+cycle after ``rst_core_n`` rises gives the one error of the round that is
+reported. The rounds use code 4 (data beats with no open extent), code 3
+(zero-length descriptors) and code 7 (reserved kind). The reference model
+drops at a core reset the errors counted since the status port was held.
+
+The table gives the result of ``signoff run signoff/sgw.toml --only
+design,bench`` on copies of the RTL with the register's reset removed,
+whole or on one bit.
+
+===============================================  ==========================================================
+RTL                                              ``core_reset`` run
+===============================================  ==========================================================
+As it stands                                     BENCH PASS
+Reset removed (the one-line fault)               ``error code 3: expected 1 in total, seen 2`` (op 755)
+Reset removed from bit 2 only (code 3)           ``error code 3: expected 1 in total, seen 2`` (op 755)
+Reset removed from bit 3 only (code 4)           ``error code 4: expected 4 in total, seen 5`` (op 755)
+Reset removed from bit 6 only (code 7)           ``error code 7: expected 1 in total, seen 2`` (op 755)
+===============================================  ==========================================================
+
+The bench checks error totals at the end of the run and stops at the first
+miss, so the whole fault shows code 3, whose round comes second but whose
+total is checked first. On the RTL as it stands all 16 bench items pass, the
+reset runs pass in Icarus with unknowns (``make four-state``), coverage is
+100% of lines and 99.36% of branches at the top, and the mutant draw catches
+28 of 30 (control 19 of 20), as before (``signoff run signoff/sgw.toml
+--only lock,design,bench,coverage,mutants -j 8``). The model's hand case
+(``tests/test_model.py``) fails on the model without the change. A CI run of
+commit ``593a5a0`` on a clean clone passed (``ci: 8 passed, 0 failed``, lane
+27 of 30 and 20 of 20 mutants caught). On that run's synthesized top netlist,
+``signoff run signoff/sgw.toml --only gatesim`` passes all twelve runs,
+``core_reset`` with the new part among them, from three random starts and
+from all ones. Its final-netlist item could not run, since no routed top
+database was at hand, so the new part has not been run on a final netlist.

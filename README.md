@@ -177,11 +177,14 @@ bytes on a last beat no longer flag a length mismatch, case
 `surplus_bytes`) and `d5f3201` (a fabric reset keeps the count of sent
 segment ends, and the status unit decides between closed and aborted once
 the FIFO write side leaves reset, case `fabric_reset_end`). Each of the
-three cases failed before its change (`runs/bench.rst` section 5). On the
-RTL of `e09785c` the bench passes its twelve runs at both levels, coverage
-is 100% of lines and 99.36% of branches at the top (lane 100% / 98.74%),
+three cases failed before its change (`runs/bench.rst` section 5). The
+`core_reset` run also resets the core while error records are held, so
+that the reset of the status unit's entry register of error events is
+tested (`runs/bench.rst` section 7). With the cases of `593a5a0` (RTL as
+in `e09785c`) the bench passes its twelve runs at both levels, coverage is
+100% of lines and 99.36% of branches at the top (lane 100% / 98.74%),
 and the mutant runs catch 28 of 30 (control 19 of 20) at the top and 27 of
-30 (control 20 of 20) in the lane (CI run of that commit). The top's
+30 (control 20 of 20) in the lane (CI run of `593a5a0`). The top's
 layouts of build D and route R1 were made from the RTL before `6ea771d`,
 build F from the RTL of `6ea771d`, and the lanes and tops of builds G to I from the
 RTL of `747128b`, which the later commits change in tests and documents
@@ -228,13 +231,13 @@ The table compares each target with its measured figure.
 |---|---|---|---|---|
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
-| Bench runs passing (RTL) | all | 12 of 12 at both levels (`e09785c`) | `signoff` bench, both levels | met |
+| Bench runs passing (RTL) | all | 12 of 12 at both levels (`593a5a0`) | `signoff` bench, both levels | met |
 | Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build H), top 24 of 24 items (build I) | `signoff` gatesim | met |
 | Final netlist equal to the synthesized one | proved | lane proved (build H, 6 of 6 items), top proved (build I, 6 of 6 items) | `signoff` equiv | met |
 | Final netlist against the RTL | proved | lane proved (build H, 7 of 7 items); top proved (build I, 6 of 6 items) | `signoff` rtl | met |
-| Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`e09785c`) | `signoff` mutants, top | met |
-| Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`e09785c`) | `signoff` mutants, lane | met |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`e09785c`) | `signoff` coverage | met |
+| Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`593a5a0`) | `signoff` mutants, top | met |
+| Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`593a5a0`) | `signoff` mutants, lane | met |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`593a5a0`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
 | Scan shift through every chain | all chains | lane 6 of 6 (longest 737, build H's final database, fourteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
