@@ -685,3 +685,34 @@ power) of 0.7 V at TT, limit 0.5%``, 136,559 of 136,563 pins annotated,
 ``clkbuf_1_1_0_clk_core_regs`` (x = 293.7 um), where sign-off's own IR
 check also puts it; build H read 0.572% at the stacked delay stages at x
 = 401.7 um.
+
+14. Eighteenth pass: lane J built again from the checkout
+=========================================================
+
+The build folder was empty at the start of this pass, so the lane was
+built again from the checkout (``make lane-final lane-views THREADS=12``
+at commit ``77f24ff``, about 1 h 35 min from synthesis to the three
+timing views). Every stage report came out with lane J's figures
+(section 13): the tree at 460.8 ps of insertion and 2,409 hold buffers,
+global route at 0 overflow, -27.4 ps and -23.5 ps, detailed route at 0
+violations, -39.1 ps and -18.2 ps, the slew round at -1.9 ps and +1.4 ps
+with 2 clock leaves split, 17 threshold swaps, and 41,556 instances with
+80,626 fill and decap cells. The detailed route took 20 min 38 s on 12
+threads at a peak of 20.9 GB. This build is taken as lane J below and in
+``runs/signoff.rst`` section 23. Its views give the top an insertion
+delay of 446.9 ps at SS, 339.3 ps at TT and 279.7 ps at FF (routed and
+extracted, one corner a session).
+
+The two own checks not run on lane J before now pass on this build:
+
+==============  ==============================================================  ======
+Check           Figure                                                          Result
+==============  ==============================================================  ======
+Scan shift      6 chains, 4,421 flops, longest 737, 1,538 shift cycles           PASS
+SLVT share      1.19% (494 of 41,548 cells; LVT 17,027, RVT 24,027), limit 32%  PASS
+==============  ==============================================================  ======
+
+Both come from ``tests/scan_shift.py`` and ``flow/slvt_share.py`` on
+``build/sgw_lane/8_final.odb``, as ``make scan-shift`` and ``make
+slvt-share`` run them for the lane. The IR share was not run again on this
+build (0.481% on lane J, section 13).

@@ -137,4 +137,7 @@ sgw_lane  J: BUFx4f delay stages     global route    -27.4     -114.4     -23.5 
 sgw_lane  J, detailed route          detailed route  -39.1     -1,000.2   -18.2 FF             0      n/r         lane_route.rst
 sgw_lane  J, ECO rounds and swaps    sign-off        +10.7                +1.4 FF              0      5,492       signoff.rst
 sgw       J, detailed route, 20 it.  detailed route  -8.5      -9.0       -7.3 FF              6      n/r         top_route.rst
+sgw_lane  J built again, sign-off     sign-off        +10.7                +1.4 FF              0      5,492       signoff.rst
+sgw       L: lane J views, tree      clock tree      -27.8     -75.2      -49.0 FF                    n/r         top_route.rst
+sgw       L, route, both rounds      global route    -32.1     -95.9      +8.5 FF    0                n/r         top_route.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

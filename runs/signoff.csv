@@ -14,18 +14,18 @@ sgw,synth_cells,44756
 sgw,timed_endpoints,69724
 sgw,wire_length_um,925484
 sgw_lane,bench_user_bytes_per_cycle,46.38
-sgw_lane,cell_area_um2,5461.13
+sgw_lane,cell_area_um2,5491.51
 sgw_lane,core_area_um2,32626.5
 sgw_lane,die_area_um2,32798.4
 sgw_lane,excepted_endpoints,0
 sgw_lane,exceptions,1
-sgw_lane,hold_slack_ns,0.008916
+sgw_lane,hold_slack_ns,0.001435
 sgw_lane,period_ns,1
-sgw_lane,power_mw,36.7175
-sgw_lane,setup_slack_ns,0.011147
+sgw_lane,power_mw,36.3763
+sgw_lane,setup_slack_ns,0.010701
 sgw_lane,synth_cells,34748
 sgw_lane,timed_endpoints,22912
-sgw_lane,wire_length_um,569806
+sgw_lane,wire_length_um,572483
 sgw_lane_eco,bench_user_bytes_per_cycle,46.38
 sgw_lane_eco,cell_area_um2,5462.54
 sgw_lane_eco,changed_cells_pct,0.361861
