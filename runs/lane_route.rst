@@ -703,16 +703,18 @@ threads at a peak of 20.9 GB. This build is taken as lane J below and in
 delay of 446.9 ps at SS, 339.3 ps at TT and 279.7 ps at FF (routed and
 extracted, one corner a session).
 
-The two own checks not run on lane J before now pass on this build:
+The lane's own checks pass on this build:
 
-==============  ==============================================================  ======
-Check           Figure                                                          Result
-==============  ==============================================================  ======
-Scan shift      6 chains, 4,421 flops, longest 737, 1,538 shift cycles           PASS
-SLVT share      1.19% (494 of 41,548 cells; LVT 17,027, RVT 24,027), limit 32%  PASS
-==============  ==============================================================  ======
+==========  =================================================================  ======
+Check       Figure                                                             Result
+==========  =================================================================  ======
+Scan shift  6 chains, 4,421 flops, longest 737, 1,538 shift cycles             PASS
+SLVT share  1.19% (494 of 41,548 cells; LVT 17,027, RVT 24,027), limit 32%     PASS
+IR share    0.481% (3.37 mV, VSS, ``clkbuf_1_1_0_clk_core_regs``), limit 0.5%  PASS
+==========  =================================================================  ======
 
-Both come from ``tests/scan_shift.py`` and ``flow/slvt_share.py`` on
-``build/sgw_lane/8_final.odb``, as ``make scan-shift`` and ``make
-slvt-share`` run them for the lane. The IR share was not run again on this
-build (0.481% on lane J, section 13).
+They come from ``tests/scan_shift.py``, ``flow/slvt_share.py``,
+``flow/workload_vcd.py`` and ``flow/ir_share.py`` on
+``build/sgw_lane/8_final.odb``, as ``make scan-shift``, ``make
+slvt-share`` and ``make ir-share`` run them for the lane. The IR share
+reads as on lane J in section 13, with 136,559 of 136,563 pins annotated.

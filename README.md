@@ -13,8 +13,8 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 ![Lane layout after routing](runs/pictures/sgw_lane_route.png)
 
 The picture shows one lane after detailed routing, its ECO rounds, slew
-round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py`,
-build H, fourteenth pass): the eight parity macros along the south edge in four facing
+round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py
+--layers 30/0,40/0`, lane J as built in the eighteenth pass): the eight parity macros along the south edge in four facing
 pairs, the word buses in the band north of them. The top of build I
 (sixteenth pass, finished from its threshold ECO), M3 and M4 of its GDS
 with the four lanes merged in, is in `runs/pictures/sgw_route_build_i.png`
@@ -23,34 +23,30 @@ with the four lanes merged in, is in `runs/pictures/sgw_route_build_i.png`
 
 ## Status
 
-The design is **not signed off**. The present layouts are the lane of
-build H (fourteenth pass) and the top of build I (fifteenth pass,
-finished and taken through the whole sign-off run in the sixteenth),
-both made on the RTL of `747128b`.
+The design is **not signed off**. The lane's layout is lane J (sixteenth
+pass, built again from the checkout in the eighteenth with the same
+figures at every stage), and the last finished top is build I (fifteenth
+pass, on the lane of build H, taken through the whole sign-off run in the
+sixteenth). Both come from the RTL of `747128b`. The top on lane J's
+views (build L) was in detailed routing when the figures below were
+written (commit `bca4ae6` and the one after it).
 
-The lane of build H signs off: `SIGNOFF PASS sgw_lane: 27 passed`
-(`signoff run signoff/sgw_lane.toml --record`, `runs/signoff.rst` section
-19, `runs/excerpts/sgw_lane_signoff.txt`), with setup +11.1 ps at SS, hold
-+8.9 ps at FF, clock pin slew 38.6 ps at TT, data slew 316.7 ps at worst
-against 320 ps, port registers within 35.5 ps of the mean, IR drop 0.414%,
-36.72 mW at TT on the workload, and DRC, LVS, equivalence, rtl and the
-bench on the netlist passing. Its ECO rounds size buffers that lie off
-the sizing ladder and split clock leaves whose sinks pass 55 ps
-(`flow/slew_steps.tcl`, `runs/lane_route.rst` section 12).
-Of the project's own checks on it, scan shift (6 chains) and SLVT share
-(1.06%) pass and the IR share fails (0.572% against 0.5%), so the lane is
-not complete either. The drop is set by 36 `BUFx12f` delay stages and 4
-root buffers of the output slots' clock branches, which the lane's tree
-stage stacks in about 15 um2 at x = 399 to 402 um; the grid there is
-regular (`runs/signoff.rst` section 20). The tree stage now makes those
-delay stages `BUFx4f`, since each drives one pin (commit `62599ba`); the
-lane of build H was made before that change. Lane J, made with it from
-build H's placement, passes both: `SIGNOFF PASS sgw_lane: 28 passed`
-(setup +10.7 ps at SS, hold +1.4 ps at FF, IR 0.370%; `runs/signoff.rst`
-section 22, `runs/excerpts/sgw_lane_j_signoff.txt`) and the own IR check
-at 0.481% (`runs/lane_route.rst` section 13). The top is still built on
-build H's views, so lane J is not yet part of a top layout, and its scan
-shift and SLVT share checks, abstract, views and kit ECO were not run.
+Lane J signs off: `SIGNOFF PASS sgw_lane: 27 passed` (`signoff run
+signoff/sgw_lane.toml --record`, `runs/signoff.rst` section 23,
+`runs/excerpts/sgw_lane_j_rebuilt_signoff.txt`), with setup +10.7 ps at
+SS, hold +1.4 ps at FF, clock pin slew 44.3 ps at TT, data slew 315.5 ps
+at worst against 320 ps, port registers within 26.0 ps of the mean, IR
+drop 0.370%, 36.38 mW at TT on the workload, and DRC, LVS, equivalence,
+rtl and the bench on the netlist passing. Its tree stage makes the delay
+stages of the output slots' clock branches `BUFx4f` (commit `62599ba`),
+and its ECO rounds size buffers that lie off the sizing ladder and split
+clock leaves whose sinks pass 55 ps (`flow/slew_steps.tcl`,
+`runs/lane_route.rst` sections 12 and 13). The lane's own checks pass on
+it: scan shift (6 chains, longest 737), SLVT share (1.19%) and IR share
+(0.481% against 0.5%; `runs/lane_route.rst` section 14). The lane before
+it, build H, failed the IR share at 0.572%, set by 36 stacked `BUFx12f`
+delay stages (`runs/signoff.rst` sections 19 and 20); the top of build I
+and the lane's kit ECO run K14 below were made on build H.
 
 The top of build I was taken through its threshold ECO, finish stage and
 the whole sign-off run (flow of commit `fd8b295`, `runs/signoff.rst`
@@ -108,9 +104,17 @@ corner a session, hold reads -16.2 ps at SS on 4 scan inputs of the
 steering staging (build I -35.3 ps) and -7.8 ps at FF. Build K adds the edge strap's stacks
 (1,016 stack shapes out against 2,032). Its global route (flow of
 `02ce146`) ends with 0 overflow, setup +20.6 ps at SS with scan held, hold
--0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K is the
-top's next layout; its detailed route, ECO, finish, sign-off run, top
-kit ECO and hand-off views are still to be made.
+-0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K was not
+routed; its database, like those of builds I and J, is no longer kept.
+
+Build L is build K's flow on lane J's views (`make top-eco THREADS=12` at
+`77f24ff`, `runs/top_route.rst` section 22). Its global route ends with
+0 overflow, hold +8.5 ps at FF and +15.3 ps at SS, and setup -32.1 ps at
+SS with both corners loaded (-7.2 ps with SS alone), all on the lanes'
+first scan inputs, whose view asks for 97.4 ps of setup; the first
+register path reads +13.7 ps. The miss is within the detailed route's
+-100 ps gate (warning FLW-0227). Its detailed route, ECO, finish,
+sign-off run, top kit ECO and hand-off views are still to be made.
 
 Earlier top sign-off figures (route R1, tenth pass, and build D, eighth
 pass, `runs/signoff.rst` sections 12 and 15) came from databases that are
@@ -141,9 +145,14 @@ sign-off command on the frozen design and on the ECO, the ECO counts and
 the project's own checks on both, and fails at the end if any step failed.
 It was not run whole in this pass, since no top passes its sign-off yet.
 The hand-off SDC of each level and mode is written by the timer from the
-final layout (`flow/handoff_sdc.tcl`); the lane's two were read alone in a
-plain OpenSTA session with its extraction (func setup +7.6 ps, hold +14.4
-ps at SS), and the top's were not written for build I.
+final layout (`flow/handoff_sdc.tcl`). Lane J's two were read alone in a
+plain OpenSTA session with its sign-off extraction (func setup +10.7 ps,
+hold +2.4 ps at SS). The top's have not been written from a finished top,
+so no hand-off set holds a top SDC yet: build I's were never written, and
+build L is not finished. The script's top case was run early on build L's
+floorplan and tree databases, where both modes were written and read by
+the plain timer with lane J's view (`runs/signoff.rst` section 23); those
+slacks carry no wires and say nothing of the layout.
 
 Every known miss stands in `signoff/pending` with its figure. Route R1's
 figures come from the flow of commit `03ede24`, whose repair stages (`make
@@ -193,24 +202,25 @@ only.
 The main open items:
 
 - Top: a layout that passes its sign-off. Build I's misses and their
-  mends are above; build K, which has all the mends, is still to be
-  routed and signed off, and hold after detailed routing is the risk
-  (build H lost 25 ps from its global route, build I's ECO stage found no
-  cell left to slow on 11 endpoints). Build J's detailed route still
-  leaves 6 markers between signal nets at the north end of the extent
-  pins, without a supply net among them, so the wires that leave the
-  northmost pins need more room there than builds I to K give them.
-- The top is built on build H's lane; lane J, which also passes the
-  lane's own IR check, needs its views and a top built on them.
+  mends are above; build L, which has all the mends and lane J's views,
+  is still to be routed and signed off, and hold after detailed routing
+  is the risk (build H lost 25 ps from its global route, build I's ECO
+  stage found no cell left to slow on 11 endpoints). Build J's detailed
+  route still left 6 markers between signal nets at the north end of the
+  extent pins, without a supply net among them, so the wires that leave
+  the northmost pins may need more room there than builds I to L give
+  them. Build L's global route misses setup by 32.1 ps on the lanes'
+  first scan inputs.
+- The top's hand-off set: no top SDC, GDS, views or extraction has been
+  written from a finished top, and `make handoff` and `make
+  handoff-sdc-check` have not run at the top.
 - The flow's sessions with both corners read setup at SS differently from
   a session with SS alone (build H: -15.2 against -12.3 ps at global
   route), since the extent port's reference register is chosen over the
   corners loaded; sign-off reads one corner a session.
 - Own IR check: the top reads 2.362% against 1.5% at the workload's
-  activity of its own cells (build D, `runs/signoff.rst` section 14); the
-  lane of build H reads 0.572% against 0.5% at the stacked delay stages of
-  its tree, and lane J, with smaller delay stages, 0.481%; the top is
-  still built on build H's lane.
+  activity of its own cells (build D, `runs/signoff.rst` section 14); lane
+  J passes at 0.481% against 0.5%.
 - Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
   pass's lane; not run on builds H and I.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
@@ -218,12 +228,11 @@ The main open items:
   no variant of the port, staging or merge that was measured meets both,
   since the only free lane for a descriptor is the one whose extent has
   just ended (`runs/bench.rst` section 3).
-- Top kit ECO, `make signoff` whole and the top's hand-off views: not run
-  on builds H and I.
+- Top kit ECO and `make signoff` whole: not run on builds H to L.
 - The clock leaf step of the lane's slew round splits a leaf whatever its
   fanout; on a leaf with one sink it puts a buffer in series, which the
-  kit ECO's first run (K13) showed. The frozen lane of build H has no such
-  split.
+  kit ECO's first run (K13) showed. Lane J's slew round split 2 leaves;
+  their fanouts were not read.
 
 The table compares each target with its measured figure.
 
@@ -232,37 +241,37 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | all | 12 of 12 at both levels (`593a5a0`) | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (build H), top 24 of 24 items (build I) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (build H, 6 of 6 items), top proved (build I, 6 of 6 items) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (build H, 7 of 7 items); top proved (build I, 6 of 6 items) | `signoff` rtl | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (lane J), top 24 of 24 items (build I) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (lane J, 6 of 6 items), top proved (build I, 6 of 6 items) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (lane J, 7 of 7 items); top proved (build I, 6 of 6 items) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`593a5a0`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`593a5a0`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`593a5a0`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, build H's final database, fourteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, lane J's final database, eighteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 1.06% (build H, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
+| SLVT share | at most 32% | lane 1.19% (lane J, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
-| Top global routing | no overflow | build J: 0 after both repair rounds (sixteenth pass); build I: 0, reserved M7 tracks free | `runs/top_route.rst` sections 20 and 21 | met (builds I and J) |
+| Top global routing | no overflow | build L: 0 after both repair rounds (eighteenth pass); builds I and J: 0, reserved M7 tracks free | `runs/top_route.rst` sections 20 to 22 | met (builds I, J and L) |
 | Top detailed routing | no violation | build I: 10 violations in sign-off, the router's markers after 20 iterations, on M3 at the west edge, x = 4.5 to 6.9 um, y = 227.5 to 232.5 um, 925,483 um; build J: 6 router markers after 20 iterations, on M2 and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, signal nets only, 917,458 um (sixteenth pass) | `runs/top_route.rst` sections 20 and 21, `signoff` routing | open |
-| Lane detailed routing | no violation | 0 (569,806 um, build H) | `signoff` routing, lane | met |
-| Lane setup / hold, every mode and corner | no violation | +11.1 ps SS / +8.9 ps FF (build H) | `signoff` slack, lane | met |
-| Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 35.5 ps FF (build H) | `signoff` clocks, lane | met |
-| Lane clock pin slew | at most 60 ps | 38.6 ps at TT (build H) | `signoff` clocks, lane | met |
-| Lane data slew | at most 320 ps | 316.7 ps at SS (build H) | `signoff` electrical, lane | met |
+| Lane detailed routing | no violation | 0 (572,483 um, lane J) | `signoff` routing, lane | met |
+| Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +1.4 ps FF (lane J) | `signoff` slack, lane | met |
+| Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 22.7 ps FF (lane J) | `signoff` clocks, lane | met |
+| Lane clock pin slew | at most 60 ps | 44.3 ps at TT (lane J) | `signoff` clocks, lane | met |
+| Lane data slew | at most 320 ps | 315.5 ps at SS (lane J) | `signoff` electrical, lane | met |
 | Top setup / hold | no violation | build I with its threshold ECO: setup -88.1 ps SS in func on a lane chain's scan output, every register path met / hold -35.3 ps SS, -18.2 ps TT, -12.2 ps FF on the ingress's input registers | `signoff` slack, top; `runs/signoff.rst` section 21 | open |
 | Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 71.3 ps SS (236 of 657 over) / met (build I) | `signoff` clocks, top | skew open, slew met |
 | Top data slew / capacitance | at most 320 ps / the cells' limits | 134 pins over at SS, 83 at TT, 81 at FF; one pin 25.6 fF against 23.04 fF (build I) | `signoff` electrical, top | open |
-| Lane clock insertion | planned 200 ps | 466.8 ps SS, mean of the port registers' arrivals (build H) | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.72 mW (build H), top 235.66 mW (build I, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.414% VDD, 0.364% VSS (build H); top 1.81% VDD, 1.64% VSS at the west edge (build I; build D 1.26%) | `signoff` ir | lane met, top open |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.572% VSS at the workload's activity (build H), 0.481% (lane J, not yet under a top); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/signoff.rst` sections 14 and 19 | open at both levels |
-| DRC | clean | lane: no marker outside the stock classes (build H); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build I) | `signoff` drc | met |
-| LVS | clean | lane clean (build H); top 2 shorts at the router's markers (build I) | `signoff` lvs | lane met, top open |
+| Lane clock insertion | planned 200 ps | 471.3 ps SS, mean of the port registers' arrivals (lane J) | `signoff` clocks, lane | plan exceeded |
+| Power at TT on the workload | figure | lane 36.38 mW (lane J), top 235.66 mW (build I, lanes at their own runs' figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.334% VDD, 0.370% VSS (lane J); top 1.81% VDD, 1.64% VSS at the west edge (build I; build D 1.26%) | `signoff` ir | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build I) | `signoff` drc | met |
+| LVS | clean | lane clean (lane J); top 2 shorts at the router's markers (build I) | `signoff` lvs | lane met, top open |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
-| Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on builds H and I (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
+| Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on builds H to L (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
 be printed by the sign-off bench, since that bench may not attach a probe
