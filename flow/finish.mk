@@ -71,10 +71,13 @@ TOP_VIEWS := $(TOP)/views
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/sgw_FF.lib
 
+TOP_VIEW_RUN = $(call run,$(TOP_VIEWS)/logs/views_$(1).log,env CORNERS=$(1) TOP_DB=$(TOP)/8_final.odb \
+  TOP_VIEWS=$(TOP_VIEWS) LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/top_views.tcl)
+
 $(TOP_VIEWS)/sgw_FF.lib: $(TOP_VIEWS)/views.stamp $(KIT)/kit.tcl
-	$(foreach corner,$(VIEW_CORNERS),$(call run,$(TOP_VIEWS)/logs/views_$(corner).log,env CORNERS=$(corner) \
-	  TOP_DB=$(TOP)/8_final.odb TOP_VIEWS=$(TOP_VIEWS) LANE_VIEWS=$(LANE)/views $(OPENROAD) flow/top_views.tcl)
-	)
+	$(call TOP_VIEW_RUN,SS)
+	$(call TOP_VIEW_RUN,TT)
+	$(call TOP_VIEW_RUN,FF)
 
 $(TOP_VIEWS)/views.stamp: $(TOP)/8_final.odb $(LANE)/views/sgw_lane.lef flow/top_views.tcl flow/setup.tcl \
                           constraints/sgw.sdc constraints/sgw_scan.sdc $(KIT)/kit.stamp FORCE
