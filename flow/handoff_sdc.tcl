@@ -14,11 +14,26 @@ if {$level eq "sgw"} {
 read_db $::env(IN_DB)
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Each port budget counts from the register nearest the mean clock arrival,
+# which only the extracted wires of the tree place right
+source $kit_rc_tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef [file rootname $::env(OUT_SDC)].spef
+file mkdir [file dirname $spef]
+write_spef $spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+# ----------------------------------------------------------------------------
 # Constraints as sign-off reads them
 # ----------------------------------------------------------------------------
-# Scan enable and test mode are held at the mode's value, and the port
-# budgets are placed against the routed clock tree with every corner loaded,
-# as in the sign-off sessions
+# Scan enable and test mode are held at the mode's value. The reference
+# register of the port budgets is the one nearest the mean at every corner.
 set ::SIGNOFF_MODE      $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::flow_scan_free    0
