@@ -140,4 +140,7 @@ sgw       J, detailed route, 20 it.  detailed route  -8.5      -9.0       -7.3 F
 sgw_lane  J built again, sign-off     sign-off        +10.7                +1.4 FF              0      5,492       signoff.rst
 sgw       L: lane J views, tree      clock tree      -27.8     -75.2      -49.0 FF                    n/r         top_route.rst
 sgw       L, route, both rounds      global route    -32.1     -95.9      +8.5 FF    0                n/r         top_route.rst
+sgw       L, detailed route, 8 it.   detailed route  -24.2     -545.3     -12.9 FF             0      n/r         top_route.rst
+sgw       L, threshold ECO           detailed route  -19.2     -19.2      -1.4 FF              0      n/r         top_route.rst
+sgw       L, sign-off run            sign-off        -19.2                -1.4 FF              0      10,956      signoff.rst
 ========  =========================  ==============  ========  =========  =========  ========  =====  ==========  ==============

@@ -1,18 +1,18 @@
 name,figure,value
 sgw,bench_user_bytes_per_cycle,46.38
-sgw,cell_area_um2,11135.9
+sgw,cell_area_um2,10955.8
 sgw,core_area_um2,212773
 sgw,die_area_um2,214880
 sgw,excepted_endpoints,96
 sgw,exceptions,9
-sgw,hold_slack_ns,-0.035332
+sgw,hold_slack_ns,-0.001411
 sgw,max_delays_ns,1
 sgw,period_ns,1
-sgw,power_mw,235.658
-sgw,setup_slack_ns,-0.088122
+sgw,power_mw,233.98
+sgw,setup_slack_ns,-0.019197
 sgw,synth_cells,44756
 sgw,timed_endpoints,69724
-sgw,wire_length_um,925484
+sgw,wire_length_um,913294
 sgw_lane,bench_user_bytes_per_cycle,46.38
 sgw_lane,cell_area_um2,5491.51
 sgw_lane,core_area_um2,32626.5

@@ -15,21 +15,20 @@ status port. It is built in ASAP7 at 1.0 GHz, with 44 SRAM macros: eight
 The picture shows one lane after detailed routing, its ECO rounds, slew
 round and threshold swaps (M3 and M4 from its GDS by `flow/gds_picture.py
 --layers 30/0,40/0`, lane J as built in the eighteenth pass): the eight parity macros along the south edge in four facing
-pairs, the word buses in the band north of them. The top of build I
-(sixteenth pass, finished from its threshold ECO), M3 and M4 of its GDS
-with the four lanes merged in, is in `runs/pictures/sgw_route_build_i.png`
+pairs, the word buses in the band north of them. The top of build L
+(eighteenth pass, finished from its threshold ECO), M3 and M4 of its GDS
+with the four lanes merged in, is in `runs/pictures/sgw_route_build_l.png`
 (by the same script); route R1's (tenth pass) is in
 `runs/pictures/sgw_route.png`.
 
 ## Status
 
-The design is **not signed off**. The lane's layout is lane J (sixteenth
-pass, built again from the checkout in the eighteenth with the same
-figures at every stage), and the last finished top is build I (fifteenth
-pass, on the lane of build H, taken through the whole sign-off run in the
-sixteenth). Both come from the RTL of `747128b`. The top on lane J's
-views (build L) was in detailed routing when the figures below were
-written (commit `bca4ae6` and the one after it).
+The design is **not signed off**. The present layouts are lane J
+(sixteenth pass, built again from the checkout in the eighteenth with the
+same figures at every stage) and the top of build L on lane J's views
+(eighteenth pass). Both come from the RTL of `747128b`, and the figures
+below from the flow of commit `77f24ff` and the hand-off script of
+`c4254b8`.
 
 Lane J signs off: `SIGNOFF PASS sgw_lane: 27 passed` (`signoff run
 signoff/sgw_lane.toml --record`, `runs/signoff.rst` section 23,
@@ -48,73 +47,40 @@ it, build H, failed the IR share at 0.572%, set by 36 stacked `BUFx12f`
 delay stages (`runs/signoff.rst` sections 19 and 20); the top of build I
 and the lane's kit ECO run K14 below were made on build H.
 
-The top of build I was taken through its threshold ECO, finish stage and
-the whole sign-off run (flow of commit `fd8b295`, `runs/signoff.rst`
-section 21, `runs/excerpts/sgw_i_signoff.txt`): `SIGNOFF FAIL sgw (not
-signed off): 21 passed; failed: ir, drc; open: routing, lvs, slack,
-clocks, electrical, goals`. The bench (16 of 16), the bench on the final
-netlist (24 of 24), rtl, equivalence, grid, power (235.66 mW at TT),
-crossings, mutants and coverage pass. DRC finds no marker outside the
-stock classes on the 437 of 2,183 windows that the deck ran; it failed
-only on the pending row of build D's markers, which is taken out. The
-misses, each with its cause:
+Build L was made from the checkout with `make top-eco THREADS=12` and
+`make top-final TOP_FINAL_INPUT=7_eco` (`runs/top_route.rst` section
+22). Its global route ends with 0 overflow, its detailed route with no
+marker after 8 of its 20 iterations (913,294 um), and its threshold ECO
+swapped 51 cells. Its whole sign-off run (`signoff run signoff/sgw.toml
+--record`, `runs/signoff.rst` section 24,
+`runs/excerpts/sgw_l_signoff.txt`) ended `SIGNOFF FAIL sgw (not signed
+off): 22 passed; failed: routing, ir, lvs; open: slack, clocks,
+electrical, goals`. Routing, IR and LVS failed only on the rows of build I
+that the run still read, under which nothing failed: routing is clean,
+LVS is clean and the IR drop is 1.146% (VDD) against 1.5%. DRC finds no
+marker outside the stock classes on the 437 of 2,183 windows that the
+deck ran, and the bench, the bench on the final netlist, rtl,
+equivalence, crossings, grid, power (233.98 mW at TT), coverage and
+mutants pass. The misses, each a pending row:
 
-- Setup -88.1 ps at SS in func, on lane 3's scan chain output into
-  `scan_out[18]`: the global-route stage repaired setup with the lane
-  chains' scan outputs left out. Every register-to-register path meets
-  setup.
-- Hold -35.3 ps at SS, -18.2 ps at TT and -12.2 ps at FF on the ingress's
-  input registers, and port registers up to 71.3 ps from the mean (limit
-  50): on the detailed route's extraction the west strip arrives 74.5 ps
-  after the east, because the global-route stage put 4 delay stages ahead
-  of it. Its estimate had read the east 96 ps slow, since the east trunk
-  lay on M2: the tree stage's own nets were typed SIGNAL, which the
-  router's clock layers (M4 to M7) do not hold.
-- 134 pins over the 320 ps slew limit at SS (hold-buffered lane outputs
-  in `u_merge`): no slew repair followed the hold rounds.
-- IR drop 1.81% (VDD) against 1.5% at the west edge, where the grid took
-  out the rail stacks of both M5 straps within 8 um of the edge under the
-  extent pins.
-- 10 routing violations and 2 LVS shorts on M3 at the north end of the
-  extent pins, within 2.5 um of the end of the window in which the grid
-  takes rail stacks out.
+- Setup -19.2 ps at SS in func on `scan_out[19]`, the output of lane 3's
+  second scan chain, on 1 of 680 output endpoints. The lane's view has
+  no case values, so the chain's output is timed at the func period.
+  Every register path meets setup.
+- Hold -1.4 ps at FF on 2 scan inputs, which the ECO's last hold round
+  found no cell to slow on.
+- Port registers up to 53.0 ps from the mean at SS (2 of 657, limit 50).
+- One pin at 321.9 ps against the 320 ps slew limit at SS.
 
-Each cause is mended in the flow: every clock tree net typed CLOCK before
-global routing (`ec5dada`), the lane chains' scan outputs in the setup
-repair and slew repaired after the hold rounds (`ec5dada`, `7f1569c`), the
-stack window 5.4 um beyond the pins' span (`ab6bcb0`), and the edge
-strap's stacks kept (`02ce146`). On build I's tree, with the clock nets
-typed, the global route's strips read 690.1 and 632.6 ps at SS (3 stages
-east) where they had read 738.4 and 813.8 ps (4 stages west).
-
-Build J has the first three mends on build I's floorplan (placement and
-tree come out the same): its global route ends with 0 overflow, setup
-+21.9 ps at SS with scan held (lane chains' scan outputs included), hold
-+9.3 ps at FF with both corners loaded (-0.4 ps with FF alone, +11.2 ps at
-SS alone), and no slew or capacitance violator (`runs/top_route.rst`
-section 21). Its detailed route (`make top-route THREADS=12`, 20
-iterations) ends with 6 router markers against build I's 10, all on M2
-and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, between pairs of
-signal nets (`ext_data[283]`, `u_ingress/_0441_`) at the north end of the
-extent pins, with 917,458 um of wire; none touches a supply. On its
-extraction, with both corners in one session, it reads setup -8.5 ps at
-SS (the lane 3 chain's scan output; build I -97.6 ps) and hold -7.3 ps at
-FF on 3 endpoints (TNS -50.3 ps; build I -12.7 ps, TNS -659.1 ps); one
-corner a session, hold reads -16.2 ps at SS on 4 scan inputs of the
-steering staging (build I -35.3 ps) and -7.8 ps at FF. Build K adds the edge strap's stacks
-(1,016 stack shapes out against 2,032). Its global route (flow of
-`02ce146`) ends with 0 overflow, setup +20.6 ps at SS with scan held, hold
--0.6 ps at FF and +2.8 ps at SS, and no slew violator. Build K was not
-routed; its database, like those of builds I and J, is no longer kept.
-
-Build L is build K's flow on lane J's views (`make top-eco THREADS=12` at
-`77f24ff`, `runs/top_route.rst` section 22). Its global route ends with
-0 overflow, hold +8.5 ps at FF and +15.3 ps at SS, and setup -32.1 ps at
-SS with both corners loaded (-7.2 ps with SS alone), all on the lanes'
-first scan inputs, whose view asks for 97.4 ps of setup; the first
-register path reads +13.7 ps. The miss is within the detailed route's
--100 ps gate (warning FLW-0227). Its detailed route, ECO, finish,
-sign-off run, top kit ECO and hand-off views are still to be made.
+Build I, the top before it (on build H's lane, `runs/signoff.rst` section
+21), failed on setup -88.1 ps, hold -35.3 ps, port registers 71.3 ps from
+the mean, 134 slew pins, IR 1.81%, 10 routing violations and 2 LVS
+shorts. Their causes were mended in the flow (every clock tree net typed
+CLOCK before global routing and the lane chains' scan outputs in the
+setup repair, `ec5dada`; slew repaired after the hold rounds, `7f1569c`;
+the grid's rail stacks kept at the extent pins' ends and at the edge
+strap, `ab6bcb0` and `02ce146`), which builds J and K tried on build H's
+views (`runs/top_route.rst` section 21) and build L carries.
 
 Earlier top sign-off figures (route R1, tenth pass, and build D, eighth
 pass, `runs/signoff.rst` sections 12 and 15) came from databases that are
@@ -136,7 +102,7 @@ cell, so both stages repair timing for the new wire capacitance.
   `runs/excerpts/sgw_lane_eco_signoff.txt`). The run before it (K13) failed its
   sign-off on a clock leaf split in the frozen tree, setup -1.2 ps and two
   new slew misses, which the stage now avoids.
-- Top: not run on builds H and I; the next layout takes it. The top's
+- Top: not run on builds H to L. The top's
   stage last ran on build D (eighth pass): setup -72.8 ps at SS, 913 of
   69,743 cells changed (1.31%), its sign-off run stopped after 20 checks.
 
@@ -144,15 +110,19 @@ cell, so both stages repair timing for the new wire capacitance.
 sign-off command on the frozen design and on the ECO, the ECO counts and
 the project's own checks on both, and fails at the end if any step failed.
 It was not run whole in this pass, since no top passes its sign-off yet.
-The hand-off SDC of each level and mode is written by the timer from the
-final layout (`flow/handoff_sdc.tcl`). Lane J's two were read alone in a
-plain OpenSTA session with its sign-off extraction (func setup +10.7 ps,
-hold +2.4 ps at SS). The top's have not been written from a finished top,
-so no hand-off set holds a top SDC yet: build I's were never written, and
-build L is not finished. The script's top case was run early on build L's
-floorplan and tree databases, where both modes were written and read by
-the plain timer with lane J's view (`runs/signoff.rst` section 23); those
-slacks carry no wires and say nothing of the layout.
+`make handoff` writes both levels' GDS, LEF, netlist, Liberty views, SPEF
+and an SDC of each mode, written by the timer from the final layout with
+its extracted wires (`flow/handoff_sdc.tcl`), into `build/handoff/`. It
+ran on build L and lane J (`runs/signoff.rst` section 23), and `make
+handoff-sdc-check` read each SDC alone in a plain OpenSTA session with the
+hand-off netlist, the Liberty views and the sign-off extraction at SS:
+`handoff_sdc sgw func: PASS` (setup -20.1 ps, hold +6.6 ps), `handoff_sdc
+sgw shift: PASS` (setup 812.7 ps, hold 31.8 ps), and `handoff_sdc
+sgw_lane func: PASS` (10.7 ps, 2.4 ps) and `shift: PASS` (7022.1 ps,
+23.0 ps). The top's func setup is 0.9 ps below sign-off's, since one
+reference register serves the three corners. The check prints the slack
+that it reads and does not judge it, so an SDC whose budgets count from
+the wrong register still passes it.
 
 Every known miss stands in `signoff/pending` with its figure. Route R1's
 figures come from the flow of commit `03ede24`, whose repair stages (`make
@@ -201,28 +171,27 @@ only.
 
 The main open items:
 
-- Top: a layout that passes its sign-off. Build I's misses and their
-  mends are above; build L, which has all the mends and lane J's views,
-  is still to be routed and signed off, and hold after detailed routing
-  is the risk (build H lost 25 ps from its global route, build I's ECO
-  stage found no cell left to slow on 11 endpoints). Build J's detailed
-  route still left 6 markers between signal nets at the north end of the
-  extent pins, without a supply net among them, so the wires that leave
-  the northmost pins may need more room there than builds I to L give
-  them. Build L's global route misses setup by 32.1 ps on the lanes'
-  first scan inputs.
-- The top's hand-off set: no top SDC, GDS, views or extraction has been
-  written from a finished top, and `make handoff` and `make
-  handoff-sdc-check` have not run at the top.
+- Top: a layout that passes its sign-off. Build L misses setup by 19.2
+  ps on a lane chain's output port, hold by 1.4 ps at FF on 2 scan
+  inputs, the port-register spread by 3.0 ps at SS and the slew limit by
+  1.9 ps on one pin. These need a scripted ECO on its routed database
+  (buffers, not only threshold swaps), which was not written in this
+  pass. The lane views time the lane chains' scan ports at the func
+  period, since a view carries no case values.
+- The top's own checks (scan shift, SLVT share, IR share) and flat timing
+  were not run on build L.
+- The hand-off SDC check prints the slack that it reads without judging
+  it; the reference-register fault of `c4254b8` was found by reading its
+  figures against sign-off's.
 - The flow's sessions with both corners read setup at SS differently from
   a session with SS alone (build H: -15.2 against -12.3 ps at global
   route), since the extent port's reference register is chosen over the
   corners loaded; sign-off reads one corner a session.
-- Own IR check: the top reads 2.362% against 1.5% at the workload's
-  activity of its own cells (build D, `runs/signoff.rst` section 14); lane
-  J passes at 0.481% against 0.5%.
+- Own IR check: the top read 2.362% against 1.5% at the workload's
+  activity of its own cells on build D (`runs/signoff.rst` section 14),
+  and was not run on build L; lane J passes at 0.481% against 0.5%.
 - Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
-  pass's lane; not run on builds H and I.
+  pass's lane; not run on builds H to L.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
   against 48 bytes per cycle) and steering latency (8 against 6 cycles);
   no variant of the port, staging or merge that was measured meets both,
@@ -241,9 +210,9 @@ The table compares each target with its measured figure.
 | Sustained user bytes per core cycle | at least 48 | median 46.44, range 45.29 to 46.93 over seeds 1 to 16, user bytes accepted from the 90th to the 810th descriptor (bench case 46.38; RTL of `747128b`) | `make throughput`, bench `workload` | open |
 | Steering latency | at most 6 cycles | 8 cycles (RTL of `6ea771d`) | `make latency` | open |
 | Bench runs passing (RTL) | all | 12 of 12 at both levels (`593a5a0`) | `signoff` bench, both levels | met |
-| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (lane J), top 24 of 24 items (build I) | `signoff` gatesim | met |
-| Final netlist equal to the synthesized one | proved | lane proved (lane J, 6 of 6 items), top proved (build I, 6 of 6 items) | `signoff` equiv | met |
-| Final netlist against the RTL | proved | lane proved (lane J, 7 of 7 items); top proved (build I, 6 of 6 items) | `signoff` rtl | met |
+| Bench on the final netlist, random starts and all ones | all pass | lane 24 of 24 items (lane J), top 24 of 24 items (build L) | `signoff` gatesim | met |
+| Final netlist equal to the synthesized one | proved | lane proved (lane J, 6 of 6 items), top proved (build L, 6 of 6 items) | `signoff` equiv | met |
+| Final netlist against the RTL | proved | lane proved (lane J, 7 of 7 items); top proved (build L, 6 of 6 items) | `signoff` rtl | met |
 | Mutants caught, all / control (top) | 85% / 70% | 93.3% / 95% (`593a5a0`) | `signoff` mutants, top | met |
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`593a5a0`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`593a5a0`) | `signoff` coverage | met |
@@ -255,21 +224,21 @@ The table compares each target with its measured figure.
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
 | Top global routing | no overflow | build L: 0 after both repair rounds (eighteenth pass); builds I and J: 0, reserved M7 tracks free | `runs/top_route.rst` sections 20 to 22 | met (builds I, J and L) |
-| Top detailed routing | no violation | build I: 10 violations in sign-off, the router's markers after 20 iterations, on M3 at the west edge, x = 4.5 to 6.9 um, y = 227.5 to 232.5 um, 925,483 um; build J: 6 router markers after 20 iterations, on M2 and V4 at x = 6.6 to 6.8 um, y = 229.6 to 229.8 um, signal nets only, 917,458 um (sixteenth pass) | `runs/top_route.rst` sections 20 and 21, `signoff` routing | open |
+| Top detailed routing | no violation | build L: 0 in sign-off, the router clean after 8 of 20 iterations, 913,294 um (eighteenth pass); build I: 10 violations | `runs/top_route.rst` section 22, `signoff` routing | met (build L) |
 | Lane detailed routing | no violation | 0 (572,483 um, lane J) | `signoff` routing, lane | met |
 | Lane setup / hold, every mode and corner | no violation | +10.7 ps SS / +1.4 ps FF (lane J) | `signoff` slack, lane | met |
 | Lane port registers from the mean clock arrival | at most 50 ps | 26.0 ps SS, 22.7 ps FF (lane J) | `signoff` clocks, lane | met |
 | Lane clock pin slew | at most 60 ps | 44.3 ps at TT (lane J) | `signoff` clocks, lane | met |
 | Lane data slew | at most 320 ps | 315.5 ps at SS (lane J) | `signoff` electrical, lane | met |
-| Top setup / hold | no violation | build I with its threshold ECO: setup -88.1 ps SS in func on a lane chain's scan output, every register path met / hold -35.3 ps SS, -18.2 ps TT, -12.2 ps FF on the ingress's input registers | `signoff` slack, top; `runs/signoff.rst` section 21 | open |
-| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 71.3 ps SS (236 of 657 over) / met (build I) | `signoff` clocks, top | skew open, slew met |
-| Top data slew / capacitance | at most 320 ps / the cells' limits | 134 pins over at SS, 83 at TT, 81 at FF; one pin 25.6 fF against 23.04 fF (build I) | `signoff` electrical, top | open |
+| Top setup / hold | no violation | build L with its threshold ECO: setup -19.2 ps SS in func on `scan_out[19]` (a lane chain's output), register paths +0.6 ps / hold -1.4 ps FF on 2 scan inputs, +6.6 ps SS | `signoff` slack, top; `runs/signoff.rst` section 24 | open |
+| Top port registers from the mean clock arrival / clock pin slew | at most 50 ps / 60 ps | 53.0 ps SS (2 of 657 over), 37.5 ps TT, 46.8 ps FF / 57.0 ps at TT (build L) | `signoff` clocks, top | skew open, slew met |
+| Top data slew / capacitance | at most 320 ps / the cells' limits | 1 pin at 321.9 ps at SS (`u_config/_157_/Y`), none at TT and FF / no pin over (build L) | `signoff` electrical, top | slew open, capacitance met |
 | Lane clock insertion | planned 200 ps | 471.3 ps SS, mean of the port registers' arrivals (lane J) | `signoff` clocks, lane | plan exceeded |
-| Power at TT on the workload | figure | lane 36.38 mW (lane J), top 235.66 mW (build I, lanes at their own runs' figure) | `signoff` power | figure only |
-| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.334% VDD, 0.370% VSS (lane J); top 1.81% VDD, 1.64% VSS at the west edge (build I; build D 1.26%) | `signoff` ir | lane met, top open |
+| Power at TT on the workload | figure | lane 36.38 mW (lane J), top 233.98 mW (build L, lanes at their own run's figure) | `signoff` power | figure only |
+| Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.334% VDD, 0.370% VSS (lane J); top 1.146% VDD, 1.140% VSS (build L) | `signoff` ir | met |
 | Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
-| DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build I) | `signoff` drc | met |
-| LVS | clean | lane clean (lane J); top 2 shorts at the router's markers (build I) | `signoff` lvs | lane met, top open |
+| DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build L) | `signoff` drc | met |
+| LVS | clean | lane clean (lane J); top clean (build L) | `signoff` lvs | met |
 | Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
 | Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on builds H to L (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
 
