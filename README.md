@@ -57,7 +57,8 @@ swapped 51 cells. Its whole sign-off run (`signoff run signoff/sgw.toml
 off): 22 passed; failed: routing, ir, lvs; open: slack, clocks,
 electrical, goals`. Routing, IR and LVS failed only on the rows of build I
 that the run still read, under which nothing failed: routing is clean,
-LVS is clean and the IR drop is 1.146% (VDD) against 1.5%. DRC finds no
+LVS is clean and the IR drop is 1.146% (VDD) against 1.5%, and a run of
+those three alone with build L's rows passes all three. DRC finds no
 marker outside the stock classes on the 437 of 2,183 windows that the
 deck ran, and the bench, the bench on the final netlist, rtl,
 equivalence, crossings, grid, power (233.98 mW at TT), coverage and
@@ -178,8 +179,10 @@ The main open items:
   (buffers, not only threshold swaps), which was not written in this
   pass. The lane views time the lane chains' scan ports at the func
   period, since a view carries no case values.
-- The top's own checks (scan shift, SLVT share, IR share) and flat timing
-  were not run on build L.
+- Flat timing on build L fails in 2 of 6 sessions, on a lane chain's
+  scan input at SS (-36.6 ps) and on the `u_merge` scan input at FF
+  (-1.0 ps). The top's IR share on build L had not ended when these
+  figures were written.
 - The hand-off SDC check prints the slack that it reads without judging
   it; the reference-register fault of `c4254b8` was found by reading its
   figures against sign-off's.
@@ -190,8 +193,6 @@ The main open items:
 - Own IR check: the top read 2.362% against 1.5% at the workload's
   activity of its own cells on build D (`runs/signoff.rst` section 14),
   and was not run on build L; lane J passes at 0.481% against 0.5%.
-- Flat timing: func setup -47.7 ps at SS on route R1 with the seventh
-  pass's lane; not run on builds H to L.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
   against 48 bytes per cycle) and steering latency (8 against 6 cycles);
   no variant of the port, staging or merge that was measured meets both,
@@ -217,9 +218,9 @@ The table compares each target with its measured figure.
 | Mutants caught, all / control (lane) | 85% / 70% | 90% / 100% (`593a5a0`) | `signoff` mutants, lane | met |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 98.74%, top 100% / 99.36% (`593a5a0`) | `signoff` coverage | met |
 | No unknown control output after reset | none | none | `make four-state` | met |
-| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, lane J's final database, eighteenth pass); top 36 of 36 (longest 1,536) on build F's global-route database (twelfth pass) | `tests/scan_shift.py` | met |
+| Scan shift through every chain | all chains | lane 6 of 6 (longest 737, lane J's final database); top 36 of 36 (longest 1,537, build L's final database, eighteenth pass) | `tests/scan_shift.py` | met |
 | Scan chains | at most about 1,500 flops | lane 737, top 1,536 | `make check-floorplan` | met |
-| SLVT share | at most 32% | lane 1.19% (lane J, final database), top 23.31% (build F's global-route database, twelfth pass) | `flow/slvt_share.py` | met |
+| SLVT share | at most 32% | lane 1.19% (lane J), top 22.41% (build L), final databases | `flow/slvt_share.py` | met |
 | Lane starting utilization | 53% | 52.80% | `make check-floorplan` | met |
 | Channels between lanes | 9.852 um, on grid | 9.852 um, pitch 83.136 um | `make check-floorplan` | met |
 | Outline | 1.6:1 | 586.352 x 366.470 um (214,880 um2) | `make check-floorplan` | met |
@@ -239,7 +240,7 @@ The table compares each target with its measured figure.
 | Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build L) | `signoff` drc | met |
 | LVS | clean | lane clean (lane J); top clean (build L) | `signoff` lvs | met |
-| Flat timing across both levels | no violation | tenth pass, route R1: 4 of 6 sessions fail (func setup -47.7 ps SS across the lane boundary, func hold -8.0 / -3.6 / -6.7 ps SS / TT / FF, shift hold -2.1 ps FF; paths inside the lanes met) | `make flat-timing` | open |
+| Flat timing across both levels | no violation | build L with lane J: 2 of 6 sessions fail (func setup -36.6 ps SS from `scan_in[12]` into a lane chain's first register, func hold -1.0 ps FF on a `u_merge` scan input; paths inside the lanes met) | `make flat-timing`, `runs/signoff.rst` section 24 | open |
 | Kit-update ECO | all limits | lane of build H (K14): SIGNOFF PASS, 0 banned cells, 0.362% changed, setup +3.0 ps SS, hold +9.2 ps FF, clock slew 41.0 ps, data slew 318.7 ps; top: not run on builds H to L (last on build D, eighth pass: 1.31% changed, setup -72.8 ps SS) | `runs/kit_eco.rst` sections 7 and 11 | lane met, top open |
 
 Mutant survivors are listed in `runs/bench.rst`. The steering latency cannot
