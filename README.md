@@ -65,9 +65,8 @@ equivalence, crossings, grid, power (233.98 mW at TT), coverage and
 mutants pass. The misses, each a pending row:
 
 - Setup -19.2 ps at SS in func on `scan_out[19]`, the output of lane 3's
-  second scan chain, on 1 of 680 output endpoints. The lane's view has
-  no case values, so the chain's output is timed at the func period.
-  Every register path meets setup.
+  second scan chain, on 1 of 680 output endpoints. Every register path
+  meets setup.
 - Hold -1.4 ps at FF on 2 scan inputs, which the ECO's last hold round
   found no cell to slow on.
 - Port registers up to 53.0 ps from the mean at SS (2 of 657, limit 50).
@@ -177,8 +176,7 @@ The main open items:
   inputs, the port-register spread by 3.0 ps at SS and the slew limit by
   1.9 ps on one pin. These need a scripted ECO on its routed database
   (buffers, not only threshold swaps), which was not written in this
-  pass. The lane views time the lane chains' scan ports at the func
-  period, since a view carries no case values.
+  pass.
 - Flat timing on build L fails in 2 of 6 sessions, on a lane chain's
   scan input at SS (-36.6 ps) and on the `u_merge` scan input at FF
   (-1.0 ps). The top's IR share on build L had not ended when these
