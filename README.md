@@ -179,8 +179,7 @@ The main open items:
   pass.
 - Flat timing on build L fails in 2 of 6 sessions, on a lane chain's
   scan input at SS (-36.6 ps) and on the `u_merge` scan input at FF
-  (-1.0 ps). The top's IR share on build L had not ended when these
-  figures were written.
+  (-1.0 ps).
 - The hand-off SDC check prints the slack that it reads without judging
   it; the reference-register fault of `c4254b8` was found by reading its
   figures against sign-off's.
@@ -188,9 +187,10 @@ The main open items:
   a session with SS alone (build H: -15.2 against -12.3 ps at global
   route), since the extent port's reference register is chosen over the
   corners loaded; sign-off reads one corner a session.
-- Own IR check: the top read 2.362% against 1.5% at the workload's
-  activity of its own cells on build D (`runs/signoff.rst` section 14),
-  and was not run on build L; lane J passes at 0.481% against 0.5%.
+- Own IR check: the top reads 2.118% (VSS) against its 1.5% share on
+  build L at the workload's activity (226.9 mW, Liberty macro power), worst at
+  the FIFO's pending-register clock band (`runs/signoff.rst` section 24);
+  lane J passes at 0.481% against 0.5%.
 - Throughput (median 46.44, range 45.29 to 46.93 over seeds 1 to 16,
   against 48 bytes per cycle) and steering latency (8 against 6 cycles);
   no variant of the port, staging or merge that was measured meets both,
@@ -235,7 +235,7 @@ The table compares each target with its measured figure.
 | Lane clock insertion | planned 200 ps | 471.3 ps SS, mean of the port registers' arrivals (lane J) | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.38 mW (lane J), top 233.98 mW (build L, lanes at their own run's figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.334% VDD, 0.370% VSS (lane J); top 1.146% VDD, 1.140% VSS (build L) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.362% at the workload's activity of its own cells (tenth pass, build D, 231.0 mW) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.118% VSS at the workload's activity (build L, 226.9 mW; build D 2.362%) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build L) | `signoff` drc | met |
 | LVS | clean | lane clean (lane J); top clean (build L) | `signoff` lvs | met |
 | Flat timing across both levels | no violation | build L with lane J: 2 of 6 sessions fail (func setup -36.6 ps SS from `scan_in[12]` into a lane chain's first register, func hold -1.0 ps FF on a `u_merge` scan input; paths inside the lanes met) | `make flat-timing`, `runs/signoff.rst` section 24 | open |
