@@ -235,7 +235,7 @@ The table compares each target with its measured figure.
 | Lane clock insertion | planned 200 ps | 471.3 ps SS, mean of the port registers' arrivals (lane J) | `signoff` clocks, lane | plan exceeded |
 | Power at TT on the workload | figure | lane 36.38 mW (lane J), top 233.98 mW (build L, lanes at their own run's figure) | `signoff` power | figure only |
 | Static IR drop, sign-off | 0.5% lane, 1.5% top | lane 0.334% VDD, 0.370% VSS (lane J); top 1.146% VDD, 1.140% VSS (build L) | `signoff` ir | met |
-| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.118% VSS at the workload's activity (build L, 226.9 mW; build D 2.362%) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 14 | lane met, top open |
+| Static IR drop, own check | 0.5% lane, 1.5% top | lane 0.481% VSS at the workload's activity (lane J; build H 0.572%); top 2.118% VSS at the workload's activity (build L, 226.9 mW; build D 2.362%) | `make ir-share`, `runs/lane_route.rst` section 14, `runs/signoff.rst` section 24 | lane met, top open |
 | DRC | clean | lane: no marker outside the stock classes (lane J); top: no marker outside the stock classes on the 437 of 2,183 windows that the deck ran (build L) | `signoff` drc | met |
 | LVS | clean | lane clean (lane J); top clean (build L) | `signoff` lvs | met |
 | Flat timing across both levels | no violation | build L with lane J: 2 of 6 sessions fail (func setup -36.6 ps SS from `scan_in[12]` into a lane chain's first register, func hold -1.0 ps FF on a `u_merge` scan input; paths inside the lanes met) | `make flat-timing`, `runs/signoff.rst` section 24 | open |
